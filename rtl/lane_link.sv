@@ -1,0 +1,40 @@
+// Lane credit link
+
+module lane_link
+  import hailar_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic credit,
+  input  logic pick_east,
+  output logic credit_ok
+);
+
+  logic       credit_q;
+  logic [3:0] count_q;
+
+  // credit port register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= credit;
+    end
+  end
+
+  // The returned credit is usable in the cycle it is registered, one cycle before it reaches the count.
+  assign credit_ok = (count_q != 4'd0) | credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_q <= 4'(CREDITS);
+    end else begin
+      count_q <= count_q + 4'(credit_q) - 4'(pick_east);
+    end
+  end
+
+  // checks
+  credit_within_limit: assert property (@(posedge clk) disable iff (!reset_n) count_q <= 4'(CREDITS));
+  pick_holds_credit: assert property (@(posedge clk) disable iff (!reset_n) !pick_east || credit_ok);
+
+endmodule
