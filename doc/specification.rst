@@ -1,0 +1,635 @@
+==========================
+Hailar-SCHED specification
+==========================
+
+Hailar-SCHED is the front end of one throughput lane array. It holds 128
+RV32IM microthreads, 32 for each of the four execution lanes that sit east of
+it, picks one ready thread per lane in every cycle, decodes its instruction and
+sends the decoded operation to the lane over a credit link. A 16 KB kernel
+instruction store on the west side feeds the four lanes through a 4x4 line
+crossbar. A barrier unit synchronizes groups of threads, and a register ring
+gives a host access to configuration and status.
+
+The block is built on ASAP7 with the 7.5-track R, L and SL libraries and closes
+at 850 MHz at the SS corner (0.63 V, 100 C), with hold also checked at FF. The
+targets are those of the statement of work, section Targets. The ports,
+registers and protocols are specified in the Hailar-SCHED interface
+specification, and chip integration is described in the integration notes.
+
+Structure
+=========
+
+The design has two hardened levels.
+
+=============  ================  =============================  ====================
+Level          Module            Instances                      Planned size
+=============  ================  =============================  ====================
+partition      ``sched_lane``    ``u_lane0`` (north) to         27,000 cells,
+                                 ``u_lane3`` (south)            2 macros each
+top            ``hailar_sched``  one                            16,000 cells of its
+                                                                own, 8 macros
+=============  ================  =============================  ====================
+
+The whole block is about 124,000 cells and 16 macros. The partition is
+hardened once and placed four times. Its parameter ``THREADS`` (microthreads
+per lane) accepts 24 to 32 and is set once, to 32, in the package
+``hailar_pkg``. No instance overrides it.
+
+Partition
+---------
+
+A partition is the front end of one lane.
+
+==============  ==============================================================
+Unit            Contents
+==============  ==============================================================
+thread table    PC and state of each of the 32 threads, launch and exit
+fetch buffer    two 128-bit lines per thread in two ``fakeregfile_64x64``
+                macros (bits 63:0 and 127:64) at address {thread, line slot},
+                with line tags and valid bits in flops
+fetch control   next-line prefetch, refetch after a redirect, at most one
+                outstanding request per bank
+scoreboard      one busy bit per thread and register, set at pick for the
+                destination and cleared by the writeback
+ready picker    rotating-priority select among the registered ready bits
+decoder         RV32IM decode, barrier CSR writes and thread exit
+lane link       credit counter and the east port registers
+==============  ==============================================================
+
+Each thread keeps its next instruction word, read ahead from the fetch buffer,
+in a register with a present bit. A thread is ready when it is running, its
+next instruction is present, no register that the instruction reads or writes
+is busy, the lane is enabled, and either a credit is free or the instruction is
+handled in the partition. The grant clears the present bit, and the ready
+register's input is masked by the grant in the same cycle, so a thread is
+never picked again before its following instruction has been read.
+
+The operations ``bar.arrive``, ``bar.wait`` and thread exit are custom CSR
+writes. They are handled in the partition, take no credit and never reach the
+east port. Branches, JAL and JALR are resolved by the lane. The thread waits in
+redirect wait until the lane's writeback returns its next PC.
+
+Top
+---
+
+===============  =============================================================
+Unit             Contents
+===============  =============================================================
+kernel store     1,024 lines of 128 bits (16 KB) in four banks interleaved on
+                 line address bits 1:0, each bank two ``fakeram_256x64`` on
+                 one address
+crossbar         one pending slot per partition and bank, a five-phase bank
+                 rotation, coalescing of reads of one line, a return register
+                 per partition
+AXI write port   kernel load, whole 128-bit lines
+barrier unit     eight 128-bit group masks, arrivals and releases
+register ring    ring node on ``ring_clk`` and its handshake into ``clk``
+===============  =============================================================
+
+Operation
+=========
+
+Issue pipeline
+--------------
+
+Every operation passes four stages from pick to the east port.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+P      ready bits registered, rotating-priority select, grant and
+       scoreboard update registered at the end of the cycle
+I      instruction word of the granted thread selected, fetch-buffer read of
+       its following instruction issued
+D      RV32IM decode
+O      decoded operation registered at the east port
+=====  ======================================================================
+
+The time from pick to the operation at the east port is therefore exactly four
+cycles, against the specification's limit of five. The credit input is
+registered at the port and feeds the credit check directly: a credit sampled
+at edge *e* allows a pick in the cycle that starts at *e*, and the operation
+leaves the port at edge *e* + 4.
+
+The pick loop (select among 32 registered ready bits, then the scoreboard
+update for the chosen destination) closes in one cycle. It is the partition's
+critical path and the main user of SL cells.
+
+Credits and throughput
+----------------------
+
+The lane starts with 8 credits. A credit spent in a pick returns after the
+credit loop: four cycles to the port, one edge at which the lane captures the
+operation, the lane's turnaround, and one edge at which the partition samples
+the returned credit. That is 6 cycles plus the turnaround, so 8 credits
+sustain one operation per cycle for a turnaround of up to 2 cycles. The
+testbench's lane model uses a turnaround of 1. With eight ready threads on
+every lane the array must sustain at least 3.5 operations per cycle.
+
+Fetch round trip
+----------------
+
+A thread's lines come from the kernel store through the crossbar. The fetch
+latency that the specification limits is the crossbar round trip, counted from
+the edge that launches the request from the partition's west port register to
+the edge that writes the line into the fetch buffer.
+
+====  ========================================================================
+Edge  Event
+====  ========================================================================
+0     the partition launches the request from its west port register
+1     the top captures it in the partition's pending slot for that bank
+2     the bank is allocated and the macros capture the address (earliest)
+3     the line is selected for the partition and registered in its return
+      register at the strip
+4     the partition captures the line at its west port
+5     the line is written into the fetch buffer
+====  ========================================================================
+
+The four banks are allocated together by a five-phase rotation. In cycle *t*
+bank *b* serves requester (*t* + *b*) mod 5, where requesters 0 to 3 are the
+partitions and requester 4 is the AXI write port. The four banks therefore
+serve four different requesters in every cycle, no partition ever receives two
+lines in one cycle, and a pending slot waits at most four cycles for its phase.
+The round trip is therefore 5 cycles when the slot's phase comes at once and
+9 in the worst case, which equals the limit.
+
+A bank read is also returned to every other partition that has a pending slot
+for the same line in that bank, when that partition is not being served by
+another bank in the same cycle. A phase whose owner has nothing pending is left
+idle. It is never given to another requester, because the nine-cycle bound has
+been shown only for the fixed rotation.
+
+Before edge 0 a thread's request can wait inside its partition, because the
+partition keeps at most one request outstanding per bank. This wait is a
+separate figure. It has no limit of its own, and the testbench reports it
+beside the round trip.
+
+There is no register between a macro's output and the return register. The
+path from bank 0's upper macro to the return register of ``u_lane3`` (about
+320 um) is the longest route of the top, and is budgeted under Timing budgets.
+
+Barrier
+-------
+
+The barrier unit follows the dynamic barrier of the MDBM/FMM paper, section
+3.2, with arrive and wait as separate operations. It keeps eight group masks
+over all 128 threads, written over the register ring, and for every thread an
+arrival bit with the 3-bit group number that the arrival named. The group
+comes from the CSR address (``0x800`` + *g*), so every CSR write form works
+without register data.
+
+A group with a non-empty mask fires when every member has an arrival naming
+it. Only those arrivals are then cleared, and a release goes to every member.
+Because an arrival names one group, one arrival never completes two
+overlapping groups, which is where this unit departs from the single request
+register of the paper. A thread that executes ``bar.wait`` blocks until its
+release. A release that reaches the thread before its wait is kept in a
+per-thread flag, so the wait then completes at once.
+
+An arrival from a thread that is not a member of the named group is ignored,
+flagged and answered with a release to that thread, so the thread is never
+left waiting. An arrival from a thread that already has one pending is a
+duplicate. It is ignored and flagged, and the first arrival's release still
+comes. A mask is written as four ring words into staging registers and takes
+effect as a whole, in one ``clk`` cycle, with the last word. A thread that the
+new mask removes from the group, and whose arrival named the group, has its
+arrival cleared and receives a release. The exact rules and the cycle timing
+are in the interface specification, section Barrier.
+
+Thread life
+-----------
+
+A launch of an idle slot sets its PC, clears its line valid bits, its release
+flag and its busy bits, and starts it. An exit waits until the thread has no
+busy register, no outstanding fetch and no pending arrival, and then makes the
+slot idle. No fetch or release can reach the slot after that, and the next
+launch starts from cleared state, so a relaunched slot never runs an old
+kernel's lines or inherits an old release.
+
+Register ring
+-------------
+
+The ring node runs on ``ring_clk``, which is asynchronous to ``clk``. Each
+access crosses to ``clk`` with a request and acknowledge handshake through
+two-flop synchronizers, and the crossing data is held stable while the request
+is pending. The host has one access outstanding and sends the next request
+only after the response, which every access gets, writes included.
+
+Clocks and modes
+================
+
+============  ============  ===================  ==============================
+Clock         Port          Period               Domain
+============  ============  ===================  ==============================
+``clk``       ``clk``       1.176 ns (func),     all logic except the ring node
+                            10 ns (shift)
+``ring_clk``  ``ring_clk``  10 ns in both modes  ring node, asynchronous to
+                                                 ``clk``
+============  ============  ===================  ==============================
+
+=========  ==================================================================
+Mode       Timing
+=========  ==================================================================
+``func``   normal operation, ``scan_en`` held at 0 by case analysis
+``shift``  scan shift at 100 MHz on both clocks, ``scan_en`` held at 1
+=========  ==================================================================
+
+The two clocks are timed as asynchronous groups. Every crossing is a two-flop
+synchronizer behind the ``sync_2ff`` wrapper, or a data bus that the handshake
+holds stable. That bus has a maximum delay of one ``clk`` period, so it
+settles before the synchronized request is seen.
+
+Each level has one clock tree per clock, built after the scan flops are
+placed. Registers on port paths are placed near the mean clock arrival.
+Per-thread register groups are clocked through the ``clock_gate`` wrapper. Its
+test enable is tied to ``scan_en``, and it holds the gate open while its
+domain's reset is asserted, because the registers behind it reset
+synchronously.
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asserted
+asynchronously at the pins. Each passes through a ``reset_sync`` of its own
+domain: two flops with asynchronous reset, then two plain flops, so that both
+assertion and release reach the logic synchronously. The ring reset has a
+second ``reset_sync`` in ``clk`` for the ``clk`` side of the ring handshake.
+Every other register uses the synchronized reset synchronously, because the
+ASAP7 scan flops have no asynchronous reset. The top passes the synchronized
+core reset to the partitions, which register it once more.
+
+Core reset alone
+----------------
+
+``rst_n`` resets all ``clk`` logic except the ``clk`` side of the ring
+handshake. Every thread becomes idle, the scoreboard, fetch state, crossbar
+slots, AXI port, barrier arrivals, release flags, group masks, lane enables,
+error flags, counters and fetch figures take their reset values, and every
+lane's credit count returns to 8. The kernel store and fetch-buffer contents
+are kept, but every line valid bit is cleared, so no old line is used. An AXI
+burst in progress is dropped without a response. While the core is in reset,
+``axi_awready``, ``axi_wready`` and ``launch_ready`` are low, no operation
+leaves the east port, and credits and writebacks are ignored. The ring keeps
+working, and an access that reaches a core register during the reset
+completes with an error response and changes nothing.
+
+Ring reset alone
+----------------
+
+``ring_rst_n`` resets the ring node and the ``clk`` side of its handshake. An
+access in flight is dropped without a response. A write in flight is either
+applied whole or not at all, and you must read the register back to learn
+which. The core keeps running, and its registers (masks, enables, counters)
+keep their values. While the ring is in reset, words on ``ring_in`` are
+ignored and ``ring_out_valid`` is low.
+
+Minimum lengths
+---------------
+
+=================  ============================================================
+Reset              Minimum time low at the pin
+=================  ============================================================
+``rst_n``          8 ``clk`` cycles and 3 ``ring_clk`` periods
+``ring_rst_n``     4 ``ring_clk`` periods and 6 ``clk`` cycles
+=================  ============================================================
+
+In ``func`` the core reset's minimum is 30 ns and the ring reset's 40 ns, and
+the testbench holds either reset for 40 ns. The minima are derived as follows.
+
+The core reset reaches every register within four ``clk`` edges of the pin
+falling: two edges through the retiming flops, one through the partition's
+reset register, and the edge at which the registers take their reset values
+(the clock gates open in the same cycle). Release takes the same path, so the
+internal reset lasts at least as long as the pin is low. The longest loop that
+the core reset must empty is the 8-cycle credit loop with a 2-cycle lane
+turnaround. With the pin low for 8 cycles, every credit and writeback that the
+lane returns for an operation sent before the reset arrives while the
+partition is still in reset and is discarded. The 3 ``ring_clk`` periods let
+a ring access that is in flight when the reset starts finish its crossing
+during the reset, so that it ends with an error response rather than in the
+cycles in which the core leaves reset.
+
+The ring node enters reset at most three ``ring_clk`` edges after the pin
+falls (two retiming flops and the edge that applies it), and a pin falling
+just after an edge costs a fourth period. Both sides of the handshake are
+then in reset together. The ``clk`` side needs six edges: two retiming flops,
+the applying edge, the two-flop request synchronizer and the acknowledge
+register. This part governs only in ``shift``, where ``clk`` is also 10 ns.
+
+After release, the synchronizer adds four or five edges of its domain,
+depending on where the pin rises. The partitions leave reset one ``clk`` edge
+after the top. The exact edges at which the ports start to accept transfers
+are given in the interface specification, section Reset at the ports.
+
+Scan
+====
+
+Scan flops replace every flop. Chains are stitched by location, each clock
+domain on chains of its own, and no chain ends on a synchronizer's first
+stage. No chain is longer than 2,000 flops. ``scan_en`` selects shift.
+
+=========  ================  ======================  ========================
+Level      Domain            Chains                  Flops per chain
+                                                     (estimate)
+=========  ================  ======================  ========================
+partition  ``clk``           4                       about 1,000
+top        ``clk``           4                       about 1,000
+top        ``ring_clk``      1                       about 100
+=========  ================  ======================  ========================
+
+The partition's estimate counts the instruction registers (32 x 32 bits),
+the scoreboard (32 x 31), the line tags and valid bits (32 x 22), the PCs and
+states (32 x 15) and the pipeline and port registers, about 3,900 flops. The
+top's counts the group masks and their staging words, the arrivals, the
+return and slot registers, the counters and the AXI port, about 4,000. Both
+estimates are redone from the first synthesis. All 21 chains come out at the
+top's north edge.
+
+Floorplan
+=========
+
+Data enters on the west edge and leaves on the east. The store and crossbar
+form a west strip, and the four partitions stack north (``u_lane0``) to south
+(``u_lane3``) beside it.
+
+Partition
+---------
+
+A partition is a 1.5:1 rectangle, wider than tall, at 52% starting
+utilization (cells and macros of the synthesized netlist over the core area).
+The first estimate uses about 3,800 um\ :sup:`2` of cells (27,000 cells) and
+the two 8.36 x 28 um fetch-buffer macros (468 um\ :sup:`2`).
+
+.. math::
+
+   A = \frac{3800 + 468}{0.52} = 8208\ \mu m^2, \qquad
+   h = \sqrt{A / 1.5} = 74\ \mu m, \qquad w = 1.5\,h = 111\ \mu m
+
+The first estimate is therefore 111 x 74 um (51.96%). It is redone from the
+first synthesis and fixed at RTL freeze. The two fetch-buffer macros stand one
+above the other in the west third, centred on the partition's height, about
+8 um inside the west edge. They are mirrored so that their pins (all on one
+edge, on M4) face east toward the core, with a 2 um halo. The west pins reach
+the logic through the channel west of the macros and around their ends. The
+thread table, picker and scoreboard sit in the middle, and the decoder and
+lane link at the east edge.
+
+Top
+---
+
+The eight store macros (16.72 x 42 um) stand in one column at the west edge,
+bank 0 at the north and each bank's two macros one above the other. They are
+mirrored so that their pins face east toward the crossbar. The column sets the
+die height:
+
+.. math::
+
+   H = 8 \times 42 + 7 \times 2 + 2 \times 2 = 354\ \mu m
+
+with 2 um between neighbouring macros and a 2 um halo at each end. The
+partition stack is 4 x 74 + 3 x 12 = 332 um with 12 um channels (the limit),
+so it fits beside the column with 11 um to spare at each end.
+
+The crossbar, the return registers, the barrier unit and the ring node sit in
+a strip between the macro column and the partitions. The strip's width is set
+by the vertical buses (four 128-bit bank outputs and the 128-bit write data,
+about 640 wires) on M5 and M7, with half their tracks usable: 640 / 18.2
+tracks per um gives 36 um. The die width is then 2 + 16.72 + 2 + 36 + 111 + 2,
+about 170 um, for a first estimate of 170 x 354 um. The width is redone from
+the first synthesis and the first global route.
+
+Each partition's west pins face the strip, and its east pins are at the die's
+east edge beside its lane's ports.
+
+================  ==========  ==================================================
+Pins              Edge        Layer
+================  ==========  ==================================================
+top west          west        M6, over the macro column (279 pins)
+top east          east        M4, each lane's 98 pins beside its partition
+top scan          north       M5 (43 pins)
+partition west    west        M4 (225 pins, with ``clk`` and ``rst_n``)
+partition east    east        M4 (98 pins)
+partition scan    north       M5 (9 pins)
+================  ==========  ==================================================
+
+The top's west ports use M6 because M2 and M4 are blocked over the macros and
+M5 and M7 are vertical.
+
+Routing and cells
+-----------------
+
+Signals use M1 to M5 in the partitions and M1 to M7 at the top. M6 in the
+partitions carries supply straps only, and M8 and M9 carry the top's power
+mesh. At most 25% of the cells of each level are SL (SLVT) cells. L cells are
+unrestricted.
+
+Memory substitution
+-------------------
+
+The memory release withdraws the 256x128 SRAM. Each bank is rebuilt from two
+``fakeram_256x64`` side by side on the same address, the upper macro holding
+bits 127:64 and the lower bits 63:0, behind the ``store_bank`` wrapper. Line
+width, fetch latency and bank throughput are unchanged. The build makes a
+run-time copy of the platform's views without ``fakeram_256x128``, so nothing
+can instantiate the withdrawn shape.
+
+Timing budgets
+==============
+
+Macro to return register
+------------------------
+
+The path from bank 0's upper macro to the return register of ``u_lane3`` has
+no register in between.
+
+=========================================  ========
+Item                                       ps
+=========================================  ========
+macro clock to output, with derates        252
+wire, about 320 um, buffered               270
+4:1 bank select                            75
+return register setup                      60
+setup uncertainty                          35
+clock OCV                                  15
+total                                      707
+period                                     1,176
+margin                                     469
+=========================================  ========
+
+The macro figures are estimates, because the macros have only typical-corner
+abstract views.
+
+Port budgets
+------------
+
+The top's ports have the budgets of the statement of work, relative to
+``clk`` in ``func``: west inputs and outputs 600 ps, east outputs 470 ps, east
+inputs (credit and writeback) 530 ps, and ring ports 5 ns relative to
+``ring_clk``. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+10 fF. Every top output comes from a register and every top input goes straight
+to a register behind one port buffer, except ``axi_bready``, which feeds the
+next state of the B channel registers (541 ps remain after the input delay and
+uncertainty).
+
+The partition's budgets follow from the top. Every west port is registered
+inside the partition and again at the top's strip, so the path between the two
+registers is split about in half: 600 ps of the 1,176 ps period for the top's
+side (its register, its wire and buffer, and the clock skew between the two
+trees) and the rest for the partition's. The east ports pass through the top
+behind one port buffer, so the partition takes the top's own east budgets.
+
+===================================  =========  ===============  ==============
+Partition ports                      Mode       Input delay      Output delay
+===================================  =========  ===============  ==============
+west inputs (``fetch_rsp_*``,        ``func``   600 ps
+``bar_release``, ``launch_*``,
+``cfg_*``, ``stat_clear``)
+west outputs (``fetch_req_*``,       ``func``                    600 ps
+``bar_arrive_*``, ``stat_*``)
+``rst_n``                            ``func``   600 ps
+east outputs ``op_*``                ``func``                    470 ps
+east inputs ``credit``, ``wb_*``     ``func``   530 ps
+``scan_in``, ``scan_en``             ``shift``  600 ps
+===================================  =========  ===============  ==============
+
+The minimum delays are 0, and the budgets count from the mean clock arrival.
+After 35 ps of uncertainty the partition keeps 541 ps for its own part of a
+west path, including its clock insertion delay, 671 ps for an east output and
+611 ps for an east input. The top's port buffer and the few micrometres of
+wire between a partition's east pins and the die edge (about 30 ps) are not in
+the partition's budget, so the partition must close its east ports with at
+least that much slack, and the top's flat timing checks the whole path.
+``scan_en`` is held constant in ``func`` by case analysis.
+
+Power grid
+==========
+
+The partition's grid has M1 and M2 rails and straps up to M6. The M6 straps
+are its supply pins. The top's mesh is on M8 and M9 and connects down to the
+partitions' M6 pins and to the macros. The top is fed from supply bumps on a
+50 um pitch for each rail, given to the analysis as source points on the M9
+straps.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% (6.3 mV at 0.63 V) in the partition and 2% (12.6 mV) at
+the top. The macros are taken as 4 mW per ``fakeram_256x64`` (32 mW at the
+top) and 2.5 mW per ``fakeregfile_64x64`` (5 mW per partition). These are
+estimates from the typical-corner views. The logic's power comes from the
+activity of the testbench's workload run.
+
+RTL freeze
+==========
+
+At RTL freeze the partition outline is fixed from the synthesized area, the
+outline joins the limits of both levels, and coverage enters CI. After freeze
+the RTL and scripts stay as they are, and any change is made as an ECO on the
+frozen database. RTL freeze has not yet been declared.
+
+Verification
+============
+
+A reference model in SystemVerilog, the testbench's scoreboard, gives the
+expected operations, fetch timing and barrier behaviour. The self-checking
+top-level testbench is written from the interface specification. It drives
+kernel load, launch, lane credits and writebacks and the register ring, and
+models the lanes with a turnaround of 1. The partitions are tested where they
+stand, in the top's testbench, and the testbench reads nothing inside the
+design.
+
+Testbench runs
+--------------
+
+==========================  ==================================================
+Run                         Covers
+==========================  ==================================================
+``workload``                eight ready threads on every lane, sustained
+                            throughput, all partitions hitting all banks, one
+                            return per partition per cycle, the figures below,
+                            activity for power
+``single_thread``           one running thread on a lane, checked operation
+                            by operation, no second pick before the following
+                            instruction, redirect-to-operation times
+``barrier_overlap``         overlapping groups in both arrival orders,
+                            non-member and duplicate arrivals, release before
+                            wait
+``barrier_mask_rewrite``    mask rewrites while members have arrived or are
+                            waiting, commit in the cycle of an arrival
+``barrier_loops``           long barrier loops on every lane, credits back to
+                            8 when the lanes are idle
+``kernel_load``             AXI bursts, SLVERR cases, B channel with
+                            ``axi_bready`` low and high, a write to a line
+                            being fetched, coalesced reads
+``ring_access``             every register, error responses, back-to-back
+                            accesses, a four-word mask write
+``credits_branches``        credit-starved lanes (pick to operation), lane
+                            turnaround of 2, branches, JAL and JALR,
+                            writebacks for registers that are not busy
+``relaunch``                exit and relaunch of slots after a kernel reload
+                            and after a release to an exited thread, launches
+                            to running slots
+``reset_core``              core reset alone at minimum length in mid-traffic
+                            and in every cycle of a ring access, an access in
+                            the first cycle after it
+``reset_ring``              ring reset alone at minimum length in mid-traffic
+                            and in every cycle of a ring access, an access in
+                            the first cycle after it
+``reset_both``              both resets together and overlapping, from a random
+                            point in random traffic
+==========================  ==================================================
+
+The twelve runs together take less than 40 seconds.
+
+Figures
+-------
+
+The ``workload`` run prints these figures.
+
+==========================  ============  ==================================
+Figure                      Limit         Observed from
+==========================  ============  ==================================
+``array_ops_per_cycle``     at least 3.5  operations at the four east ports
+                                          over the throughput window
+``fetch_latency_cycles``    at most 9     worst round trip, from the fetch
+                                          figure registers
+``fetch_wait_cycles``       none          worst in-partition wait, from the
+                                          fetch figure registers
+``pick_to_op_cycles``       at most 5     credit-starved lane
+``ring_response_cycles``    none          worst ``ring_clk`` cycles from a
+                                          request's last word to response
+                                          word 0
+==========================  ============  ==================================
+
+Each is printed as a line such as ``FIGURE pick_to_op_cycles 4``. The
+throughput window starts once every lane has eight threads running and ends
+before the first of them exits. ``pick_to_op_cycles`` is the worst over its
+samples, taken in a short credit-starved phase at the end of the run and again
+in ``credits_branches``. The testbench withholds a lane's credits until none
+is left and a thread is ready, returns one credit sampled at edge *e*, and
+takes the edge at which the operation leaves the port less *e*, which must be
+4.
+
+The fetch figures are read at the end of the run from the lane fetch figure
+registers over the ring (the worst of the four lanes). The testbench
+cross-checks them against the times from a redirect's writeback to the
+thread's next operation at the east port, as the interface specification,
+section Fetch figures, describes.
+
+Other checks
+------------
+
+==============================================  ================================
+Check                                           Covers
+==============================================  ================================
+Murphi models (``make model``, outside CI)      fetch protocol and barrier
+                                                messages, crossbar pipeline
+                                                bound
+placed timing of the top                        macro to return register of
+                                                ``u_lane3`` at SS
+floorplan check in CI                           utilization, keep-outs, pin
+                                                sides, macro orientation,
+                                                chains, routing layers
+four-state reset simulation                     no control output unknown
+                                                after reset
+scan shift simulation                           every chain
+==============================================  ================================
