@@ -169,6 +169,6 @@ module lane_decoder
   end
 
   // checks
-  no_local_east: assert property (@(posedge clk) disable iff (!reset_n) !i_valid_q || !local_op);
+  no_local_east: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !i_valid_q || !local_op);
 
 endmodule

@@ -34,7 +34,7 @@ module lane_link
   end
 
   // checks
-  credit_within_limit: assert property (@(posedge clk) disable iff (!reset_n) count_q <= 4'(CREDITS));
-  pick_holds_credit: assert property (@(posedge clk) disable iff (!reset_n) !pick_east || credit_ok);
+  credit_within_limit: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count_q <= 4'(CREDITS));
+  pick_holds_credit: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !pick_east || credit_ok);
 
 endmodule

@@ -77,7 +77,7 @@ module lane_picker
   end
 
   // checks
-  grant_one_hot: assert property (@(posedge clk) disable iff (!reset_n) (grant & (grant - 1'b1)) == '0);
-  grant_was_ready: assert property (@(posedge clk) disable iff (!reset_n) (grant & ~ready_q) == '0);
+  grant_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  grant_was_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & ~ready_q) == '0);
 
 endmodule

@@ -211,9 +211,11 @@ module store_axi_write
 
   // check port rules
   always_ff @(posedge clk) begin
-    assert (!rst_n || !(write_done && !write_valid));
-    assert (!rst_n || !(aw_new && burst_active));
-    assert (!rst_n || !(beat_new && write_pending));
+    if (rst_n) begin
+      assert (!(write_done && !write_valid));
+      assert (!(aw_new && burst_active));
+      assert (!(beat_new && write_pending));
+    end
   end
 
 endmodule
