@@ -1,0 +1,33 @@
+# Partition sign-off configuration
+include = "signoff/sched_lane.limits.toml"
+design = "designs/sched_lane.json"
+patience = 2
+
+[files]
+synth = "build/flow/sched_lane/synth/sched_lane.v"
+def = "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.def"
+gds = "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.gds"
+
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sched_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sched_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan; the RTL declares the ports only"
