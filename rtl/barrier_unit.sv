@@ -207,9 +207,18 @@ module barrier_unit
   assign error_nonmember = |nonmember;
   assign error_duplicate = |duplicate;
 
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that every arrival names a group holding its thread
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       for (int i = 0; i < ALL; i++) begin
         assert (!arrived[i] || (group_live[group[i]] && mask[group[i]][i]));
       end

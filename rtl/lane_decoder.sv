@@ -169,6 +169,15 @@ module lane_decoder
   end
 
   // checks
-  no_local_east: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !i_valid_q || !local_op);
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_local_east: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) !i_valid_q || !local_op);
 
 endmodule

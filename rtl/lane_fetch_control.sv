@@ -186,8 +186,17 @@ module lane_fetch_control
   assign wait_valid = request_any & ~request_prefetch;
 
   // checks
-  response_for_busy_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !rsp_valid || bank_busy_q[rsp_bank]);
-  request_to_free_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !request_any || bank_free[request_bank]);
-  request_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (request_grant & (request_grant - 1'b1)) == '0);
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  response_for_busy_bank: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) !rsp_valid || bank_busy_q[rsp_bank]);
+  request_to_free_bank: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) !request_any || bank_free[request_bank]);
+  request_one_hot: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) (request_grant & (request_grant - 1'b1)) == '0);
 
 endmodule

@@ -34,7 +34,16 @@ module lane_link
   end
 
   // checks
-  credit_within_limit: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count_q <= 4'(CREDITS));
-  pick_holds_credit: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !pick_east || credit_ok);
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credit_within_limit: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) count_q <= 4'(CREDITS));
+  pick_holds_credit: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) !pick_east || credit_ok);
 
 endmodule

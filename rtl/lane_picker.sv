@@ -77,7 +77,16 @@ module lane_picker
   end
 
   // checks
-  grant_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
-  grant_was_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & ~ready_q) == '0);
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  grant_one_hot: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  grant_was_ready: assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || reset_n !== 1'b1) (grant & ~ready_q) == '0);
 
 endmodule

@@ -209,9 +209,18 @@ module store_axi_write
   assign write_line = line;
   assign write_data = w_data;
 
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check port rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       assert (!(write_done && !write_valid));
       assert (!(aw_new && burst_active));
       assert (!(beat_new && write_pending));

@@ -146,9 +146,18 @@ module xbar_arbiter
     end
   end
 
+  // arm the checks once a reset has been seen
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check rotation, one return per partition and the wait bound
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       assert (phase != '0 && (phase & (phase - 1'b1)) == '0);
       for (int p = 0; p < LANES; p++) begin
         assert ((return_grant[p] & (return_grant[p] - 1'b1)) == '0);
