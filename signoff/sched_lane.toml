@@ -14,6 +14,24 @@ lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
+# port budgets: every port is registered on both sides of the partition edge
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["fetch_rsp_*", "bar_release*", "launch_*", "cfg_*", "stat_clear", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["fetch_req_*", "bar_arrive_*", "stat_issue", "stat_stall", "stat_fetch_*", "stat_error*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sched_lane_func.sdc"]
