@@ -3,9 +3,11 @@ Hailar-SCHED design review
 ==========================
 
 The plan was reviewed against the statement of work before design work began,
-by reviewers who had no part in it, and reviewed again before the RTL. Each
-finding below was shown with a failing case, and the plan was then corrected.
-The last column names the testbench run or other check that covers it.
+by reviewers who had no part in it, and reviewed again before the RTL. The
+protocol models then checked the fetch protocol, the crossbar and the barrier.
+Each finding below was shown with a failing case, and the plan was then
+corrected. The column Covered by names the testbench run or other check that
+covers it.
 
 Review of the plan
 ==================
@@ -25,8 +27,8 @@ Review of the plan
      - serious
      - The banks are allocated together by a five-phase rotation (bank *b*
        serves requester (*t* + *b*) mod 5, the AXI port being requester 4).
-       A coalesced read goes only to partitions that no other bank serves in
-       that cycle. Worst case 5 + 4 = 9.
+       Worst case 5 + 4 = 9. A partition's return port is allocated once per
+       cycle, as corrected under Finding of the protocol models.
      - crossbar pipeline model, and ``workload`` with all partitions on all
        banks and an assertion of one return per partition per cycle
    * - A lone ready thread is picked in two consecutive cycles, because its
@@ -51,8 +53,8 @@ Review of the plan
      - Each arrival names its group, a group fires only on arrivals naming
        it, and only those are cleared. Non-member and duplicate arrivals are
        ignored and flagged.
-     - ``barrier_overlap`` in both arrival orders, and the Murphi message model with
-       two overlapping groups
+     - ``barrier_overlap`` in both arrival orders, and the Murphi message model
+       with two overlapping groups
    * - Per-thread registers behind clock gates never see the synchronous
        reset, so a thread keeps its power-up state and is picked without a
        launch.
@@ -108,6 +110,86 @@ Review of the plan
 Second review of the plan
 =========================
 
+All six cases held for the plan and were fixed in it before the RTL was
+written. The RTL implements each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 22 22 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Resolution
+     - Covered by
+   * - Group 2 is {T5, T9}. T5 arrives and waits, and the mask is rewritten
+       to {T9}. T5's arrival is cleared but no release comes, so T5 blocks
+       until a core reset. A mask write just before T5's arrival hangs it
+       the same way.
+     - serious
+     - A commit that clears a removed thread's arrival also releases it. A
+       non-member arrival is answered with a release and still flagged.
+     - Fixed. The barrier unit releases every thread whose arrival a commit
+       clears and every non-member that arrives.
+     - ``barrier_mask_rewrite`` (a waiting member removed, commits swept
+       around an arrival), ``barrier_overlap`` (a non-member arrival), and
+       the Murphi message model
+   * - ``csrw`` of a register that holds the group number cannot work,
+       because the partition has no register data. Decoding the rs1 field
+       names group 5 for ``x5`` instead of the value 3.
+     - serious
+     - ``bar.arrive`` has eight CSR addresses (``0x800`` + *g*) and takes the
+       group from the address.
+     - Fixed. The partition takes the group from CSR address bits 2:0 for
+       every CSR write form and ignores rs1 and the immediate.
+     - ``barrier_loops`` with every CSR write form
+   * - A slot relaunched after a kernel reload still holds valid lines of the
+       old kernel and runs it. A thread that arrived and exited leaves a
+       release flag that ends its successor's first wait early.
+     - serious
+     - Exit waits for outstanding fetches, the pending arrival's release and
+       busy registers before the slot becomes idle, and launch clears the
+       slot's line valid bits and release flag.
+     - Fixed. The thread table holds an exiting thread until it has drained
+       and clears the slot's lines and flag at the next launch.
+     - ``relaunch`` (reload and relaunch, a release to an exited thread), and
+       the Murphi message model
+   * - The reset synchronizer's output falls asynchronously and reaches live
+       ``clk`` logic, such as the ring handshake, in the middle of a cycle.
+       An acknowledge can go out without its error bit, or a ring reset can
+       cut a write strobe.
+     - serious
+     - Two more plain flops of the destination clock follow each reset
+       synchronizer, so that assertion is synchronous too. The minimum reset
+       lengths include them.
+     - Fixed. Every ``reset_sync`` ends in two plain flops, and no logic
+       uses the asynchronous stage.
+     - ``reset_core``, ``reset_ring`` and ``reset_both`` in every cycle of a
+       ring access, the four-state reset simulation, and the clock-domain
+       crossing check
+   * - With BREADY going straight to a register, BVALID falls one cycle late
+       and the master takes two responses for one write, or a one-cycle BVALID
+       pulse is lost while BREADY is low.
+     - serious
+     - ``axi_bready`` feeds the next state of the B channel registers
+       directly, the only input that does not go straight to a register.
+       541 ps remain after input delay and uncertainty.
+     - Fixed. BVALID holds until an edge with BREADY high and falls right
+       after it.
+     - ``kernel_load`` with ``axi_bready`` held low, random and held high
+   * - The ring has no flow control. A four-word mask write sent in eight
+       consecutive cycles overruns the crossing, and the last word commits a
+       stale staging word.
+     - serious
+     - The host keeps one access outstanding and sends the next request after
+       the response, which every access gets, writes included.
+     - Fixed. The ring node answers every access with two words and takes no
+       request while one is open.
+     - ``ring_access`` with accesses back to back at the fastest legal rate
+
+Finding of the protocol models
+==============================
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 36 26
@@ -116,56 +198,15 @@ Second review of the plan
      - Severity
      - Fix
      - Covered by
-   * - Group 2 is {T5, T9}. T5 arrives and waits, and the mask is rewritten
-       to {T9}. T5's arrival is cleared but no release comes, so T5 blocks
-       until a core reset. A mask write just before T5's arrival hangs it
-       the same way.
+   * - The plan took a partition's return port as free whenever its own phase
+       did not serve it. In a phase-0 cycle bank 0 reads line 0 for
+       ``u_lane0`` and bank 1 reads line 1 for ``u_lane1``, while ``u_lane3``,
+       with nothing pending at its own bank 3, waits for both lines. Both
+       reads are returned to ``u_lane3`` in that cycle, and one line is lost.
      - serious
-     - A mask commit that clears a removed thread's arrival also releases
-       it, and a non-member arrival is answered with a release and still
-       flagged.
-     - ``barrier_mask_rewrite`` with a member waiting and with the commit
-       just before an arrival, and ``barrier_overlap`` with a non-member arrival
-       and wait
-   * - ``csrw`` of a register that holds the group number cannot work,
-       because the partition has no register data. Decoding the rs1 field
-       names group 5 for ``x5`` instead of the value 3.
-     - serious
-     - ``bar.arrive`` has eight CSR addresses (``0x800`` + *g*) and takes the
-       group from the address, so every CSR write form works.
-     - ``barrier_loops`` with register and immediate forms and unrelated
-       rs1 values
-   * - A slot relaunched after a kernel reload still holds valid lines of the
-       old kernel and runs it. A thread that arrived and exited leaves a
-       release flag that ends its successor's first wait early.
-     - serious
-     - Exit waits for outstanding fetches, the pending arrival's release and
-       busy registers before the slot becomes idle, and launch clears the
-       slot's release flag and line valid bits.
-     - ``relaunch``
-   * - The reset synchronizer's output falls asynchronously and reaches live
-       ``clk`` logic, such as the ring handshake, in the middle of a cycle.
-       An acknowledge can go out without its error bit, or a ring reset can
-       cut a write strobe.
-     - serious
-     - Two more plain flops of the destination clock follow each reset
-       synchronizer, so assertion is synchronous too. The minimum reset
-       lengths include them.
-     - ``reset_core``, ``reset_ring`` and ``reset_both`` in every cycle of a
-       ring access, four-state reset simulation, and the clock-domain crossing
-       check
-   * - With BREADY going straight to a register, BVALID falls one cycle late
-       and the master takes two responses for one write, or a one-cycle BVALID
-       pulse is lost while BREADY is low.
-     - serious
-     - ``axi_bready`` feeds the next state of the B channel registers
-       directly, the only input that does not go straight to a register.
-       541 ps remain after input delay and uncertainty.
-     - ``kernel_load`` with ``axi_bready`` held low, toggled and held high
-   * - The ring has no flow control. A four-word mask write sent in eight
-       consecutive cycles overruns the crossing, and the last word commits a
-       stale staging word.
-     - serious
-     - The host keeps one access outstanding and sends the next request after
-       the response, which every access gets, writes included.
-     - ``ring_access`` with accesses back to back at the fastest legal rate
+     - Each partition's return port is allocated once per cycle: phase owners
+       first, then coalesced returns in bank order from bank 0, each taking
+       the port. The slot passed over is served later, within 9 cycles.
+     - crossbar pipeline model, the crossbar's assertion of one return per
+       partition per cycle in every testbench run, and the directed case in
+       ``kernel_load``

@@ -86,9 +86,9 @@ Obligations of the lane
   BRANCH, in the same writeback as the destination register of JAL and JALR.
 * It sends no writeback with neither a register nor a next PC, and no next PC
   for a thread that is not waiting for one.
-* It can bypass a written register to a dependent operation that arrives 6
-  cycles after the writeback is sampled, the earliest such an operation can
-  come (provisional).
+* It can bypass a written register to a dependent operation that leaves the
+  block's port 6 cycles after the block samples the writeback, the earliest
+  such an operation can come.
 * It is reset with the core, or returns nothing after a core reset for
   operations sent before it.
 
@@ -96,14 +96,14 @@ Obligations of the ring host
 ============================
 
 The ring host must keep one access outstanding and send the next request only
-after the second word of the previous response. A write's data word may
-follow its address word in any later cycle. To change a group mask, write all
-four words of the group with word 3 last, because the staging words are shared
-by the groups and word 3 commits them. Every access gets a response within 8
-``ring_clk`` cycles (provisional). After a
-ring reset, send no word before the sixth ``ring_clk`` edge after
-``ring_rst_n`` rises. An access answered with the error bit while the core is
-in reset has changed nothing and can be repeated.
+after the second word of the previous response. A write's data word may follow
+its address word in any later cycle. To change a group mask, write all four
+words of the group with word 3 last, because the staging words are shared by
+the groups and word 3 commits them. In ``func``, response word 0 of every
+access leaves the block 5 ``ring_clk`` cycles after the block samples the
+request's last word. After a ring reset, send no word before the sixth
+``ring_clk`` edge after ``ring_rst_n`` rises. An access answered with the error
+bit while the core is in reset has changed nothing and can be repeated.
 
 Obligations of the kernel loader and launcher
 =============================================
@@ -122,16 +122,17 @@ The two resets are independent. At power-up assert both, with both clocks
 running, for at least 40 ns, and release them in either order. Either reset
 can also be asserted alone at any time:
 
-* ``rst_n`` must stay low for at least 8 ``clk`` cycles and 3 ``ring_clk``
+* ``rst_n`` must stay low for the longer of 8 ``clk`` cycles and 3 ``ring_clk``
   periods. The core stops, every thread becomes idle and every lane's credits
   return to 8. The ring keeps working and answers accesses to the core with an
   error during the reset.
-* ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` periods and 6
+* ``ring_rst_n`` must stay low for the longer of 4 ``ring_clk`` periods and 6
   ``clk`` cycles. An access in flight is lost without a response. The core
   keeps running with its register values.
 
-``axi_awready``, ``axi_wready`` and ``launch_ready`` rise five or six ``clk``
-edges after ``rst_n`` rises. Wait for them before the first transfer.
+``axi_awready`` and ``launch_ready`` rise five or six ``clk`` edges after
+``rst_n`` rises. Wait for them before the first transfer. ``axi_wready``
+rises only after a burst's address has transferred.
 
 Scan
 ====

@@ -169,8 +169,9 @@ Port                       Dir  Width      Clock  Meaning
 ``stat_error``             out  2          clk    pulses: [0] LAUNCH_BUSY,
                                                   [1] WB_NOT_BUSY
 ``stat_clear``             in   1          clk    clears the two maxima
-``op_*``, ``credit``,                      clk    as ``laneN_*`` of the top
-``wb_*``
+east ports                                 clk    ``op_*``, ``credit`` and
+                                                  ``wb_*``, as ``laneN_*`` of
+                                                  the top
 =========================  ===  =========  =====  ==============================
 
 The partition keeps at most one fetch request outstanding per bank, and the
@@ -192,16 +193,19 @@ cycles, and are low throughout a core reset.
 A burst is answered with SLVERR in these cases, and every SLVERR sets the
 error flag AXI_SLVERR.
 
-=============================================  ================================
-Case                                           Outcome
-=============================================  ================================
-``axi_awaddr[3:0]`` not 0, ``axi_awsize`` not  the burst writes nothing, all
-3'd4, or ``axi_awburst`` not INCR              its beats are accepted, SLVERR
-a beat whose ``axi_wstrb`` is not all ones     that beat writes nothing, the
-                                               others are written, SLVERR
-a beat whose ``axi_wlast`` does not match its  that beat writes nothing, the
-place in the burst                             others are written, SLVERR
-=============================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - ``axi_awaddr[3:0]`` not 0, ``axi_awsize`` not 3'd4, or ``axi_awburst``
+       not INCR
+     - the burst writes nothing, all its beats are accepted, SLVERR
+   * - a beat whose ``axi_wstrb`` is not all ones
+     - that beat writes nothing, the others are written, SLVERR
+   * - a beat whose ``axi_wlast`` does not match its place in the burst
+     - that beat writes nothing, the others are written, SLVERR
 
 Partial strobes are not merged, because the store has no read-modify-write
 path.
@@ -364,24 +368,34 @@ so a thread that stays ready is picked within 32 picks of its lane. Which ready
 thread of a lane goes first is not part of the interface. The operations of one
 thread leave the port in program order.
 
-An exit is picked only when the thread has no busy register, and the thread
-then waits in EXITING until it has no outstanding fetch and no pending
-arrival, and becomes IDLE. Because a launch clears the slot's line valid bits
-and release flag, a relaunched slot never runs the lines of an earlier kernel
-or inherits an earlier release. A thread that exits with an arrival pending in a group
-that never fires stays in EXITING until a mask write removes it from the group
-or the core is reset.
+An exit is picked whatever the thread's busy registers, and the thread then
+waits in EXITING until it has no busy register, no outstanding fetch and no
+pending arrival, and becomes IDLE. Because a launch clears the slot's line
+valid bits and release flag, a relaunched slot never runs the lines of an
+earlier kernel or inherits an earlier release. A thread that exits with an
+arrival pending in a group that never fires stays in EXITING until a mask
+write removes it from the group or the core is reset.
 
 Fetch
 =====
 
 A thread's lines come from the store over the crossbar, as the specification,
 section Fetch round trip, describes. The round trip is counted from the edge
-that launches the request from the partition's west port register to the edge
-that writes the line into the fetch buffer, and is at most 9 cycles. The wait
-inside the partition is counted from the edge at which fetch control first
-holds the thread's request to the edge that launches it, and is 0 when the
-bank's request slot is free.
+that loads the request into the partition's west port register (edge 0) to the
+edge that writes the line into the fetch buffer, and is 5 to 9 cycles. The
+bank rotation is at phase 0 in the first ``clk`` cycle after the core reset
+ends at the top (the cycle that starts at edge 4 or 5 after ``rst_n`` rises)
+and advances by one phase every cycle.
+
+A demand fetch can also wait inside the partition before edge 0. The wait is
+counted from the edge at which the thread's state first shows the missing line
+to the edge that loads the request into the west port register. It is at
+least 2, and exactly 2 when the bank has no request of the partition
+outstanding and no other demand of the lane goes first. Prefetches are not
+counted in the wait.
+
+A partition may send a new request to a bank at the same edge at which it
+writes that bank's previous line into the fetch buffer.
 
 Fetch figures
 -------------
@@ -393,11 +407,10 @@ redirect to a line that is not in the thread's buffer, with no other thread of
 the lane ready, the time from the edge that samples the writeback with the
 next PC to the edge at which the thread's next operation leaves the port is
 
-   *C* + wait + round trip
+   9 + wait + round trip
 
-where *C* is the fixed latency given under Fixed latencies. The testbench
-checks that every such time, less *C*, is at most the sum of the two maxima
-that it reads afterwards.
+so at least 16. The testbench checks that every such time is at most 9 plus
+the two maxima that it reads afterwards.
 
 Barrier
 =======
@@ -418,23 +431,28 @@ never fires.
 Rules
 -----
 
-=============================================  ================================
-Event                                          Outcome
-=============================================  ================================
-arrival (thread, *g*), the thread is a member  arrival bit set, naming *g*
-of *g* and has no arrival pending
-every member of *g* has an arrival naming *g*  *g* fires: those arrivals clear
-                                               and every member gets a release
-arrival from a thread that already has an      ignored, BAR_DUPLICATE, no
-arrival pending (whatever the group)           release, and the first arrival's
-                                               release still comes
-arrival from a thread that is not a member     ignored, BAR_NONMEMBER, and a
-of *g* and has no arrival pending              release to that thread
-mask commit removes a thread whose arrival     arrival cleared, release to that
-named *g*                                      thread
-mask commit leaves every remaining member      *g* fires as if the last member
-arrived                                        had just arrived
-=============================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Outcome
+   * - arrival (thread, *g*), the thread is a member of *g* and has no arrival
+       pending
+     - arrival bit set, naming *g*
+   * - every member of *g* has an arrival naming *g*
+     - *g* fires: those arrivals clear and every member gets a release
+   * - arrival from a thread that already has an arrival pending (whatever the
+       group)
+     - ignored, BAR_DUPLICATE, no release, and the first arrival's release
+       still comes
+   * - arrival from a thread that is not a member of *g* and has no arrival
+       pending
+     - ignored, BAR_NONMEMBER, and a release to that thread
+   * - mask commit removes a thread whose arrival named *g*
+     - arrival cleared, release to that thread
+   * - mask commit leaves every remaining member arrived
+     - *g* fires as if the last member had just arrived
 
 Several groups can fire in one cycle, because their arrivals are distinct. A
 release reaches the thread's partition as a one-cycle pulse. If the thread is
@@ -445,47 +463,6 @@ one bit, two releases before a wait count as one.
 
 A program must execute ``bar.wait`` between two ``bar.arrive`` of one thread.
 A second arrival before the release is a duplicate and is lost.
-
-Fixed latencies
----------------
-
-The barrier and the other fixed latencies are given as the RTL implements
-them. Values marked provisional are derived from the pipeline above and are
-replaced by the figures of the RTL when its timing is measured.
-
-=================================================  ========  ==================
-Interval                                           Cycles    Status
-=================================================  ========  ==================
-pick of ``bar.arrive`` to the arrival in the       2         provisional
-partition's west port register
-arrival at the partition's west port register to   2         provisional
-the arrival registered in the barrier
-release after last arrival (arrival registered to  2         provisional
-the release in the top's release register)
-top's release register to the partition's          1         fixed
-release register
-partition's release register to the earliest pick  3         provisional
-of a released thread
-last member's ``bar.arrive`` picked to the first   14        provisional
-operation of a released thread at the east port
-credit sampled to operation at the port (credit-   4         fixed
-starved lane)
-writeback sampled to the earliest dependent        6         provisional
-operation at the port
-redirect to next operation, *C* (line not in the   8         provisional
-buffer, excluding wait and round trip)
-launch sampled to the first operation at the port  15        provisional
-(line not in the buffer, no wait, 5-cycle round
-trip)
-ring request's last word to response word 0        at most   provisional
-                                                   8 ring
-                                                   cycles
-=================================================  ========  ==================
-
-At the ports the testbench checks the barrier by order. No member's operation
-after its ``bar.wait`` may leave the port before every member's operation
-before its ``bar.arrive`` has left it, and a released thread's next operation
-must follow within the latency above once credits are free.
 
 Register ring
 =============
@@ -549,6 +526,73 @@ the cycle of its clear stays set. The counters are 32 bits and wrap. An event
 in the cycle in which its counter or figure is cleared may or may not be
 counted.
 
+Fixed latencies
+===============
+
+These latencies are those of the RTL, in ``clk`` cycles unless stated. A pick
+at edge *e* is the pick made in the cycle that starts at edge *e*, and its
+operation leaves the port at edge *e* + 4. The wait and the round trip are
+those of the section Fetch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Interval
+     - Cycles
+   * - credit sampled to the operation at the port (credit-starved lane)
+     - 4
+   * - writeback sampled to the earliest dependent operation at the port
+     - 6
+   * - writeback with the next PC sampled to the thread's next operation at
+       the port
+     - 9 (line in the buffer), 9 + wait + round trip (line not in the buffer)
+   * - launch sampled to the thread's request in the partition's west port
+       register (line not in the buffer)
+     - 3 + wait (5 when nothing competes)
+   * - launch sampled to the thread's first operation at the port (line not in
+       the buffer)
+     - 11 + wait + round trip, at least 18
+   * - fetch-buffer write of a demanded line to the thread's next operation at
+       the port
+     - 8
+   * - pick of ``bar.arrive`` to the arrival in the partition's west port
+       register
+     - 2
+   * - arrival in the partition's west port register to the arrival recorded
+       in the barrier unit
+     - 2
+   * - arrival recorded to the release in the top's release register, when it
+       completes the group
+     - 2
+   * - arrival in the partition's west port register to the release in the
+       top's release register, for a non-member
+     - 2
+   * - ring write of mask word 3 applied to the new mask and the releases of
+       removed members in the top's release register
+     - 2
+   * - top's release register to the partition's release register
+     - 1
+   * - partition's release register to the earliest pick of a released thread
+       that is in ``bar.wait``
+     - 3
+   * - last member's ``bar.arrive`` picked to the first operation of a
+       released thread at the port
+     - 14
+   * - edge that samples a ring request's last word to the edge at which
+       response word 0 leaves the port
+     - 5 ``ring_clk`` cycles (``func``)
+
+The latencies ending at the port assume that the lane is enabled, a credit is
+free and no other thread of the lane is ready. A commit that leaves every
+remaining member arrived releases the group two cycles after the new mask
+takes effect, as an arrival would.
+
+At the ports the testbench checks the barrier by order. No member's operation
+after its ``bar.wait`` may leave the port before every member's operation
+before its ``bar.arrive`` has left it, and a released thread's next operation
+must follow within the latencies above once credits are free.
+
 Reset at the ports
 ==================
 
@@ -559,8 +603,9 @@ release, depending on where the pin rises.
 ===================================  ===========================================
 Port                                 Accepts again (edges after the pin rises)
 ===================================  ===========================================
-``axi_awready``, ``axi_wready``,     rise at ``clk`` edge 5 or 6 (provisional)
-``launch_ready``
+``axi_awready``, ``launch_ready``    rise at ``clk`` edge 5 or 6
+``axi_wready``                       low until a burst's address has
+                                     transferred
 lane link (``credit``, ``wb_*``)     sampled from ``clk`` edge 6 or 7, before
                                      any operation can leave the port
 ring (``ring_in_*``)                 words sampled from ``ring_clk`` edge 6 are
@@ -576,45 +621,65 @@ before it.
 Where requests meet
 ===================
 
-=============================================  ================================
-Case                                           Outcome
-=============================================  ================================
-two partitions fetch the same line             one bank read, returned to both
-                                               (at once when the second
-                                               partition is not served by
-                                               another bank that cycle,
-                                               otherwise in its own phase)
-AXI write to a line that is being fetched      the fetch returns the old or
-                                               the new line, whole, in
-                                               free order
-AXI write to a line in a running thread's      the buffer keeps the old line
-fetch buffer                                   until the thread refetches it
-arrival in the cycle in which its group fires  the arrival is counted after
-                                               the fire, for the next round
-release and ``bar.wait`` of that thread in     the wait completes and the release
-one cycle                                      is never lost
-mask commit and arrival in one cycle           the arrival is judged against
-                                               the new mask
-mask commit and a fire of that group in one    the fire uses the old mask, and
-cycle                                          every thread with an arrival
-                                               naming the group gets exactly
-                                               one release
-launch of a slot that is not idle              ignored, LAUNCH_BUSY
-launch in the cycle in which the slot's exit   the launch is taken or flagged
-completes                                      LAUNCH_BUSY, in free order
-writeback for a register that is not busy      ignored, WB_NOT_BUSY
-duplicate arrival                              ignored, BAR_DUPLICATE, no
-                                               release
-arrival by a non-member                        ignored, BAR_NONMEMBER, release
-                                               to the thread
-ring access while the core is in reset         error response, no effect
-ring access in flight when the core reset      a normal response if the core
-starts or ends                                 handled it out of reset, else
-                                               an error response
-ring access in flight when the ring reset      no response, and a write is applied
-starts                                         whole or not at all
-clear of a counter, figure or error flag in    counters and figures may or may
-the cycle of its event                         not count it, but a flag stays set
-credit and pick in one cycle                   the credit can be spent in that
-                                               pick
-=============================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - two partitions fetch the same line
+     - one bank read, returned to both in the same cycle when the second
+       partition's return port is free, otherwise later (see below)
+   * - a partition's own phase and a read of a line that it waits for at
+       another bank, in one cycle
+     - the own phase takes the return port, and the other slot waits
+   * - reads of two lines that one partition waits for, at two banks in one
+       cycle
+     - the partition takes the line of the lower-numbered bank, and the other
+       slot waits
+   * - slot filled at the edge at which its bank reads the same line for
+       another partition
+     - not returned with that read
+   * - a slot that waits for any of these reasons
+     - served by a later read of its line or in its own phase, within the
+       9-cycle round trip
+   * - new request to a bank at the edge that writes the bank's previous line
+       into the fetch buffer
+     - accepted
+   * - AXI write to a line that is being fetched
+     - the fetch returns the store's line at the bank read, old or new and
+       whole, whichever the rotation orders first, and a thread never receives
+       the old line after the new one
+   * - AXI write to a line in a running thread's fetch buffer
+     - the buffer keeps the old line until the thread refetches it
+   * - arrival in the cycle in which its group fires
+     - the arrival is counted after the fire, for the next round
+   * - release and ``bar.wait`` of that thread in one cycle
+     - the wait completes and the release is never lost
+   * - mask commit and arrival in one cycle
+     - the arrival is judged against the new mask
+   * - mask commit and a fire of that group in one cycle
+     - the fire uses the old mask, and every thread with an arrival naming the
+       group gets exactly one release
+   * - launch of a slot that is not idle
+     - ignored, LAUNCH_BUSY
+   * - launch in the cycle in which the slot's exit completes
+     - the launch is taken or flagged LAUNCH_BUSY, in free order
+   * - writeback for a register that is not busy
+     - ignored, WB_NOT_BUSY
+   * - duplicate arrival, also when it names a group that does not hold the
+       thread
+     - ignored, BAR_DUPLICATE, no release
+   * - arrival by a non-member
+     - ignored, BAR_NONMEMBER, release to the thread
+   * - ring access while the core is in reset
+     - error response, no effect
+   * - ring access in flight when the core reset starts or ends
+     - a normal response if the core handled it out of reset, else an error
+       response
+   * - ring access in flight when the ring reset starts
+     - no response, and a write is applied whole or not at all
+   * - clear of a counter, figure or error flag in the cycle of its event
+     - counters and figures may or may not count it, but a flag stays set
+   * - credit and pick in one cycle
+     - the credit can be spent in that pick

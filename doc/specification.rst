@@ -131,13 +131,13 @@ Fetch round trip
 
 A thread's lines come from the kernel store through the crossbar. The fetch
 latency that the specification limits is the crossbar round trip, counted from
-the edge that launches the request from the partition's west port register to
-the edge that writes the line into the fetch buffer.
+the edge that loads the request into the partition's west port register to the
+edge that writes the line into the fetch buffer.
 
 ====  ========================================================================
 Edge  Event
 ====  ========================================================================
-0     the partition launches the request from its west port register
+0     the request is loaded into the partition's west port register
 1     the top captures it in the partition's pending slot for that bank
 2     the bank is allocated and the macros capture the address (earliest)
 3     the line is selected for the partition and registered in its return
@@ -149,21 +149,39 @@ Edge  Event
 The four banks are allocated together by a five-phase rotation. In cycle *t*
 bank *b* serves requester (*t* + *b*) mod 5, where requesters 0 to 3 are the
 partitions and requester 4 is the AXI write port. The four banks therefore
-serve four different requesters in every cycle, no partition ever receives two
-lines in one cycle, and a pending slot waits at most four cycles for its phase.
-The round trip is therefore 5 cycles when the slot's phase comes at once and
-9 in the worst case, which equals the limit.
+serve four different requesters in every cycle, and a pending slot waits at
+most four cycles for its phase. The round trip is 5 cycles when the slot's
+phase comes at once and 9 in the worst case, which equals the limit. A phase
+whose owner has nothing pending is left idle. It is never given to another
+requester, because the nine-cycle bound has been shown only for the fixed
+rotation.
 
-A bank read is also returned to every other partition that has a pending slot
-for the same line in that bank, when that partition is not being served by
-another bank in the same cycle. A phase whose owner has nothing pending is left
-idle. It is never given to another requester, because the nine-cycle bound has
-been shown only for the fixed rotation.
+A bank read is also returned to other partitions whose slot at that bank
+holds the same line, so one read can serve several partitions. Each partition
+has one return port and one fetch-buffer write port, so its port is allocated
+once per cycle. A phase owner with a pending slot at its bank takes its own
+port first. Coalesced returns are then granted in bank order from bank 0, each
+only if the partition's port is still free, and each grant takes the port. A
+partition that waits for lines being read at two banks in one cycle therefore
+receives the line of the lower-numbered bank, and no partition ever receives
+two lines in one cycle. A slot that is filled at the edge at which its bank
+reads the same line for another partition is not coalesced with that read,
+because the read was chosen from the slots of the cycle before. A slot that is
+passed over in any of these cases is served by a later read of its line or in
+its own phase, still within 9 cycles.
 
-Before edge 0 a thread's request can wait inside its partition, because the
-partition keeps at most one request outstanding per bank. This wait is a
-separate figure. It has no limit of its own, and the testbench reports it
-beside the round trip.
+A partition keeps at most one request outstanding per bank, and may send the
+next request to a bank at the edge at which it writes that bank's previous
+line into the fetch buffer. A thread's demand can therefore wait inside its
+partition before edge 0. This wait is a separate figure, counted from the edge
+at which the thread's state shows the missing line to edge 0. It is at least 2
+cycles, because fetch control arbitrates among registered demands. It has no
+limit of its own, and the testbench reports it beside the round trip.
+
+An AXI write and a fetch never use a bank in the same cycle. A fetched line is
+the store's value at the bank read, so a fetch of a line that is being
+rewritten returns the old or the new line, whole, whichever the rotation
+orders first.
 
 There is no register between a macro's output and the return register. The
 path from bank 0's upper macro to the return register of ``u_lane3`` (about
@@ -188,14 +206,16 @@ release. A release that reaches the thread before its wait is kept in a
 per-thread flag, so the wait then completes at once.
 
 An arrival from a thread that is not a member of the named group is ignored,
-flagged and answered with a release to that thread, so the thread is never
-left waiting. An arrival from a thread that already has one pending is a
-duplicate. It is ignored and flagged, and the first arrival's release still
-comes. A mask is written as four ring words into staging registers and takes
-effect as a whole, in one ``clk`` cycle, with the last word. A thread that the
-new mask removes from the group, and whose arrival named the group, has its
-arrival cleared and receives a release. The exact rules and the cycle timing
-are in the interface specification, section Barrier.
+flagged and answered with a release to that thread, so the thread is never left
+waiting. An arrival from a thread that already has one pending is a duplicate.
+It is ignored and flagged, and the first arrival's release still comes. An
+arrival that is both a duplicate and from a non-member counts as a duplicate,
+so it gets no release. A mask is written as four ring words into one staging
+register, which the eight groups share, and takes effect as a whole, in one
+``clk`` cycle, with the last word. A thread that the new mask removes from the
+group, and whose arrival named the group, has its arrival cleared and receives
+a release. The exact rules and the cycle timing are in the interface
+specification, sections Barrier and Fixed latencies.
 
 Thread life
 -----------
@@ -290,8 +310,8 @@ Minimum lengths
 =================  ============================================================
 Reset              Minimum time low at the pin
 =================  ============================================================
-``rst_n``          8 ``clk`` cycles and 3 ``ring_clk`` periods
-``ring_rst_n``     4 ``ring_clk`` periods and 6 ``clk`` cycles
+``rst_n``          the longer of 8 ``clk`` cycles and 3 ``ring_clk`` periods
+``ring_rst_n``     the longer of 4 ``ring_clk`` periods and 6 ``clk`` cycles
 =================  ============================================================
 
 In ``func`` the core reset's minimum is 30 ns and the ring reset's 40 ns, and
@@ -479,19 +499,39 @@ side (its register, its wire and buffer, and the clock skew between the two
 trees) and the rest for the partition's. The east ports pass through the top
 behind one port buffer, so the partition takes the top's own east budgets.
 
-===================================  =========  ===============  ==============
-Partition ports                      Mode       Input delay      Output delay
-===================================  =========  ===============  ==============
-west inputs (``fetch_rsp_*``,        ``func``   600 ps
-``bar_release``, ``launch_*``,
-``cfg_*``, ``stat_clear``)
-west outputs (``fetch_req_*``,       ``func``                    600 ps
-``bar_arrive_*``, ``stat_*``)
-``rst_n``                            ``func``   600 ps
-east outputs ``op_*``                ``func``                    470 ps
-east inputs ``credit``, ``wb_*``     ``func``   530 ps
-``scan_in``, ``scan_en``             ``shift``  600 ps
-===================================  =========  ===============  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Partition ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - west inputs (``fetch_rsp_*``, ``bar_release``, ``launch_*``, ``cfg_*``,
+       ``stat_clear``)
+     - ``func``
+     - 600 ps
+     -
+   * - west outputs (``fetch_req_*``, ``bar_arrive_*``, ``stat_*``)
+     - ``func``
+     -
+     - 600 ps
+   * - ``rst_n``
+     - ``func``
+     - 600 ps
+     -
+   * - east outputs ``op_*``
+     - ``func``
+     -
+     - 470 ps
+   * - east inputs ``credit``, ``wb_*``
+     - ``func``
+     - 530 ps
+     -
+   * - ``scan_in``, ``scan_en``
+     - ``shift``
+     - 600 ps
+     -
 
 The minimum delays are 0, and the budgets count from the mean clock arrival.
 After 35 ps of uncertainty the partition keeps 541 ps for its own part of a
@@ -535,7 +575,70 @@ top-level testbench is written from the interface specification. It drives
 kernel load, launch, lane credits and writebacks and the register ring, and
 models the lanes with a turnaround of 1. The partitions are tested where they
 stand, in the top's testbench, and the testbench reads nothing inside the
-design.
+design. The RTL's own assertions (for example one return per partition per
+cycle in the crossbar) fail any run in which they fire. Each unit arms them at
+the first reset that it sees, so that a run may start from a random state.
+
+Protocol checks
+---------------
+
+The fetch protocol, the crossbar and the barrier were model-checked in Murphi
+before their RTL was written. ``make model`` generates each verifier with
+Rumur, compiles it with ``-O2 -mcx16`` and runs it, outside CI. Idle fields
+are left undefined so that they do not multiply the states, and each model is
+cut down until it runs in less than five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 26 24 12
+
+   * - Model
+     - Size
+     - Checks
+     - Leaves out
+     - Result
+   * - ``fetch_barrier``, the messages, where a message that its receiver
+       does not expect is an error
+     - two partitions, two banks, three lines (0 and 2 in bank 0, 1 in
+       bank 1), three threads (two in partition 0), groups {0, 1} and
+       {1, 2} overlapping in thread 1
+     - a return matches an outstanding request of the same line, a fetched
+       line is one that the store held while the request was pending and is
+       never older than one the thread had, a group fires only on arrivals
+       naming it, one release per arrival, every thread can return to idle
+     - fetch and barrier traffic explored side by side rather than combined,
+       one AXI write (line 0), the staged mask words (a commit is one step),
+       duplicate arrivals, line replacement, the ring, lane enables and
+       picking
+     - 2,522,471 states, 113 s, no error
+   * - ``crossbar_pipeline``, one rule per clock edge
+     - four partitions with one slot per bank, the AXI port as requester 4,
+       every register of the round trip
+     - round trip from 5 to 9 cycles (both reached), a line written only for
+       an outstanding request of that line, never two lines to one partition
+       in one cycle
+     - requests to banks 2 and 3, more than four requests per run (each run
+       starts at phase 0), data values, the wait inside the partition
+     - 3,981,272 states, 98 s, no error
+
+The results are those of one run of each verifier on four threads. Both
+models were seen to fail on seeded faults (coalescing by bank instead of line,
+a fire that ignores the arrival's group, an exit that does not wait, a bank
+output register, a limit of 8 cycles), which are not kept.
+
+The crossbar model found that the plan's coalescing rule was wrong. The plan
+took a partition's return port as free whenever its own phase did not serve
+it, so two banks could both return a line to it in one cycle (case coalesce
+into one port, under Cases from the protocol models). The return port is now allocated once per cycle, phase
+owners first and then coalesced returns from bank 0, as the section Fetch
+round trip describes. Writing the models also settled the rules that a slot
+filled at the edge of a read of its line is not coalesced with that read, that
+a bank can be used again at the edge that writes its previous line, how the
+round trip is counted (edges 0 to 9), and that a fetched line is the store's
+value at the bank read. The message model confirmed that an exit must wait for
+the thread's own pending arrival, which the partition sets when it sends the
+arrival and clears only with the release, because an arrival can still be on
+its way to the barrier unit when the exit is decided.
 
 Testbench runs
 --------------
@@ -544,9 +647,8 @@ Testbench runs
 Run                         Covers
 ==========================  ==================================================
 ``workload``                eight ready threads on every lane, sustained
-                            throughput, all partitions hitting all banks, one
-                            return per partition per cycle, the figures below,
-                            activity for power
+                            throughput, all partitions hitting all banks, the
+                            figures below, activity for power
 ``single_thread``           one running thread on a lane, checked operation
                             by operation, no second pick before the following
                             instruction, redirect-to-operation times
@@ -559,7 +661,8 @@ Run                         Covers
                             8 when the lanes are idle
 ``kernel_load``             AXI bursts, SLVERR cases, B channel with
                             ``axi_bready`` low and high, a write to a line
-                            being fetched, coalesced reads
+                            being fetched, coalesced reads, the crossbar
+                            cases of the protocol models
 ``ring_access``             every register, error responses, back-to-back
                             accesses, a four-word mask write
 ``credits_branches``        credit-starved lanes (pick to operation), lane
@@ -579,6 +682,71 @@ Run                         Covers
 ==========================  ==================================================
 
 The twelve runs together take less than 40 seconds.
+
+Cases from the protocol models
+------------------------------
+
+Each trace that the models produced is a directed case of the run named. A
+request is counted at the edge that loads it into the partition's west port
+register, and its slot fills one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 30 14
+
+   * - Case
+     - Stimulus
+     - Expected
+     - Run
+   * - coalesce into one port
+     - Partitions 0 and 1 request lines 0 and 1, with their slots filled three
+       cycles before a phase-0 cycle. Partition 3 requests line 1 two edges
+       later and line 0 one edge after that.
+     - The phase-0 reads return line 0 to partition 3 but not line 1, which
+       follows in a later cycle. Both round trips are at most 9.
+     - ``kernel_load``
+   * - worst-case round trip
+     - Partition 0's slot for bank 0 fills at the start of a phase-1 cycle.
+     - The line is written 9 edges after edge 0, and
+       ``fetch_latency_cycles`` reaches 9.
+     - ``kernel_load``
+   * - same bank, different line
+     - Partition 0 requests line 2 and partition 1 line 0 (both bank 0), and
+       both are pending together.
+     - Each receives its own line.
+     - ``kernel_load``
+   * - AXI write during a fetch
+     - A line is rewritten while two partitions have it pending, with and
+       without coalescing.
+     - Each receives the old or the new line, and no thread receives the old
+       line after the new one.
+     - ``kernel_load``
+   * - overlapping groups and a commit
+     - Group 0 is {thread 0} and group 1 is {threads 0, 1, 2}. Thread 0
+       arrives naming group 1, with the commit of group 1 swept around the
+       arrival.
+     - Group 0 never fires on that arrival.
+     - ``barrier_mask_rewrite``
+   * - removed member
+     - A thread's arrival at group 0 is recorded, and a commit removes the
+       thread from group 0.
+     - The thread is released and its arrival cleared.
+     - ``barrier_mask_rewrite``
+   * - non-member arrival
+     - A thread arrives naming a group that does not hold it.
+     - The thread is released at once and BAR_NONMEMBER is set.
+     - ``barrier_overlap``
+   * - exit with an arrival in flight
+     - A thread arrives and exits in the next cycles, and is then relaunched
+       and arrives and waits again.
+     - The thread stays in EXITING until its release, and after the relaunch
+       no wait passes early.
+     - ``relaunch``
+   * - exit with a prefetch in flight
+     - A thread prefetches a line and exits at once, and is then relaunched.
+     - The thread stays in EXITING until the line is written, and the
+       relaunched thread never runs that line.
+     - ``relaunch``
 
 Figures
 -------
@@ -621,9 +789,6 @@ Other checks
 ==============================================  ================================
 Check                                           Covers
 ==============================================  ================================
-Murphi models (``make model``, outside CI)      fetch protocol and barrier
-                                                messages, crossbar pipeline
-                                                bound
 placed timing of the top                        macro to return register of
                                                 ``u_lane3`` at SS
 floorplan check in CI                           utilization, keep-outs, pin
