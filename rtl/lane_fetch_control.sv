@@ -187,7 +187,9 @@ module lane_fetch_control
 
   // checks
   // arm the checks once a reset has been seen
-  logic checks_armed;
+  // The initial value is for simulation only: it keeps the checks off from
+  // a random start until a reset acts, and nothing else reads the flag.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
