@@ -177,3 +177,6 @@ clean-lane:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/flow $(BUILD)/platform
+
+include ci.mk
+include signoff.mk

@@ -1,0 +1,116 @@
+# Continuous integration
+
+.PHONY: ci ci-function ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top
+
+# sign-off groups of the function checks at every landing
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# The three streams run side by side, each on CPUs of its own.
+CI_FUNCTION_CPUS ?= 0-5
+CI_FUNCTION_THREADS ?= 6
+CI_LANE_CPUS ?= 6-11
+CI_LANE_THREADS ?= 6
+CI_TOP_CPUS ?= 12-14
+CI_TOP_THREADS ?= 3
+
+CI_DIR := $(BUILD)/ci
+CI_LEVELS := sched_lane hailar_sched
+
+# Run one step: $(1) name, $(2) command, $(3) steps that must have passed
+# first. The step's output goes to its log, and its result to the results file.
+define run_step
+	@start=$$(date +%s); missing=""; \
+	for need in $(3); do grep -qx "$$need passed" $(STEP_DIR)/results || missing="$$missing $$need"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "$(1) failed" >> $(STEP_DIR)/results; \
+	  echo "$(STEP_TAG): $(1) FAILED, not run because$$missing did not pass"; \
+	else \
+	  echo "$(STEP_TAG): $(1) started"; \
+	  if ( $(2) ) > $(STEP_DIR)/$(1).log 2>&1 < /dev/null; then result=passed; else result=failed; fi; \
+	  echo "$(1) $$result" >> $(STEP_DIR)/results; \
+	  echo "$(STEP_TAG): $(1) $$result in $$(( $$(date +%s) - start )) s, log in $(STEP_DIR)/$(1).log"; \
+	  if [ $$result = failed ]; then tail -n 30 $(STEP_DIR)/$(1).log | sed 's/^/  | /'; fi; \
+	fi
+endef
+
+# Print every step's result in order and the closing count. A step with no
+# result did not run, which is a failure.
+define summarize_steps
+	@passed=0; failed=0; \
+	echo "$(STEP_TAG): summary"; \
+	for step in $(1); do \
+	  if grep -qx "$$step passed" $(STEP_DIR)/results; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  printf '  %-30s %s\n' $$step $$result; \
+	done; \
+	echo "$(STEP_TAG): $$(( $$(date +%s) - $$(cat $(STEP_DIR)/start) )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+ci: STEP_DIR = $(CI_DIR)
+ci: STEP_TAG = ci
+ci-function ci-lane ci-top: STEP_DIR = $(CI_DIR)
+ci-function ci-lane ci-top: STEP_TAG = ci
+
+CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
+	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
+	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
+	@echo "ci: $(words $(CI_STEPS)) steps, function checks $(CI_FUNCTION_CHECKS), logs in $(CI_DIR)"
+	$(call run_step,lock,signoff lock)
+	$(call run_step,platform,$(MAKE) --no-print-directory -j1 platform)
+	@$(MAKE) --no-print-directory -k -j3 ci-function ci-lane ci-top || true
+	$(call summarize_steps,$(CI_STEPS))
+
+# function checks of both levels
+CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) \
+	--out $(BUILD)/signoff/ci-$(1) -j $(CI_FUNCTION_THREADS)
+ci-function:
+	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane))
+	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched))
+
+# partition through global placement, its checks, equivalence and early sign-off
+# Each step makes its targets with -j1, because the flow's stage goals must
+# run in order and would otherwise take the streams' job slots.
+CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
+ci-lane:
+	$(call run_step,synth-lane,$(CI_LANE_MAKE) synth-lane,platform)
+	$(call run_step,floorplan-lane,$(CI_LANE_MAKE) floorplan-lane,synth-lane)
+	$(call run_step,place-lane,$(CI_LANE_MAKE) place-lane,floorplan-lane)
+	$(call run_step,placed-checks-lane,$(CI_LANE_MAKE) placed-checks-lane,place-lane)
+	$(call run_step,timing-lane,$(CI_LANE_MAKE) timing-lane,place-lane)
+	$(call run_step,equiv-lane,$(CI_LANE_MAKE) equiv-lane,timing-lane)
+	$(call run_step,early-sched_lane,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane.toml \
+	  --early $(LANE_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane-early -j $(CI_LANE_THREADS),timing-lane)
+	$(call run_step,check-floorplan-partition,$(CI_LANE_MAKE) check-floorplan-partition,place-lane)
+	$(call run_step,slvt-lane,$(CI_LANE_MAKE) slvt-lane,timing-lane)
+
+# The top is not placed in CI, so its early sign-off reads the synthesized netlist.
+ci-top:
+	$(call run_step,synth-top,$(MAKE) --no-print-directory -j1 TOP_CPUS=$(CI_TOP_CPUS) NUM_CORES=$(CI_TOP_THREADS) synth-top,platform)
+	$(call run_step,early-hailar_sched,taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched.toml \
+	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched-early -j $(CI_TOP_THREADS),synth-top)
+
+# placed checks of the partition in every mode and in the layout's constraints
+LANE_PLACED_SDCS := constraints/sched_lane_func.sdc constraints/sched_lane_shift.sdc constraints/sched_lane_flow.sdc
+placed-checks-lane:
+	@failed=0; \
+	for sdc in $(LANE_PLACED_SDCS); do \
+	  PLACED_DB=$(LANE_RESULTS)/3_place.odb PLACED_SDC=$$sdc PLACED_LIBS="$(LANE_SLOW_LIBS)" \
+	    taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/common/placed_checks.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# floorplan and scan targets, one level at a time
+check-floorplan-partition:
+	@test -f $(LANE_PLACED) || { echo "check_floorplan: FAIL, no placed database $(LANE_PLACED)"; exit 1; }
+	CHECK_LEVEL=partition CHECK_DB=$(LANE_PLACED) CHECK_CONFIG=flow/sched_lane/config.mk \
+	  taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/check_floorplan.tcl
+
+check-floorplan-top:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "check_floorplan: FAIL, no placed database $(TOP_RESULTS)/3_place.odb"; exit 1; }
+	CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(TOP_FLOW)/config.mk \
+	  taskset -c $(TOP_CPUS) $(PNR_TCL_CMD) flow/check_floorplan.tcl

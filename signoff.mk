@@ -1,0 +1,138 @@
+# Sign-off of both levels
+
+.PHONY: signoff scan-lane scan-top reset-x flat-timing-top clocks-lane clocks-top slvt-final-lane slvt-final-top
+
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_THREADS ?= 8
+CHECKS_DIR := $(BUILD)/checks
+
+# The top reads the partition's views of its routed database.
+SIGNOFF_ABSTRACT_SOURCE ?= 5_route
+
+signoff: STEP_DIR = $(CHECKS_DIR)/signoff
+signoff: STEP_TAG = signoff
+
+SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top
+SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched
+SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
+	check-floorplan-partition check-floorplan-top clocks-lane clocks-top
+
+# Each step is a make of its own, so that the top's targets see the
+# partition views that the steps before them wrote.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) \
+	NUM_CORES=$(SIGNOFF_THREADS) LANE_ABSTRACT_SOURCE=$(SIGNOFF_ABSTRACT_SOURCE)
+
+# Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
+signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) | tee $(STEP_DIR)/$(1).verdict \
+	&& tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
+
+signoff:
+	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
+	@echo "signoff: building both levels to GDS, logs in $(STEP_DIR)"
+
+	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
+	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
+	$(call run_step,synth-top,$(SIGNOFF_MAKE) synth-top,abstract-lane)
+	$(call run_step,floorplan-top,$(SIGNOFF_MAKE) floorplan-top,synth-top)
+	$(call run_step,place-top,$(SIGNOFF_MAKE) place-top,floorplan-top)
+	$(call run_step,cts-top,$(SIGNOFF_MAKE) cts-top,place-top)
+	$(call run_step,route-top,$(SIGNOFF_MAKE) route-top,cts-top)
+	$(call run_step,final-top,$(SIGNOFF_MAKE) final-top,route-top)
+
+	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
+	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top)
+
+	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
+	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
+	$(call run_step,reset-x,$(SIGNOFF_MAKE) reset-x)
+	$(call run_step,flat-timing-top,$(SIGNOFF_MAKE) flat-timing-top,final-lane final-top)
+	$(call run_step,slvt-final-lane,$(SIGNOFF_MAKE) slvt-final-lane,final-lane)
+	$(call run_step,slvt-final-top,$(SIGNOFF_MAKE) slvt-final-top,final-top)
+	$(call run_step,check-floorplan-partition,$(SIGNOFF_MAKE) check-floorplan-partition,final-lane)
+	$(call run_step,check-floorplan-top,$(SIGNOFF_MAKE) check-floorplan-top,final-top)
+	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
+	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
+	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
+
+# routed netlists, parasitics and scan reports of both levels
+LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
+LANE_FINAL_SPEF := $(LANE_RESULTS)/6_final.spef
+LANE_SCAN_REPORT := $(LANE_REPORTS)/scan_chains.tsv
+TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
+TOP_FINAL_SPEF := $(TOP_RESULTS)/6_final.spef
+TOP_SCAN_REPORT := $(TOP_REPORTS)/scan_chains.tsv
+TOP_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+
+# cell models in every flavour, from the platform copy
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+$(CELL_MODELS): tests/cell_models.sh $(PLATFORM_STAMP)
+	tests/cell_models.sh $(PLATFORM_COPY)/verilog/stdcell $@
+
+# Shift through every chain. The partition has chains 0 to 3, and the top
+# gives partition N the ports 4N to 4N+3 and keeps 16 to 20 for its own.
+LANE_SCAN_PORTS := 4
+TOP_SCAN_PORTS := 21
+scan_run = SIM_CMD="$(SIM_CMD)" SIM_RUN=tools/simulate.sh SCAN_CELL_MODELS=$(CELL_MODELS) \
+	taskset -c $(SIGNOFF_CPUS) tests/scan_shift.sh
+
+scan-lane: $(CELL_MODELS)
+	SCAN_TOP=sched_lane SCAN_NETLISTS=$(LANE_FINAL_NETLIST) SCAN_MODELS=sim/macros/fakeregfile_64x64.sv \
+	  SCAN_TABLES="0:$(LANE_SCAN_REPORT)" SCAN_PORT_COUNT=$(LANE_SCAN_PORTS) SCAN_OUT=$(CHECKS_DIR)/scan_lane \
+	  $(scan_run)
+
+scan-top: $(CELL_MODELS)
+	SCAN_TOP=hailar_sched SCAN_NETLISTS="$(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
+	  SCAN_MODELS="sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_64x64.sv" \
+	  SCAN_TABLES="0:$(LANE_SCAN_REPORT) 4:$(LANE_SCAN_REPORT) 8:$(LANE_SCAN_REPORT) 12:$(LANE_SCAN_REPORT) 0:$(TOP_SCAN_REPORT)" \
+	  SCAN_PORT_COUNT=$(TOP_SCAN_PORTS) SCAN_RING_CLOCK=1 SCAN_OUT=$(CHECKS_DIR)/scan_top \
+	  $(scan_run)
+
+# control outputs after reset, on the RTL in four states
+RESET_X_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hailar_sched.json"))["files"]))') \
+	sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_64x64.sv tests/reset_x_tb.sv
+reset-x:
+	@rm -rf $(CHECKS_DIR)/reset_x
+	SIM_CMD="$(SIM_CMD)" SIM_TOP=reset_x_tb SIM_FILES="$(RESET_X_FILES)" SIM_LOG=$(CHECKS_DIR)/reset_x/reset_x.log \
+	  taskset -c $(SIGNOFF_CPUS) tools/simulate.sh
+	@grep -q '^reset_x: PASS' $(CHECKS_DIR)/reset_x/reset_x.log || { echo "reset_x: no pass line in the log"; exit 1; }
+
+# flat timing of the top with the four routed partitions, each mode at both corners
+FLAT_SLOW_LIBS = $(ASAP7_SLOW_CELL_LIBS) $(call asap7_macro_lib,fakeram_256x64,slow) $(call asap7_macro_lib,fakeregfile_64x64,slow)
+FLAT_FAST_LIBS = $(ASAP7_FAST_CELL_LIBS) $(call asap7_macro_lib,fakeram_256x64,fast) $(call asap7_macro_lib,fakeregfile_64x64,fast)
+flat_top = FLAT_NAME=$(1)_$(2) FLAT_LIBS="$(3)" FLAT_TOP=hailar_sched FLAT_SDC=constraints/hailar_sched_$(1).sdc \
+	FLAT_NETLISTS="$(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+	FLAT_BLOCK_SPEF=$(LANE_FINAL_SPEF) FLAT_BLOCK_INSTANCES="$(TOP_INSTANCES)"
+flat_lane = FLAT_NAME=$(1)_$(2) FLAT_LIBS="$(3)" FLAT_TOP=sched_lane FLAT_SDC=constraints/sched_lane_$(1).sdc \
+	FLAT_NETLISTS=$(LANE_FINAL_NETLIST) FLAT_TOP_SPEF=$(LANE_FINAL_SPEF) FLAT_BLOCK_SPEF= FLAT_BLOCK_INSTANCES=
+flat_script = taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/$(1).tcl || failed=1;
+
+flat-timing-top:
+	@failed=0; export FLAT_OUT=$(CHECKS_DIR)/flat_timing; \
+	$(call flat_top,func,SS,$(FLAT_SLOW_LIBS)) $(call flat_script,flat_timing) \
+	$(call flat_top,func,FF,$(FLAT_FAST_LIBS)) $(call flat_script,flat_timing) \
+	$(call flat_top,shift,SS,$(FLAT_SLOW_LIBS)) $(call flat_script,flat_timing) \
+	$(call flat_top,shift,FF,$(FLAT_FAST_LIBS)) $(call flat_script,flat_timing) \
+	exit $$failed
+
+# Clock insertion delay and skew of each level at both corners. A block's
+# mean insertion delay must lie within 5% of the period of the top's, the
+# tolerance that sign-off gives port registers around the mean arrival on ASAP7.
+CLOCK_LEVEL_PCT := 5
+clocks-lane:
+	@failed=0; export FLAT_OUT=$(CHECKS_DIR)/clocks_lane CLOCK_LEVEL_PCT=$(CLOCK_LEVEL_PCT); \
+	$(call flat_lane,func,SS,$(FLAT_SLOW_LIBS)) $(call flat_script,clock_tree) \
+	$(call flat_lane,func,FF,$(FLAT_FAST_LIBS)) $(call flat_script,clock_tree) \
+	exit $$failed
+
+clocks-top:
+	@failed=0; export FLAT_OUT=$(CHECKS_DIR)/clocks_top CLOCK_LEVEL_PCT=$(CLOCK_LEVEL_PCT); \
+	$(call flat_top,func,SS,$(FLAT_SLOW_LIBS)) $(call flat_script,clock_tree) \
+	$(call flat_top,func,FF,$(FLAT_FAST_LIBS)) $(call flat_script,clock_tree) \
+	exit $$failed
+
+# SLVT share of each level's routed netlist
+slvt-final-lane:
+	flow/common/vt_share.sh $(LANE_FINAL_NETLIST) 25
+
+slvt-final-top:
+	flow/common/vt_share.sh $(TOP_FINAL_NETLIST) 25
