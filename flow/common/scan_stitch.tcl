@@ -198,3 +198,6 @@ close $report
 if {[dict size $flops]} {
   utl::error FLW 937 "scan: no chains given for the flops on [dict keys $flops]"
 }
+
+# Join the port buffers' supply pins to the grid's nets
+global_connect

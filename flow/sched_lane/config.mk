@@ -34,6 +34,12 @@ export PRE_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# The macro step draws soft blockages of this halo around the placed macros
+# too. The platform's 10 um would keep cells off a wide band east of the
+# column, so it is held to the row halo.
+export MACRO_PLACE_HALO = 1.08 1.08
+
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -23,8 +23,8 @@ set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
-# Keep a strip of rows west of the column for the west port registers. It
-# must stay wider than the tap distance, or its rows get no taps.
+# Keep a strip west of the column, in which the west pins' wires run to the
+# channels.
 set strip [expr {$::env(LANE_WEST_STRIP)}]
 set x [expr {$core_left + round($strip / 0.216) * 0.216}]
 if {$x + $macro_width > $core_left + $core_width / 3.0} {
@@ -47,3 +47,29 @@ foreach inst $macros {
   incr slot
 }
 puts [format "macros: west strip %.2f um, channels %.2f um" [expr {$x - $core_left}] $channel]
+
+# Clear the strip's rows beside the column, so that it stays a wiring
+# channel. Logic placed there sends its nets east through the column's
+# channels, which hold only about 340 tracks.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set column_bottom [expr {[[[lindex $macros 0] getBBox] yMin] - round($halo_y * $dbu)}]
+set column_top [expr {[[[lindex $macros end] getBBox] yMax] + round($halo_y * $dbu)}]
+set column_right [expr {[[[lindex $macros 0] getBBox] xMax] + round($halo_x * $dbu)}]
+set cleared 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $column_bottom || [$box yMin] >= $column_top || [$box xMin] >= $column_right} continue
+  set site [$row getSite]
+  set width [$site getWidth]
+  set skip [expr {int(ceil(double($column_right - [$box xMin]) / $width))}]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set count [expr {[$row getSiteCount] - $skip}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$origin_x + $skip * $width}] $origin_y $orient HORIZONTAL \
+    $count $width
+  incr cleared
+}
+puts [format "macros: cleared %d strip rows from x %.2f to %.2f um" $cleared $core_left [expr {double($column_right) / $dbu}]]

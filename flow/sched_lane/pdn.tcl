@@ -17,9 +17,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the fetch-buffer macros' M4 supply bars to the core's M5 straps,
-# which pass over them
+# Strap the fetch-buffer macros on M5 every 1.8 um, a third of the core
+# pitch, so that each M4 supply bar meets five straps of its rail. The
+# core's two strap pairs alone left 1.1% of static drop at the macros.
 define_pdn_grid -name fetch_buffer -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid fetch_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid fetch_buffer -layers {M4 M5}
-
+add_pdn_connect -grid fetch_buffer -layers {M5 M6}
