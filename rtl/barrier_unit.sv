@@ -76,8 +76,15 @@ module barrier_unit
       commit_group <= 3'd0;
     end else begin
       commit <= mask_write & (mask_index[1:0] == 2'd3);
+      // Write each staging word at a constant offset: a variable part-select
+      // base here reaches the mutant build as a negative index that its
+      // simulator misreads.
+      for (int word = 0; word < LANES; word++) begin
+        if (mask_write && mask_index[1:0] == word[1:0]) begin
+          staging[word*THREADS +: THREADS] <= mask_data[THREADS-1:0];
+        end
+      end
       if (mask_write) begin
-        staging[mask_index[1:0]*THREADS +: THREADS] <= mask_data[THREADS-1:0];
         commit_group <= mask_index[4:2];
       end
     end
