@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; the RTL declares the ports only"
+
+[[coverage.exclude]]
+module = "lane_thread_table"
+text = ["default: begin"]
+reason = "the thread state register holds only the six codes that reset and the transitions write, so codes 6 and 7 never occur"

@@ -266,7 +266,7 @@ package hailar_isa_pkg;
         if (f3 == 3'd0) begin
           if (instr == 32'h00000073 || instr == 32'h00100073) begin
             d.op_class = CLASS_SYSTEM;
-            d.imm = sext({20'b0, csr}, 12);
+            d.imm = {20'b0, csr};
           end
         end else if (f3 != 3'd4) begin
           if (csr >= CSR_ARRIVE && csr <= CSR_EXIT) begin
@@ -284,7 +284,7 @@ package hailar_isa_pkg;
             d.rd = instr[11:7];
             d.rs1 = instr[19:15];
             d.reads_rs1 = !f3[2];
-            d.imm = sext({20'b0, csr}, 12);
+            d.imm = {20'b0, csr};
           end
         end
       end

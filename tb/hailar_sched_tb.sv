@@ -12,7 +12,10 @@ module hailar_sched_tb;
   // timing of the lane model and the specification's fixed figures
   localparam int RESET_NS = 40;
   localparam int PICK_TO_OP = 4;
-  localparam int REDIRECT_C = 8;
+  // writeback with the next PC to the next operation, line in the buffer; a miss adds wait and round trip
+  localparam int REDIRECT_C = 9;
+  localparam int LAUNCH_C = 11;
+  localparam int LONE_WAIT = 2;
   localparam int RING_RESPONSE_LIMIT = 8;
   localparam int RING_TIMEOUT = 40;
 
@@ -251,6 +254,7 @@ module hailar_sched_tb;
   longint ops_total = 0;
   bit credit_hold[LANES];
   bit credit_single[LANES];
+  bit wb_hold[LANES];
   bit lane_idle[LANES];
   bit lane_gate[LANES];
   longint lane_gate_from[LANES];
@@ -270,7 +274,14 @@ module hailar_sched_tb;
   int pick_to_op_samples = 0;
   longint redirect_sample[LANES*THREADS];
   bit redirect_far[LANES*THREADS];
+  bit redirect_near[LANES*THREADS];
   int unsigned far_targets[$];
+  int unsigned near_targets[$];
+  int redirect_near_samples = 0;
+  bit measure_launch = 1'b0;
+  bit launch_pending[LANES*THREADS];
+  longint launch_edge[LANES*THREADS];
+  int launch_excess_worst[LANES];
   int redirect_excess_worst = -1000;
   int redirect_far_samples = 0;
   longint thread_op_cycle[LANES*THREADS];
@@ -278,6 +289,11 @@ module hailar_sched_tb;
 
   function automatic bit is_far_target(int unsigned pc_word);
     foreach (far_targets[i]) if (far_targets[i] == pc_word) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit is_near_target(int unsigned pc_word);
+    foreach (near_targets[i]) if (near_targets[i] == pc_word) return 1;
     return 0;
   endfunction
 
@@ -292,6 +308,7 @@ module hailar_sched_tb;
       ops_counted[l] = 0;
       credit_hold[l] = 0;
       credit_single[l] = 0;
+      wb_hold[l] = 0;
       lane_idle[l] = 1;
       lane_gate[l] = 0;
       measure_pick[l] = 0;
@@ -306,6 +323,8 @@ module hailar_sched_tb;
     holds.delete();
     for (int i = 0; i < LANES*THREADS; i++) begin
       redirect_far[i] = 0;
+      redirect_near[i] = 0;
+      launch_pending[i] = 0;
       thread_op_cycle[i] = 0;
     end
   endfunction
@@ -371,6 +390,22 @@ module hailar_sched_tb;
                l, op_thread[l], op_pc[l] * 4, cycle - redirect_sample[gid]);
       redirect_far[gid] = 0;
     end
+    if (launch_pending[gid]) begin
+      int excess;
+      excess = int'(cycle - launch_edge[gid]) - LAUNCH_C;
+      launch_pending[gid] = 0;
+      if (excess < LONE_WAIT + 5)
+        fail($sformatf("lane %0d thread %0d: first operation %0d cycles after the launch, expected at least %0d",
+                       l, op_thread[l], excess + LAUNCH_C, LAUNCH_C + LONE_WAIT + 5));
+      if (excess > launch_excess_worst[l]) launch_excess_worst[l] = excess;
+    end
+    if (redirect_near[gid]) begin
+      redirect_near_samples++;
+      if (cycle - redirect_sample[gid] != REDIRECT_C)
+        fail($sformatf("lane %0d thread %0d: redirect to pc 0x%04x in the buffer, next operation %0d cycles after the writeback, expected %0d",
+                       l, op_thread[l], op_pc[l] * 4, cycle - redirect_sample[gid], REDIRECT_C));
+      redirect_near[gid] = 0;
+    end
     thread_op_cycle[gid] = cycle;
     thread_op_pc[gid] = op_pc[l];
 
@@ -421,6 +456,7 @@ module hailar_sched_tb;
       bogus_wb_pending[l] = 0;
       return;
     end
+    if (wb_hold[l]) return;
     pick = -1;
     for (int i = 0; i < wb_queue[l].size(); i++) begin
       if (!wb_queue[l][i].held && wb_queue[l][i].due <= cycle) begin
@@ -442,6 +478,10 @@ module hailar_sched_tb;
       gid = l * THREADS + p.thread;
       if (p.pc_valid && is_far_target(p.pc)) begin
         redirect_far[gid] = 1;
+        redirect_sample[gid] = cycle + 1;
+      end
+      if (p.pc_valid && is_near_target(p.pc)) begin
+        redirect_near[gid] = 1;
         redirect_sample[gid] = cycle + 1;
       end
     end
@@ -561,8 +601,26 @@ module hailar_sched_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // tell whether now lies close to a rising edge
+  function automatic bit near_rising_edge(real period_ns, real first_ns);
+    real phase;
+    phase = $realtime - first_ns;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    return phase < 0.05 || phase > period_ns - 0.05;
+  endfunction
+
+  // Reset pins and the inputs that the bench clears with them move only away from a rising edge, because the AXI
+  // capture flops sit on gated clocks and would race with a change at the edge.
+  task automatic off_edges();
+    repeat (4) begin
+      if (near_rising_edge(clk_period_ns, clk_period_ns / 2.0)
+          || near_rising_edge(ring_period_ns, ring_phase_ns + ring_period_ns / 2.0)) #(0.1);
+    end
+  endtask
+
   // resets at the specification's minimum length
   task automatic core_reset_pulse(int length_ns = RESET_NS);
+    off_edges();
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
     core_live = 1'b0;
@@ -570,6 +628,7 @@ module hailar_sched_tb;
     lanes_reset();
     model.reset_core();
     #(length_ns);
+    off_edges();
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
   endtask
@@ -581,10 +640,12 @@ module hailar_sched_tb;
   endtask
 
   task automatic ring_reset_pulse(int length_ns = RESET_NS);
+    off_edges();
     ring_rst_n = 1'b0;
     ring_fall_cycle = ring_cycle;
     ring_abandon();
     #(length_ns);
+    off_edges();
     ring_rst_n = 1'b1;
     ring_rise_cycle = ring_cycle;
   endtask
@@ -610,6 +671,10 @@ module hailar_sched_tb;
     if (expect_accept) begin
       model.launch(l, t, pc_word, cycle + 1);
       lane_idle[l] = 1'b0;
+      if (measure_launch) begin
+        launch_pending[l * THREADS + t] = 1'b1;
+        launch_edge[l * THREADS + t] = cycle + 1;
+      end
     end else begin
       model.expected_errors[ERR_LAUNCH_BUSY] = 1'b1;
     end
@@ -961,6 +1026,8 @@ module hailar_sched_tb;
   localparam int LINE_LOOPS = 320;
   localparam int LINE_SCRATCH = 512;
   localparam int LINE_LONG = 768;
+  localparam int LINE_NEAR = 544;
+  localparam int LINE_BUSY = 552;
 
   // barrier program steps
   localparam int STEP_WORK = 1;
@@ -1066,6 +1133,36 @@ module hailar_sched_tb;
     p[102] = asm_jalr(0, 21, (40 - 101) * 4);
     p[200] = asm_addi(27, 0, 2);
     p[201] = asm_csrrwi(5, CSR_EXIT, 0);
+    return p;
+  endfunction
+
+  // jumps to the next line, which the prefetch has brought in, and within that line
+  function automatic words_t kernel_near();
+    words_t p;
+    p.push_back(asm_addi(1, 0, 1));
+    p.push_back(asm_addi(2, 0, 2));
+    p.push_back(asm_addi(3, 0, 3));
+    p.push_back(asm_jal(0, 4));
+    p.push_back(asm_addi(4, 0, 4));
+    p.push_back(asm_jal(0, 8));
+    p.push_back(asm_addi(5, 0, 5));
+    p.push_back(asm_addi(6, 0, 6));
+    p.push_back(asm_exit());
+    return p;
+  endfunction
+
+  // a load into every register, then operations that read none of them
+  function automatic words_t kernel_all_busy();
+    words_t p;
+    for (int r = 1; r < 32; r++) p.push_back(asm_lw(r, 0, 4 * r));
+
+    // register fields that hold immediate bits name x31 here
+    p.push_back(asm_lui(0, 32'h01ff8000));
+    p.push_back(asm_addi(0, 0, 31));
+    p.push_back(asm_sw(0, 0, 31));
+    p.push_back(asm_fence());
+    p.push_back(asm_nop());
+    p.push_back(asm_exit());
     return p;
   endfunction
 
@@ -1217,9 +1314,67 @@ module hailar_sched_tb;
     read_fetch_figures(rtt, waited, lane_sum);
     for (int l = 0; l < LANES; l++) begin
       if (lanes_mask[l] && excess[l] > lane_sum[l])
-        fail($sformatf("lane %0d: a far redirect took %0d cycles beyond C, more than the figures' %0d", l, excess[l], lane_sum[l]));
+        fail($sformatf("lane %0d: a far redirect took %0d cycles beyond the fixed %0d, more than the figures' %0d",
+                       l, excess[l], REDIRECT_C, lane_sum[l]));
     end
     far_targets.delete();
+  endtask
+
+  // each slot alone on its lane: launch timing, then redirects to lines in the buffer
+  task automatic run_lone_threads();
+    int unsigned start;
+    logic [31:0] value;
+    start = LINE_NEAR * 4;
+    load_program(LINE_NEAR, kernel_near());
+    near_targets.delete();
+    near_targets.push_back(start + 4);
+    near_targets.push_back(start + 7);
+    redirect_near_samples = 0;
+    for (int l = 0; l < LANES; l++) ring_write('h38 + l, 0);
+    measure_launch = 1'b1;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        launch_excess_worst[l] = -1000;
+        hold_at(l, t, start + 3);
+        hold_at(l, t, start + 5);
+        launch(l, t, start);
+      end
+
+      // hold each jump long enough for the prefetch to land
+      for (int l = 0; l < LANES; l++) wait_held(l, t, start + 3);
+      repeat (40) @(negedge clk);
+      for (int l = 0; l < LANES; l++) release_hold(l, t, start + 3);
+      for (int l = 0; l < LANES; l++) wait_held(l, t, start + 5);
+      repeat (20) @(negedge clk);
+      for (int l = 0; l < LANES; l++) release_hold(l, t, start + 5);
+      wait_settled(2000, $sformatf("lone thread %0d", t));
+
+      // the launch was the only demand and found its bank free, so it waited exactly 2
+      for (int l = 0; l < LANES; l++) begin
+        ring_read('h38 + l, value);
+        if (value[15:8] != LONE_WAIT)
+          fail($sformatf("lane %0d thread %0d: wait figure %0d after a lone launch, expected %0d", l, t, value[15:8], LONE_WAIT));
+        if (value[7:0] < 5 || value[7:0] > 9)
+          fail($sformatf("lane %0d thread %0d: round trip figure %0d after a lone launch", l, t, value[7:0]));
+        if (launch_excess_worst[l] > value[7:0] + value[15:8])
+          fail($sformatf("lane %0d thread %0d: launch took %0d cycles beyond the fixed %0d, more than the figures' %0d",
+                         l, t, launch_excess_worst[l], LAUNCH_C, value[7:0] + value[15:8]));
+        ring_write('h38 + l, 0);
+      end
+    end
+    measure_launch = 1'b0;
+    if (redirect_near_samples != 2 * LANES * THREADS)
+      fail($sformatf("%0d redirects into the buffer measured, expected %0d", redirect_near_samples, 2 * LANES * THREADS));
+    $display("  %0d lone launches and %0d redirects into the buffer checked", LANES * THREADS, redirect_near_samples);
+    near_targets.delete();
+  endtask
+
+  // every slot of every lane must be idle again and take a launch
+  task automatic launch_every_slot(int unsigned pc_word, string what);
+    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) launch(l, t, pc_word);
+    end
+    wait_settled(20000, what);
   endtask
 
   // runs
@@ -1259,6 +1414,10 @@ module hailar_sched_tb;
     $display("workload: far redirects, one thread per lane");
     run_single_threads(4'hf, 'h340);
     read_fetch_figures(rtt, waited, lane_sum);
+
+    $display("workload: every slot idle again");
+    load_program(LINE_STRAIGHT, kernel_straight(6));
+    launch_every_slot(LINE_STRAIGHT * 4, "workload slot sweep");
     check_issue_counts("workload");
     check_errors("workload");
 
@@ -1275,6 +1434,8 @@ module hailar_sched_tb;
   task automatic test_single_thread();
     $display("single_thread: one thread per lane, operation by operation");
     run_single_threads(4'hf);
+    $display("single_thread: each slot alone, launch and redirects to lines in the buffer");
+    run_lone_threads();
     check_issue_counts("single_thread");
     check_errors("single_thread");
   endtask
@@ -1515,6 +1676,11 @@ module hailar_sched_tb;
       wait_settled(2000, "credit count");
     end
     check_issue_counts("barrier_loops credit count");
+
+    $display("barrier_loops: every slot idle again");
+    launch_every_slot(LINE_STRAIGHT * 4, "barrier_loops slot sweep");
+    check_issue_counts("barrier_loops slot sweep");
+    check_errors("barrier_loops slot sweep");
   endtask
 
   // straight code whose immediates tell the versions apart
@@ -1647,19 +1813,22 @@ module hailar_sched_tb;
     ring_expect(4*6 + 1, 32'h22222222, "committed word 1");
     ring_expect(4*6 + 2, 32'h44444444, "committed word 2");
     ring_expect(4*6 + 3, 32'h88888888, "committed word 3");
-    ring_write(4*6 + 1, 32'h0000ffff);
-    ring_write(4*6 + 3, 32'h88888888);
-    model.commit_mask(6, '{32'h11111111, 32'h0000ffff, 32'h44444444, 32'h88888888});
+
+    // commit one group and leave its neighbours alone
+    words = '{32'h11111111, 32'h0000ffff, 32'h44444444, 32'h88888888};
+    write_mask(6, words);
     ring_expect(4*6 + 1, 32'h0000ffff, "single word change");
-    ring_expect(4*6 + 0, 32'h11111111, "staging word kept after a commit");
+    ring_expect(4*6 + 0, 32'h11111111, "unchanged word rewritten");
     for (int w = 0; w < LANES; w++) words[w] = 32'h01010101 << w;
     write_mask(5, words);
-    ring_write(4*6 + 2, 32'h00ff0000);
-    ring_write(4*6 + 3, 32'h88888888);
-    model.commit_mask(6, '{32'h11111111, 32'h0000ffff, 32'h00ff0000, 32'h88888888});
-    ring_expect(4*6 + 0, 32'h11111111, "group 6 word 0 after writes to group 5");
-    ring_expect(4*6 + 1, 32'h0000ffff, "group 6 word 1 after writes to group 5");
-    ring_expect(4*6 + 2, 32'h00ff0000, "group 6 word 2 after writes to group 5");
+    ring_expect(4*6 + 0, 32'h11111111, "group 6 word 0 after a commit of group 5");
+    ring_expect(4*6 + 1, 32'h0000ffff, "group 6 word 1 after a commit of group 5");
+    ring_expect(4*6 + 2, 32'h44444444, "group 6 word 2 after a commit of group 5");
+    ring_expect(4*6 + 3, 32'h88888888, "group 6 word 3 after a commit of group 5");
+    words = '{32'h11111111, 32'h0000ffff, 32'h00ff0000, 32'h88888888};
+    write_mask(6, words);
+    ring_expect(4*6 + 2, 32'h00ff0000, "group 6 word 2 rewritten");
+    for (int w = 0; w < LANES; w++) ring_expect(4*5 + w, 32'h01010101 << w, "group 5 after a commit of group 6");
 
     $display("ring_access: every mask word, back to back");
     for (int g = 0; g < GROUPS; g++) begin
@@ -1678,7 +1847,11 @@ module hailar_sched_tb;
     for (int t = 0; t < 4; t++) begin
       for (int l = 0; l < LANES; l++) launch(l, t, LINE_WORKLOAD * 4);
     end
-    repeat (200) @(negedge clk);
+
+    // clear the fetch figures while lines are being filled
+    for (int k = 0; k < 2; k++) begin
+      for (int l = 0; l < LANES; l++) ring_write('h38 + l, 0);
+    end
     ring_write('h20, 32'hd);
     lane_gate_from[1] = cycle + 8;
     lane_gate[1] = 1'b1;
@@ -1739,6 +1912,7 @@ module hailar_sched_tb;
     int unsigned pc_x;
     words_t p;
     longint deadline;
+    longint since;
 
     turnaround = 2;
     $display("credits_branches: branches and jumps with slow writebacks and starved links, turnaround 2");
@@ -1768,6 +1942,21 @@ module hailar_sched_tb;
     for (int l = 0; l < LANES; l++) measure_pick_to_op(l);
     wait_settled(20000, "pick to operation");
     $display("FIGURE pick_to_op_cycles %0d", pick_to_op_worst);
+
+    $display("credits_branches: every register busy, operations that read none still issue");
+    load_program(LINE_BUSY, kernel_all_busy());
+    pc_x = LINE_BUSY * 4;
+    for (int l = 0; l < LANES; l++) wb_hold[l] = 1'b1;
+    since = cycle;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) launch(l, t, pc_x);
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) wait_op(l, t, pc_x + 35, 3000, "independent operation behind 31 busy registers", since);
+    end
+    for (int l = 0; l < LANES; l++) wb_hold[l] = 1'b0;
+    wait_settled(20000, "busy registers");
+    check_issue_counts("busy registers");
 
     $display("credits_branches: writebacks for registers that are not busy");
     p.delete();
@@ -1969,6 +2158,7 @@ module hailar_sched_tb;
     join
     check_core_reset_values("after the core reset");
     wait_settled(2000, "after the core reset");
+    launch_every_slot(LINE_STRAIGHT * 4, "every slot after the core reset");
     start_traffic(4);
     long_burst();
     wait_settled(30000, "traffic after the core reset");
@@ -2112,6 +2302,7 @@ module hailar_sched_tb;
       ring_resume();
       check_core_reset_values("after both resets");
       for (int i = 'h30; i < 'h3c; i++) ring_expect(i, 0, "counter after both resets");
+      launch_every_slot(LINE_STRAIGHT * 4, "every slot after both resets");
       start_traffic(4);
       wait_settled(30000, "traffic after both resets");
       check_issue_counts("reset_both");
