@@ -146,13 +146,16 @@ module xbar_arbiter
     end
   end
 
-  // arm the checks once a reset has been seen
-  // The initial value is for simulation only: it keeps the checks off from
-  // a random start until a reset acts, and nothing else reads the flag.
+  // arm the checks once a reset has been held for four edges
+  // The initial values are for simulation only: from a random start the
+  // reset register itself can read low for an edge before the pin's reset
+  // arrives, so a short low is not taken as a reset. Only the checks read this.
+  logic [3:0] reset_history = 4'b0000;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
       checks_armed <= 1'b1;
     end
   end
