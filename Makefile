@@ -144,12 +144,13 @@ equiv-lane: timing-lane
 	  EQ_IGNORED_CELLS="TAPCELL*" \
 	  taskset -c $(LANE_CPUS) $(EQUIV_CMD) $(LANE_BUILD)/equivalence 2>&1 | tee $(LANE_BUILD)/equivalence.log)
 
-# abstract for the top, a session per corner, from the placed database
-# unless LANE_ABSTRACT_SOURCE names a later stage
+# abstract for the top, a session per corner, from the routed database
+# unless LANE_ABSTRACT_SOURCE names an earlier stage
 # The constraints lose their driving cells, which the timing model would
 # otherwise count into every arc.
 LANE_ABSTRACT := $(LANE_BUILD)/abstract
-LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_ABSTRACT_SOURCE ?= 5_route
+LANE_ABSTRACT_AFTER := $(if $(filter 3_place,$(LANE_ABSTRACT_SOURCE)),place-lane,route-lane)
 lane_abstract = ABSTRACT_TOP=sched_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" \
 	ABSTRACT_DB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(LANE_ABSTRACT)/sched_lane.sdc \
 	ABSTRACT_OUT=$(LANE_ABSTRACT) ABSTRACT_LEF=$(3) PLATFORM_DIR=$(PLATFORM_COPY) \
@@ -157,9 +158,9 @@ lane_abstract = ABSTRACT_TOP=sched_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)
 	ABSTRACT_EXTRACT=$(if $(filter 5_route,$(LANE_ABSTRACT_SOURCE)),1,0) \
 	taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/common/abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/$(1).log
 
-abstract-lane: place-lane
+abstract-lane: $(LANE_ABSTRACT_AFTER)
 	@mkdir -p $(LANE_ABSTRACT)
-	$(call stage,$(STAMPS)/abstract-lane,$(STAMPS)/place-lane constraints/sched_lane_func.sdc \
+	$(call stage,$(STAMPS)/abstract-lane,$(STAMPS)/$(LANE_ABSTRACT_AFTER) constraints/sched_lane_func.sdc \
 	  flow/common/abstract.tcl +source=$(LANE_ABSTRACT_SOURCE) -- $(LANE_ABSTRACT)/sched_lane.lef $(LANE_ABSTRACT)/sched_lane_slow.lib \
 	  $(LANE_ABSTRACT)/sched_lane_fast.lib,\
 	  grep -v '^set_driving_cell' constraints/sched_lane_func.sdc >$(LANE_ABSTRACT)/sched_lane.sdc && \

@@ -61,17 +61,22 @@ set_output_delay {*}$ring_side -min 0 [get_ports ring_out_*]
 
 # north edge: scan chains
 # Chains 0 to 19 shift on clk and chain 20 on ring_clk. Scan ports carry no
-# data in this mode, so they keep no share of the period outside the block.
+# data in this mode, but they keep the shift budget so that the paths into
+# the first flops of the chains stay short.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_side 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_side 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_side 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$ring_side 0 [get_ports {scan_out[20]}]
+set_input_delay {*}$core_side -max 600 [get_ports $core_scan_in]
+set_input_delay {*}$core_side -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_side -max 600 [get_ports $core_scan_out]
+set_output_delay {*}$core_side -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_side -max 600 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring_side -max 600 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[20]}]
 
 # asynchronous resets
 # Both resets are asserted asynchronously and released through their

@@ -99,201 +99,201 @@ reason = "scan flops are swapped and stitched after the floorplan; the RTL decla
 # under each 16 um pad (written by the floorplan as power_sources.toml)
 [power]
 sources.VDD = [
-  ["M9", 11.360, 17.000],
-  ["M9", 11.360, 21.000],
-  ["M9", 11.360, 25.000],
-  ["M9", 11.360, 29.000],
-  ["M9", 11.360, 33.000],
-  ["M9", 11.360, 67.000],
-  ["M9", 11.360, 71.000],
-  ["M9", 11.360, 75.000],
-  ["M9", 11.360, 79.000],
-  ["M9", 11.360, 83.000],
-  ["M9", 11.360, 117.000],
-  ["M9", 11.360, 121.000],
-  ["M9", 11.360, 125.000],
-  ["M9", 11.360, 129.000],
-  ["M9", 11.360, 133.000],
-  ["M9", 11.360, 167.000],
-  ["M9", 11.360, 171.000],
-  ["M9", 11.360, 175.000],
-  ["M9", 11.360, 179.000],
-  ["M9", 11.360, 183.000],
-  ["M9", 11.360, 217.000],
-  ["M9", 11.360, 221.000],
-  ["M9", 11.360, 225.000],
-  ["M9", 11.360, 229.000],
-  ["M9", 11.360, 233.000],
-  ["M9", 11.360, 267.000],
-  ["M9", 11.360, 271.000],
-  ["M9", 11.360, 275.000],
-  ["M9", 11.360, 279.000],
-  ["M9", 11.360, 283.000],
-  ["M9", 11.360, 317.000],
-  ["M9", 11.360, 321.000],
-  ["M9", 11.360, 325.000],
-  ["M9", 11.360, 329.000],
-  ["M9", 11.360, 333.000],
-  ["M9", 61.360, 17.000],
-  ["M9", 61.360, 21.000],
-  ["M9", 61.360, 25.000],
-  ["M9", 61.360, 29.000],
-  ["M9", 61.360, 33.000],
-  ["M9", 61.360, 67.000],
-  ["M9", 61.360, 71.000],
-  ["M9", 61.360, 75.000],
-  ["M9", 61.360, 79.000],
-  ["M9", 61.360, 83.000],
-  ["M9", 61.360, 117.000],
-  ["M9", 61.360, 121.000],
-  ["M9", 61.360, 125.000],
-  ["M9", 61.360, 129.000],
-  ["M9", 61.360, 133.000],
-  ["M9", 61.360, 167.000],
-  ["M9", 61.360, 171.000],
-  ["M9", 61.360, 175.000],
-  ["M9", 61.360, 179.000],
-  ["M9", 61.360, 183.000],
-  ["M9", 61.360, 217.000],
-  ["M9", 61.360, 221.000],
-  ["M9", 61.360, 225.000],
-  ["M9", 61.360, 229.000],
-  ["M9", 61.360, 233.000],
-  ["M9", 61.360, 267.000],
-  ["M9", 61.360, 271.000],
-  ["M9", 61.360, 275.000],
-  ["M9", 61.360, 279.000],
-  ["M9", 61.360, 283.000],
-  ["M9", 61.360, 317.000],
-  ["M9", 61.360, 321.000],
-  ["M9", 61.360, 325.000],
-  ["M9", 61.360, 329.000],
-  ["M9", 61.360, 333.000],
-  ["M9", 111.360, 17.000],
-  ["M9", 111.360, 21.000],
-  ["M9", 111.360, 25.000],
-  ["M9", 111.360, 29.000],
-  ["M9", 111.360, 33.000],
-  ["M9", 111.360, 67.000],
-  ["M9", 111.360, 71.000],
-  ["M9", 111.360, 75.000],
-  ["M9", 111.360, 79.000],
-  ["M9", 111.360, 83.000],
-  ["M9", 111.360, 117.000],
-  ["M9", 111.360, 121.000],
-  ["M9", 111.360, 125.000],
-  ["M9", 111.360, 129.000],
-  ["M9", 111.360, 133.000],
-  ["M9", 111.360, 167.000],
-  ["M9", 111.360, 171.000],
-  ["M9", 111.360, 175.000],
-  ["M9", 111.360, 179.000],
-  ["M9", 111.360, 183.000],
-  ["M9", 111.360, 217.000],
-  ["M9", 111.360, 221.000],
-  ["M9", 111.360, 225.000],
-  ["M9", 111.360, 229.000],
-  ["M9", 111.360, 233.000],
-  ["M9", 111.360, 267.000],
-  ["M9", 111.360, 271.000],
-  ["M9", 111.360, 275.000],
-  ["M9", 111.360, 279.000],
-  ["M9", 111.360, 283.000],
-  ["M9", 111.360, 317.000],
-  ["M9", 111.360, 321.000],
-  ["M9", 111.360, 325.000],
-  ["M9", 111.360, 329.000],
-  ["M9", 111.360, 333.000]
+  ["M9", 9.760, 17.000],
+  ["M9", 9.760, 21.000],
+  ["M9", 9.760, 25.000],
+  ["M9", 9.760, 29.000],
+  ["M9", 9.760, 33.000],
+  ["M9", 9.760, 67.000],
+  ["M9", 9.760, 71.000],
+  ["M9", 9.760, 75.000],
+  ["M9", 9.760, 79.000],
+  ["M9", 9.760, 83.000],
+  ["M9", 9.760, 117.000],
+  ["M9", 9.760, 121.000],
+  ["M9", 9.760, 125.000],
+  ["M9", 9.760, 129.000],
+  ["M9", 9.760, 133.000],
+  ["M9", 9.760, 167.000],
+  ["M9", 9.760, 171.000],
+  ["M9", 9.760, 175.000],
+  ["M9", 9.760, 179.000],
+  ["M9", 9.760, 183.000],
+  ["M9", 9.760, 217.000],
+  ["M9", 9.760, 221.000],
+  ["M9", 9.760, 225.000],
+  ["M9", 9.760, 229.000],
+  ["M9", 9.760, 233.000],
+  ["M9", 9.760, 267.000],
+  ["M9", 9.760, 271.000],
+  ["M9", 9.760, 275.000],
+  ["M9", 9.760, 279.000],
+  ["M9", 9.760, 283.000],
+  ["M9", 9.760, 317.000],
+  ["M9", 9.760, 321.000],
+  ["M9", 9.760, 325.000],
+  ["M9", 9.760, 329.000],
+  ["M9", 9.760, 333.000],
+  ["M9", 65.760, 17.000],
+  ["M9", 65.760, 21.000],
+  ["M9", 65.760, 25.000],
+  ["M9", 65.760, 29.000],
+  ["M9", 65.760, 33.000],
+  ["M9", 65.760, 67.000],
+  ["M9", 65.760, 71.000],
+  ["M9", 65.760, 75.000],
+  ["M9", 65.760, 79.000],
+  ["M9", 65.760, 83.000],
+  ["M9", 65.760, 117.000],
+  ["M9", 65.760, 121.000],
+  ["M9", 65.760, 125.000],
+  ["M9", 65.760, 129.000],
+  ["M9", 65.760, 133.000],
+  ["M9", 65.760, 167.000],
+  ["M9", 65.760, 171.000],
+  ["M9", 65.760, 175.000],
+  ["M9", 65.760, 179.000],
+  ["M9", 65.760, 183.000],
+  ["M9", 65.760, 217.000],
+  ["M9", 65.760, 221.000],
+  ["M9", 65.760, 225.000],
+  ["M9", 65.760, 229.000],
+  ["M9", 65.760, 233.000],
+  ["M9", 65.760, 267.000],
+  ["M9", 65.760, 271.000],
+  ["M9", 65.760, 275.000],
+  ["M9", 65.760, 279.000],
+  ["M9", 65.760, 283.000],
+  ["M9", 65.760, 317.000],
+  ["M9", 65.760, 321.000],
+  ["M9", 65.760, 325.000],
+  ["M9", 65.760, 329.000],
+  ["M9", 65.760, 333.000],
+  ["M9", 121.760, 17.000],
+  ["M9", 121.760, 21.000],
+  ["M9", 121.760, 25.000],
+  ["M9", 121.760, 29.000],
+  ["M9", 121.760, 33.000],
+  ["M9", 121.760, 67.000],
+  ["M9", 121.760, 71.000],
+  ["M9", 121.760, 75.000],
+  ["M9", 121.760, 79.000],
+  ["M9", 121.760, 83.000],
+  ["M9", 121.760, 117.000],
+  ["M9", 121.760, 121.000],
+  ["M9", 121.760, 125.000],
+  ["M9", 121.760, 129.000],
+  ["M9", 121.760, 133.000],
+  ["M9", 121.760, 167.000],
+  ["M9", 121.760, 171.000],
+  ["M9", 121.760, 175.000],
+  ["M9", 121.760, 179.000],
+  ["M9", 121.760, 183.000],
+  ["M9", 121.760, 217.000],
+  ["M9", 121.760, 221.000],
+  ["M9", 121.760, 225.000],
+  ["M9", 121.760, 229.000],
+  ["M9", 121.760, 233.000],
+  ["M9", 121.760, 267.000],
+  ["M9", 121.760, 271.000],
+  ["M9", 121.760, 275.000],
+  ["M9", 121.760, 279.000],
+  ["M9", 121.760, 283.000],
+  ["M9", 121.760, 317.000],
+  ["M9", 121.760, 321.000],
+  ["M9", 121.760, 325.000],
+  ["M9", 121.760, 329.000],
+  ["M9", 121.760, 333.000]
 ]
 sources.VSS = [
-  ["M9", 8.160, 42.000],
-  ["M9", 8.160, 46.000],
-  ["M9", 8.160, 50.000],
-  ["M9", 8.160, 54.000],
-  ["M9", 8.160, 58.000],
-  ["M9", 8.160, 92.000],
-  ["M9", 8.160, 96.000],
-  ["M9", 8.160, 100.000],
-  ["M9", 8.160, 104.000],
-  ["M9", 8.160, 108.000],
-  ["M9", 8.160, 142.000],
-  ["M9", 8.160, 146.000],
-  ["M9", 8.160, 150.000],
-  ["M9", 8.160, 154.000],
-  ["M9", 8.160, 158.000],
-  ["M9", 8.160, 192.000],
-  ["M9", 8.160, 196.000],
-  ["M9", 8.160, 200.000],
-  ["M9", 8.160, 204.000],
-  ["M9", 8.160, 208.000],
-  ["M9", 8.160, 242.000],
-  ["M9", 8.160, 246.000],
-  ["M9", 8.160, 250.000],
-  ["M9", 8.160, 254.000],
-  ["M9", 8.160, 258.000],
-  ["M9", 8.160, 292.000],
-  ["M9", 8.160, 296.000],
-  ["M9", 8.160, 300.000],
-  ["M9", 8.160, 304.000],
-  ["M9", 8.160, 308.000],
-  ["M9", 58.160, 42.000],
-  ["M9", 58.160, 46.000],
-  ["M9", 58.160, 50.000],
-  ["M9", 58.160, 54.000],
-  ["M9", 58.160, 58.000],
-  ["M9", 58.160, 92.000],
-  ["M9", 58.160, 96.000],
-  ["M9", 58.160, 100.000],
-  ["M9", 58.160, 104.000],
-  ["M9", 58.160, 108.000],
-  ["M9", 58.160, 142.000],
-  ["M9", 58.160, 146.000],
-  ["M9", 58.160, 150.000],
-  ["M9", 58.160, 154.000],
-  ["M9", 58.160, 158.000],
-  ["M9", 58.160, 192.000],
-  ["M9", 58.160, 196.000],
-  ["M9", 58.160, 200.000],
-  ["M9", 58.160, 204.000],
-  ["M9", 58.160, 208.000],
-  ["M9", 58.160, 242.000],
-  ["M9", 58.160, 246.000],
-  ["M9", 58.160, 250.000],
-  ["M9", 58.160, 254.000],
-  ["M9", 58.160, 258.000],
-  ["M9", 58.160, 292.000],
-  ["M9", 58.160, 296.000],
-  ["M9", 58.160, 300.000],
-  ["M9", 58.160, 304.000],
-  ["M9", 58.160, 308.000],
-  ["M9", 108.160, 42.000],
-  ["M9", 108.160, 46.000],
-  ["M9", 108.160, 50.000],
-  ["M9", 108.160, 54.000],
-  ["M9", 108.160, 58.000],
-  ["M9", 108.160, 92.000],
-  ["M9", 108.160, 96.000],
-  ["M9", 108.160, 100.000],
-  ["M9", 108.160, 104.000],
-  ["M9", 108.160, 108.000],
-  ["M9", 108.160, 142.000],
-  ["M9", 108.160, 146.000],
-  ["M9", 108.160, 150.000],
-  ["M9", 108.160, 154.000],
-  ["M9", 108.160, 158.000],
-  ["M9", 108.160, 192.000],
-  ["M9", 108.160, 196.000],
-  ["M9", 108.160, 200.000],
-  ["M9", 108.160, 204.000],
-  ["M9", 108.160, 208.000],
-  ["M9", 108.160, 242.000],
-  ["M9", 108.160, 246.000],
-  ["M9", 108.160, 250.000],
-  ["M9", 108.160, 254.000],
-  ["M9", 108.160, 258.000],
-  ["M9", 108.160, 292.000],
-  ["M9", 108.160, 296.000],
-  ["M9", 108.160, 300.000],
-  ["M9", 108.160, 304.000],
-  ["M9", 108.160, 308.000]
+  ["M9", 6.160, 42.000],
+  ["M9", 6.160, 46.000],
+  ["M9", 6.160, 50.000],
+  ["M9", 6.160, 54.000],
+  ["M9", 6.160, 58.000],
+  ["M9", 6.160, 92.000],
+  ["M9", 6.160, 96.000],
+  ["M9", 6.160, 100.000],
+  ["M9", 6.160, 104.000],
+  ["M9", 6.160, 108.000],
+  ["M9", 6.160, 142.000],
+  ["M9", 6.160, 146.000],
+  ["M9", 6.160, 150.000],
+  ["M9", 6.160, 154.000],
+  ["M9", 6.160, 158.000],
+  ["M9", 6.160, 192.000],
+  ["M9", 6.160, 196.000],
+  ["M9", 6.160, 200.000],
+  ["M9", 6.160, 204.000],
+  ["M9", 6.160, 208.000],
+  ["M9", 6.160, 242.000],
+  ["M9", 6.160, 246.000],
+  ["M9", 6.160, 250.000],
+  ["M9", 6.160, 254.000],
+  ["M9", 6.160, 258.000],
+  ["M9", 6.160, 292.000],
+  ["M9", 6.160, 296.000],
+  ["M9", 6.160, 300.000],
+  ["M9", 6.160, 304.000],
+  ["M9", 6.160, 308.000],
+  ["M9", 62.160, 42.000],
+  ["M9", 62.160, 46.000],
+  ["M9", 62.160, 50.000],
+  ["M9", 62.160, 54.000],
+  ["M9", 62.160, 58.000],
+  ["M9", 62.160, 92.000],
+  ["M9", 62.160, 96.000],
+  ["M9", 62.160, 100.000],
+  ["M9", 62.160, 104.000],
+  ["M9", 62.160, 108.000],
+  ["M9", 62.160, 142.000],
+  ["M9", 62.160, 146.000],
+  ["M9", 62.160, 150.000],
+  ["M9", 62.160, 154.000],
+  ["M9", 62.160, 158.000],
+  ["M9", 62.160, 192.000],
+  ["M9", 62.160, 196.000],
+  ["M9", 62.160, 200.000],
+  ["M9", 62.160, 204.000],
+  ["M9", 62.160, 208.000],
+  ["M9", 62.160, 242.000],
+  ["M9", 62.160, 246.000],
+  ["M9", 62.160, 250.000],
+  ["M9", 62.160, 254.000],
+  ["M9", 62.160, 258.000],
+  ["M9", 62.160, 292.000],
+  ["M9", 62.160, 296.000],
+  ["M9", 62.160, 300.000],
+  ["M9", 62.160, 304.000],
+  ["M9", 62.160, 308.000],
+  ["M9", 118.160, 42.000],
+  ["M9", 118.160, 46.000],
+  ["M9", 118.160, 50.000],
+  ["M9", 118.160, 54.000],
+  ["M9", 118.160, 58.000],
+  ["M9", 118.160, 92.000],
+  ["M9", 118.160, 96.000],
+  ["M9", 118.160, 100.000],
+  ["M9", 118.160, 104.000],
+  ["M9", 118.160, 108.000],
+  ["M9", 118.160, 142.000],
+  ["M9", 118.160, 146.000],
+  ["M9", 118.160, 150.000],
+  ["M9", 118.160, 154.000],
+  ["M9", 118.160, 158.000],
+  ["M9", 118.160, 192.000],
+  ["M9", 118.160, 196.000],
+  ["M9", 118.160, 200.000],
+  ["M9", 118.160, 204.000],
+  ["M9", 118.160, 208.000],
+  ["M9", 118.160, 242.000],
+  ["M9", 118.160, 246.000],
+  ["M9", 118.160, 250.000],
+  ["M9", 118.160, 254.000],
+  ["M9", 118.160, 258.000],
+  ["M9", 118.160, 292.000],
+  ["M9", 118.160, 296.000],
+  ["M9", 118.160, 300.000],
+  ["M9", 118.160, 304.000],
+  ["M9", 118.160, 308.000]
 ]

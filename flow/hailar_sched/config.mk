@@ -14,7 +14,8 @@ export ASAP7_USE_VT = RVT LVT
 
 # synthesis: the project's netlist
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/hailar_sched/synth/hailar_sched.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/hailar_sched_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hailar_sched_flow.sdc
+export BLOCK_SDC = $(SDC_FILE)
 
 # corners, with the store macros and the partitions
 export CORNER = WC
@@ -25,6 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
   $(LANE_ABSTRACT)/sched_lane_fast.lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64_slow.lib $(LANE_ABSTRACT)/sched_lane_slow.lib
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_ABSTRACT)/sched_lane.lef
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/sched_lane/results/asap7/sched_lane/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: outline from the macro sizes, the store column, the partition
@@ -60,3 +62,14 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+
+# clock tree: reread the constraints once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# global route
+# Skip the repair on global routes. It buffers about 7,000 nets that run into
+# or over the partitions, for sharper edges that no limit asks for, and took
+# the routing overflow from 10 to 137 gcell edges. Timing is met without it.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -31,9 +31,10 @@ if {[dict size $store] != 8} {
 # stack the store column at the west core edge
 # Bank 0 is at the north with its upper half (bits 127:64) above the lower.
 # MY puts the macro pins, which all lie on its west edge on M4, on the east
-# edge toward the crossbar. A y on the 48 nm grid keeps the pins on M4 tracks.
+# edge toward the crossbar. A y on the 48 nm grid keeps the pins on M4 tracks,
+# and neighbours keep the gap that the outline allowed for.
 for {set slot 0} {$slot < 8} {incr slot} {
-  set y [expr {floor(($core_top - ($slot + 1) * $::ram_height) / 0.048) * 0.048}]
+  set y [expr {floor(($core_top - ($slot + 1) * $::ram_height - $slot * $::ram_gap) / 0.048 + 1e-6) * 0.048}]
   ::hailar_place [dict get $store $slot] $core_left $y MY
 }
 puts "macros: store column at x $core_left, from y $y to $core_top"

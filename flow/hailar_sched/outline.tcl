@@ -32,8 +32,13 @@ set ::channel_max 12.0
 set ::row_grid 2.16
 set ::site_grid 0.432
 
+# The store macros stand two M4 tracks apart, because a wire into the lowest
+# pin of one macro breaks M4 spacing to the obstruction of the macro below
+# when they abut.
+set ::ram_gap 0.096
+
 # height from the taller of the store column and the partition stack
-set column_height [expr {8 * $::ram_height}]
+set column_height [expr {8 * $::ram_height + 7 * $::ram_gap}]
 set stack_height [expr {4 * $::lane_height + 3 * 2 * $::halo}]
 set ::core_height [::hailar_snap_up [expr {max($column_height, $stack_height)}] $::row_grid]
 

@@ -22,7 +22,8 @@ TOP_LANE_VIEWS := $(wildcard $(TOP_LANE_SLOW_LIB))
 # cells without SLVT, which the top leaves to the partitions
 TOP_SLOW_CELL_LIBS := $(foreach lib,$(ASAP7_SLOW_CELL_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
 
-.PHONY: synth-top floorplan-top place-top timing-top check-floorplan top
+.PHONY: synth-top floorplan-top place-top timing-top check-floorplan top cts-top route-top final-top \
+	picture-top timing-cts-top timing-route-top abstract-lane-typical
 
 # synthesis of the top at the slow corner
 synth-top: platform
@@ -42,17 +43,56 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
 # floorplan, store column, partitions, pins, taps, grid and scan flops
+TOP_CONFIG := $(TOP_FLOW)/config.mk
+TOP_SDC := constraints/hailar_sched_flow.sdc
 floorplan-top: synth-top
 	@test -f $(TOP_LANE_LEF) || { echo "floorplan-top: no partition view $(TOP_LANE_LEF)"; exit 1; }
 	@mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/hailar_sched_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call stage,$(STAMPS)/floorplan-top,$(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SDC) $(TOP_LANE_LEF) \
+	  $(TOP_LANE_SLOW_LIB) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl \
+	  $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/supply_points.tcl \
+	  $(TOP_FLOW)/return_registers.tcl flow/common/scan_swap.tcl $(PLATFORM_STAMP) \
+	  -- $(TOP_RESULTS)/2_floorplan.odb,\
+	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	  $(TOP_ORFS) do-1_synth do-floorplan)
 
 # global placement with the scan chains, repair and detailed placement
 place-top: floorplan-top
-	$(TOP_ORFS) do-place
-	TOP_STEM=$(abspath $(TOP_RESULTS))/3_place $(PNR_TCL_CMD) $(TOP_FLOW)/write_def.tcl
+	$(call stage,$(STAMPS)/place-top,$(STAMPS)/floorplan-top $(TOP_CONFIG) $(TOP_FLOW)/scan_stitch.tcl \
+	  -- $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def,\
+	  $(TOP_ORFS) do-place && \
+	  TOP_STEM=$(abspath $(TOP_RESULTS))/3_place taskset -c $(TOP_CPUS) $(PNR_TCL_CMD) $(TOP_FLOW)/write_def.tcl)
+
+# clock tree, constraints read again behind it, then setup and hold repair
+cts-top: place-top
+	$(call stage,$(STAMPS)/cts-top,$(STAMPS)/place-top $(TOP_CONFIG) $(TOP_SDC) flow/common/post_cts.tcl \
+	  -- $(TOP_RESULTS)/4_cts.odb,\
+	  $(TOP_ORFS) do-cts)
+
+# global route with repair, detailed route with antenna repair, fill cells
+route-top: cts-top
+	$(call stage,$(STAMPS)/route-top,$(STAMPS)/cts-top $(TOP_CONFIG) -- $(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_ORFS) do-route)
+
+# metal fill, final reports and DEF, GDS with the partitions merged
+TOP_LANE_GDS := $(LANE_RESULTS)/6_final.gds
+final-top: route-top
+	$(call stage,$(STAMPS)/final-top,$(STAMPS)/route-top $(TOP_CONFIG) $(TOP_LANE_GDS) \
+	  -- $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds,\
+	  $(TOP_ORFS) do-finish do-gds)
+
+# picture of the routed top
+TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(call asap7_macro_lef,fakeram_256x64) $(TOP_LANE_LEF)
+TOP_PICTURE_RESOLUTION := 0.3
+picture-top: final-top
+	$(call stage,$(STAMPS)/picture-top,$(STAMPS)/final-top flow/common/picture.tcl \
+	  +resolution=$(TOP_PICTURE_RESOLUTION) -- $(TOP_BUILD)/hailar_sched.png,\
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) \
+	  PICTURE_OUT=$(TOP_BUILD)/hailar_sched.png QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -no_init -exit flow/common/picture.tcl)
 
 # placed timing at the slow corner
 timing-top:
@@ -62,7 +102,39 @@ timing-top:
 	  || { tail -20 $(TOP_REPORTS)/placed_timing.txt; exit 1; }
 	grep -E "^(wns|tns|worst slack)" $(TOP_REPORTS)/placed_timing.txt
 
-top: place-top timing-top check-floorplan
+# routed timing in the functional mode, extracted, at the slow and fast corners
+TOP_TIMING := $(TOP_BUILD)/timing
+TOP_SLOW_LIBS = $(ASAP7_SLOW_CELL_LIBS) $(call asap7_macro_lib,fakeram_256x64,slow) $(TOP_LANE_SLOW_LIB)
+TOP_FAST_LIBS = $(ASAP7_FAST_CELL_LIBS) $(call asap7_macro_lib,fakeram_256x64,fast) \
+	$(LANE_ABSTRACT)/sched_lane_fast.lib
+top_report = REPORT_LIBS="$(3)" REPORT_DB=$(TOP_RESULTS)/$(1).odb REPORT_SDC=constraints/hailar_sched_func.sdc \
+	REPORT_OUT=$(TOP_TIMING) REPORT_NAME=$(2) REPORT_PROPAGATED=1 REPORT_EXTRACT=$(4) \
+	PLATFORM_DIR=$(PLATFORM_COPY) \
+	taskset -c $(TOP_CPUS) $(PNR_TCL_CMD) flow/common/report_timing.tcl 2>&1 | tee $(TOP_TIMING)/$(2).log
+
+timing-cts-top: cts-top
+	@mkdir -p $(TOP_TIMING)
+	$(call stage,$(STAMPS)/timing-cts-top,$(STAMPS)/cts-top flow/common/report_timing.tcl \
+	  constraints/hailar_sched_func.sdc -- $(TOP_TIMING)/cts_func.summary $(TOP_TIMING)/cts_func_fast.summary,\
+	  $(call top_report,4_cts,cts_func,$(TOP_SLOW_LIBS),0) && \
+	  $(call top_report,4_cts,cts_func_fast,$(TOP_FAST_LIBS),0))
+
+timing-route-top: route-top
+	@mkdir -p $(TOP_TIMING)
+	$(call stage,$(STAMPS)/timing-route-top,$(STAMPS)/route-top flow/common/report_timing.tcl \
+	  constraints/hailar_sched_func.sdc -- $(TOP_TIMING)/route_func.summary $(TOP_TIMING)/route_func_fast.summary,\
+	  $(call top_report,5_route,route_func,$(TOP_SLOW_LIBS),1) && \
+	  $(call top_report,5_route,route_func_fast,$(TOP_FAST_LIBS),1))
+
+# typical view of the partition, for sign-off's typical corner
+TOP_LANE_TYPICAL_LIB := $(LANE_ABSTRACT)/sched_lane_typical.lib
+abstract-lane-typical: abstract-lane
+	$(call stage,$(STAMPS)/abstract-lane-typical,$(STAMPS)/abstract-lane flow/common/abstract.tcl \
+	  +source=$(LANE_ABSTRACT_SOURCE) -- $(TOP_LANE_TYPICAL_LIB),\
+	  $(call lane_abstract,typical,$(call asap7_cell_libs,TT) $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib,0))
+
+top: place-top timing-top check-floorplan cts-top timing-cts-top route-top timing-route-top \
+	final-top picture-top
 
 # floorplan and scan targets of both levels
 LANE_PLACED := $(LANE_BUILD)/results/asap7/sched_lane/base/3_place.odb
