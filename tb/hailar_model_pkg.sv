@@ -38,6 +38,9 @@ package hailar_model_pkg;
     longint busy_clear_time[32];
     longint last_event;
     int unsigned ops;
+    int unsigned visit_line;
+    int visit_version;
+    bit wait_unchecked;
 
     // barrier bookkeeping
     bit arrival_open;
@@ -64,6 +67,9 @@ package hailar_model_pkg;
       redirect_time = -100;
       last_event = 0;
       ops = 0;
+      visit_line = 'hffff;
+      visit_version = -1;
+      wait_unchecked = 0;
       arrival_open = 0;
       arrival_group = 0;
       arrival_index = 0;
@@ -90,6 +96,8 @@ package hailar_model_pkg;
     bit store_known[STORE_WORDS];
     logic [31:0] store_old[STORE_WORDS];
     bit racing;
+    int newest_version[int];
+    int first_version[int];
     logic [31:0] data_words[LANES][DATA_WORDS];
     thread_state threads[LANES*THREADS];
     logic [31:0] mask_words[GROUPS][LANES];
@@ -304,13 +312,23 @@ package hailar_model_pkg;
       // fields
       instr = store_words[th.pc/4];
       d = decode(instr);
-      if (racing && !fields_match(d, op_class, funct3, alt, rd, rs1, rs2, imm)) begin
+      if (th.pc/16 != th.visit_line) begin
+        th.visit_line = th.pc/16;
+        th.visit_version = -1;
+      end
+      if (racing) begin
         decoded_t old_d;
+        string verdict;
         old_d = decode(store_old[th.pc/4]);
-        if (fields_match(old_d, op_class, funct3, alt, rd, rs1, rs2, imm)) begin
+        if (!fields_match(d, op_class, funct3, alt, rd, rs1, rs2, imm)
+            && fields_match(old_d, op_class, funct3, alt, rd, rs1, rs2, imm)) begin
           instr = store_old[th.pc/4];
           d = old_d;
+          verdict = line_version(gid, 0);
+        end else if (!fields_match(old_d, op_class, funct3, alt, rd, rs1, rs2, imm)) begin
+          verdict = line_version(gid, 1);
         end
+        if (verdict != "") return {where, ": ", verdict};
       end
       if (!fields_match(d, op_class, funct3, alt, rd, rs1, rs2, imm)) begin
         return $sformatf("%s instr %08x: got class %s f3 %0d alt %0d rd %0d rs1 %0d rs2 %0d imm %08x, expected class %s f3 %0d alt %0d rd %0d rs1 %0d rs2 %0d imm %08x",
@@ -345,6 +363,32 @@ package hailar_model_pkg;
       return "";
     endfunction
 
+    // A fetched line is one version whole, and a thread never goes back to the old line once it ran the new one.
+    function string line_version(int unsigned gid, int version);
+      thread_state th;
+      int key;
+      th = threads[gid];
+      key = gid * 1024 + th.visit_line;
+      if (th.visit_version >= 0 && th.visit_version != version)
+        return $sformatf("line %0d mixes old and new words", th.visit_line);
+      th.visit_version = version;
+      if (newest_version.exists(key) && newest_version[key] > version)
+        return $sformatf("old line %0d after the new one", th.visit_line);
+      newest_version[key] = version;
+      if (!first_version.exists(key)) first_version[key] = version;
+      return "";
+    endfunction
+
+    function void race_begin();
+      newest_version.delete();
+      first_version.delete();
+      racing = 1;
+    endfunction
+
+    function int version_seen(int unsigned gid, int unsigned line);
+      return first_version.exists(gid * 1024 + line) ? first_version[gid * 1024 + line] : -1;
+    endfunction
+
     function bit fields_match(decoded_t d, int unsigned op_class, int unsigned funct3, int unsigned alt,
                               int unsigned rd, int unsigned rs1, int unsigned rs2, logic [31:0] imm);
       return d.op_class == op_class && d.funct3 == funct3 && d.alt == alt && d.rd == rd
@@ -364,7 +408,7 @@ package hailar_model_pkg;
         th.wait_orphan = 0;
         return "left bar.wait without any arrival";
       end
-      if (th.wait_free) return "";
+      if (th.wait_free || th.wait_unchecked) return "";
       for (int m = 0; m < LANES*THREADS; m++) begin
         if (member(th.wait_group, m)) begin
           if (threads[m].arrival_time[th.wait_group].size() < th.wait_index)

@@ -286,6 +286,8 @@ module hailar_sched_tb;
   int redirect_far_samples = 0;
   longint thread_op_cycle[LANES*THREADS];
   int unsigned thread_op_pc[LANES*THREADS];
+  longint watch_edge[LANES*THREADS];
+  int unsigned watch_pc[LANES*THREADS];
 
   function automatic bit is_far_target(int unsigned pc_word);
     foreach (far_targets[i]) if (far_targets[i] == pc_word) return 1;
@@ -326,6 +328,8 @@ module hailar_sched_tb;
       redirect_near[i] = 0;
       launch_pending[i] = 0;
       thread_op_cycle[i] = 0;
+      watch_edge[i] = 0;
+      watch_pc[i] = 'hffff;
     end
   endfunction
 
@@ -408,6 +412,7 @@ module hailar_sched_tb;
     end
     thread_op_cycle[gid] = cycle;
     thread_op_pc[gid] = op_pc[l];
+    if (watch_edge[gid] < 0 && op_pc[l] == watch_pc[gid]) watch_edge[gid] = cycle;
 
     if (measure_pick[l]) begin
       int delay;
@@ -537,6 +542,37 @@ module hailar_sched_tb;
       if (wb_queue[l][i].held && wb_queue[l][i].thread == t && wb_queue[l][i].op_pc == pc_word) begin
         wb_queue[l][i].held = 0;
         wb_queue[l][i].due = cycle;
+        return;
+      end
+    end
+    fail($sformatf("no held writeback on lane %0d thread %0d pc 0x%04x", l, t, pc_word * 4));
+  endtask
+
+  // first operation of a thread at a pc, from now on
+  function automatic void watch(int l, int t, int unsigned pc_word);
+    watch_pc[l * THREADS + t] = pc_word;
+    watch_edge[l * THREADS + t] = -1;
+  endfunction
+
+  task automatic watched_edge(int l, int t, string what, output longint found, input int timeout = 300);
+    longint start;
+    start = cycle;
+    while (watch_edge[l * THREADS + t] < 0) begin
+      @(negedge clk);
+      if (cycle - start > timeout)
+        fail($sformatf("%s: lane %0d thread %0d no operation at pc 0x%04x within %0d cycles",
+                       what, l, t, watch_pc[l * THREADS + t] * 4, timeout));
+    end
+    found = watch_edge[l * THREADS + t];
+  endtask
+
+  // drive a held writeback so that it is sampled at the given edge
+  task automatic release_at(int l, int t, int unsigned pc_word, longint sampled);
+    if (sampled - 1 <= cycle) fail($sformatf("lane %0d thread %0d: release at edge %0d is too late", l, t, sampled));
+    for (int i = 0; i < wb_queue[l].size(); i++) begin
+      if (wb_queue[l][i].held && wb_queue[l][i].thread == t && wb_queue[l][i].op_pc == pc_word) begin
+        wb_queue[l][i].held = 0;
+        wb_queue[l][i].due = sampled - 1;
         return;
       end
     end
@@ -1028,6 +1064,9 @@ module hailar_sched_tb;
   localparam int LINE_LONG = 768;
   localparam int LINE_NEAR = 544;
   localparam int LINE_BUSY = 552;
+  localparam int LINE_CASE = 640;
+  localparam int LINE_RACE = 648;
+  localparam int LINE_HOME = 672;
 
   // barrier program steps
   localparam int STEP_WORK = 1;
@@ -1156,8 +1195,8 @@ module hailar_sched_tb;
     words_t p;
     for (int r = 1; r < 32; r++) p.push_back(asm_lw(r, 0, 4 * r));
 
-    // register fields that hold immediate bits name x31 here
-    p.push_back(asm_lui(0, 32'h01ff8000));
+    // register fields that hold immediate bits name every busy register in turn
+    for (int r = 1; r < 32; r++) p.push_back(asm_lui(0, r << 15));
     p.push_back(asm_addi(0, 0, 31));
     p.push_back(asm_sw(0, 0, 31));
     p.push_back(asm_fence());
@@ -1633,6 +1672,10 @@ module hailar_sched_tb;
       model.expected_errors = 0;
     end
 
+    overlap_commit_sweep();
+    removed_member_cleared();
+    commits_of_other_groups();
+
     // the group works normally afterwards
     set_mask(5, '{3*THREADS + 2, 2*THREADS + 3});
     hold_at(3, 2, holds_a[0]);
@@ -1644,6 +1687,153 @@ module hailar_sched_tb;
     wait_settled(2000, "group after the race");
     check_errors("group after the race");
     check_issue_counts("barrier_mask_rewrite");
+  endtask
+
+  // Group 0 holds only the arriving thread and group 1 gains it in the commit swept around its arrival.
+  // An arrival judged against the old mask is a non-member's, released at once and flagged. One judged
+  // against the new mask waits for the other two members, and group 0 must not fire on it. The bench
+  // checks these waits itself because the crossing leaves the order of commit and arrival open.
+  task automatic overlap_commit_sweep();
+    int unsigned pc_a;
+    int unsigned holds_a[$];
+    int ids[3];
+    logic [31:0] words[LANES];
+    logic [31:0] value;
+    int outcomes[2];
+    longint since;
+
+    $display("barrier_mask_rewrite: group 1 gains the arriving thread in a commit swept around its arrival");
+    ids = '{0*THREADS + 20, 0*THREADS + 21, 1*THREADS + 22};
+    place('{STEP_HOLD, STEP_ARRIVE + 1, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_a, holds_a);
+    outcomes = '{0, 0};
+    for (int k = 0; k < 48; k += 4) begin
+      bit nonmember;
+      set_mask(0, '{ids[0]});
+      set_mask(1, '{ids[1], ids[2]});
+      mask_of(words, '{ids[0], ids[1], ids[2]});
+      for (int w = 0; w < 3; w++) ring_write(4*1 + w, words[w]);
+      foreach (ids[i]) begin
+        hold_at(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+        launch(ids[i] / THREADS, ids[i] % THREADS, pc_a);
+        model.threads[ids[i]].wait_unchecked = 1'b1;
+      end
+      foreach (ids[i]) wait_held(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+      since = cycle;
+      fork
+        ring_write(4*1 + 3, words[3]);
+        begin
+          @(negedge ring_clk);
+          model.commit_mask(1, words);
+        end
+        begin
+          repeat (k) @(negedge clk);
+          release_hold(ids[0] / THREADS, ids[0] % THREADS, holds_a[0]);
+        end
+      join
+      repeat (100) @(negedge clk);
+      ring_read('h21, value);
+      nonmember = value[ERR_BAR_NONMEMBER];
+      if (value[4:0] & ~5'b00001) fail($sformatf("commit offset %0d: error flags %05b", k, value[4:0]));
+      ring_write('h21, value);
+      model.expected_errors = 0;
+      outcomes[nonmember]++;
+      if (nonmember && !(thread_op_pc[ids[0]] == after_wait(pc_a, 1) && thread_op_cycle[ids[0]] > since))
+        fail($sformatf("commit offset %0d: a non-member arrival was not released", k));
+      if (!nonmember && thread_op_pc[ids[0]] == after_wait(pc_a, 1) && thread_op_cycle[ids[0]] > since)
+        fail($sformatf("commit offset %0d: the thread left its wait before groups 0 or 1 could fire", k));
+
+      // the other two members arrive
+      since = cycle;
+      release_hold(ids[1] / THREADS, ids[1] % THREADS, holds_a[0]);
+      release_hold(ids[2] / THREADS, ids[2] % THREADS, holds_a[0]);
+      if (nonmember) begin
+        expect_no_op(ids[1] / THREADS, ids[1] % THREADS, after_wait(pc_a, 1), 80, "group 1 fired without its new member");
+        set_mask(1, '{ids[1], ids[2]});
+      end
+      for (int i = nonmember; i < 3; i++)
+        wait_op(ids[i] / THREADS, ids[i] % THREADS, after_wait(pc_a, 1), 300, $sformatf("commit offset %0d", k), since);
+      wait_settled(2000, "commit around an arrival");
+      check_errors("commit around an arrival");
+    end
+    $display("  arrivals judged as a member %0d times, as a non-member %0d times", outcomes[0], outcomes[1]);
+    set_mask(0, nobody);
+    set_mask(1, nobody);
+  endtask
+
+  // A removed member's arrival is cleared, so adding the thread back leaves the group waiting for it.
+  task automatic removed_member_cleared();
+    int unsigned pc_x;
+    int unsigned pc_y;
+    int unsigned holds_x[$];
+    int unsigned holds_y[$];
+    longint since;
+
+    $display("barrier_mask_rewrite: a removed member's arrival is cleared");
+    set_mask(4, '{1*THREADS + 23, 2*THREADS + 23});
+    place('{STEP_ARRIVE + 4, STEP_WAIT, STEP_WORK, STEP_HOLD, STEP_ARRIVE + 4, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_x, holds_x);
+    place('{STEP_WORK, STEP_HOLD, STEP_ARRIVE + 4, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_y, holds_y);
+    hold_at(1, 23, holds_x[0]);
+    hold_at(2, 23, holds_y[0]);
+    launch(1, 23, pc_x);
+    launch(2, 23, pc_y);
+    wait_held(2, 23, holds_y[0]);
+    repeat (60) @(negedge clk);
+    watch(1, 23, after_wait(pc_x, 1));
+    set_mask(4, '{2*THREADS + 23});
+    watched_edge(1, 23, "release of a removed member", since);
+    wait_held(1, 23, holds_x[0]);
+    set_mask(4, '{1*THREADS + 23, 2*THREADS + 23});
+    release_hold(2, 23, holds_y[0]);
+    expect_no_op(2, 23, after_wait(pc_y, 1), 120, "the removed member's old arrival completed the group");
+    since = cycle;
+    release_hold(1, 23, holds_x[0]);
+    wait_op(2, 23, after_wait(pc_y, 1), 60, "group 4 after the member arrived again", since);
+    wait_settled(2000, "removed member");
+    set_mask(4, nobody);
+    check_errors("removed member");
+  endtask
+
+  // Arrivals of members of group 1 swept cycle by cycle across commits of group 5, which holds none of
+  // them. Each must be judged against the mask of group 1 alone.
+  task automatic commits_of_other_groups();
+    int unsigned pc_a;
+    int unsigned holds_a[$];
+    int ids[$];
+    logic [31:0] empty[LANES];
+    longint since;
+
+    $display("barrier_mask_rewrite: arrivals at group 1 swept across commits of group 5");
+    ids = '{0*THREADS + 0, 1*THREADS + 0, 2*THREADS + 0, 3*THREADS + 0, 3*THREADS + 25};
+    set_mask(1, ids);
+    mask_of(empty, nobody);
+    for (int w = 0; w < 3; w++) ring_write(4*5 + w, 0);
+    place('{STEP_WORK, STEP_HOLD, STEP_ARRIVE_IMM + 1, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_a, holds_a);
+    for (int k = 16; k < 48; k++) begin
+      foreach (ids[i]) begin
+        hold_at(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+        launch(ids[i] / THREADS, ids[i] % THREADS, pc_a);
+      end
+      foreach (ids[i]) wait_held(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+      fork
+        ring_write(4*5 + 3, 0);
+        begin
+          @(negedge ring_clk);
+          model.commit_mask(5, empty);
+        end
+        begin
+          repeat (k) @(negedge clk);
+          for (int i = 0; i < 4; i++) release_hold(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+        end
+      join
+      repeat (40) @(negedge clk);
+      since = cycle;
+      release_hold(3, 25, holds_a[0]);
+      foreach (ids[i]) wait_op(ids[i] / THREADS, ids[i] % THREADS, after_wait(pc_a, 1), 100,
+                               $sformatf("group 1 after a commit of group 5, offset %0d", k), since);
+      wait_settled(1000, "commits of another group");
+    end
+    check_errors("commits of another group");
+    set_mask(1, nobody);
   endtask
 
   task automatic test_barrier_loops();
@@ -1699,6 +1889,227 @@ module hailar_sched_tb;
   task automatic run_scratch(int lanes_threads);
     for (int i = 0; i < lanes_threads; i++) launch(i % LANES, 16 + i / LANES, LINE_SCRATCH * 4);
     wait_settled(5000, "scratch program");
+  endtask
+
+  // bank rotation as seen at the ports
+  longint rotation_zero = 0;
+
+  function automatic int phase_at(longint start);
+    return int'(((start - rotation_zero) % 5 + 5) % 5);
+  endfunction
+
+  // first edge from 'from' on that starts a cycle of the given phase
+  function automatic longint next_phase(longint from, int phase);
+    longint probe;
+    probe = from;
+    while (phase_at(probe) != phase) probe++;
+    return probe;
+  endfunction
+
+  // A thread waits on a jump to a line that is not in its buffer, with the jump's writeback held.
+  // A writeback sampled at edge w then loads the demand into the west port register at w + 3.
+  task automatic park(int l, int t, int slot, int unsigned target_line, words_t prologue, output int unsigned jump_pc);
+    words_t p;
+    int unsigned home;
+    home = (LINE_HOME + 4 * slot) * 4;
+    p = prologue;
+    jump_pc = home + p.size();
+    p.push_back(asm_jal(0, (int'(target_line * 4) - int'(jump_pc)) * 4));
+    load_program(LINE_HOME + 4 * slot, p);
+    hold_at(l, t, jump_pc);
+    launch(l, t, home);
+  endtask
+
+  // two dependent operations and an exit, tagged by line
+  function automatic words_t kernel_case_line(int tag);
+    words_t p;
+    p.push_back(asm_addi(1, 0, tag));
+    p.push_back(asm_addi(2, 1, tag));
+    p.push_back(asm_exit());
+    p.push_back(asm_nop());
+    return p;
+  endfunction
+
+  // four independent operations whose immediates name the version
+  function automatic words_t kernel_race_line(int version);
+    words_t p;
+    for (int i = 0; i < 4; i++) p.push_back(asm_addi(1 + i, 0, version * 16 + i));
+    return p;
+  endfunction
+
+  // the phase of the rotation, from one redirect on an idle array
+  task automatic calibrate_rotation();
+    words_t none;
+    int unsigned jump;
+    longint sampled;
+    longint op;
+    longint served;
+    int rtt;
+
+    park(1, 24, 0, LINE_CASE + 1, none, jump);
+    wait_held(1, 24, jump);
+    repeat (40) @(negedge clk);
+    sampled = cycle + 4;
+    release_at(1, 24, jump, sampled);
+    watch(1, 24, (LINE_CASE + 1) * 4);
+    watched_edge(1, 24, "rotation probe", op);
+    rtt = int'(op - sampled) - 11;
+    if (rtt < 5 || rtt > 9) fail($sformatf("rotation probe: redirect to operation %0d cycles, round trip %0d", op - sampled, rtt));
+
+    // bank 1 serves partition 1 in phase 0
+    served = sampled + 4 + (rtt - 5);
+    rotation_zero = served;
+    $display("  rotation probe: round trip %0d, phase 0 at edge %0d, reset released before edge %0d", rtt, served, rst_rise_cycle + 1);
+    if (phase_at(rst_rise_cycle + 4) != 0 && phase_at(rst_rise_cycle + 5) != 0)
+      fail("rotation probe: phase 0 does not start at edge 4 or 5 after the reset");
+    wait_settled(500, "rotation probe");
+  endtask
+
+  task automatic xbar_cases();
+    words_t none;
+    words_t prologue;
+    int unsigned jump[4];
+    longint request;
+    longint op_at[4];
+    longint slot_fill;
+    logic [31:0] value;
+    logic [127:0] beats[$];
+    int seen[2];
+    int splits;
+
+    load_program(LINE_CASE, kernel_case_line(1));
+    load_program(LINE_CASE + 1, kernel_case_line(2));
+    load_program(LINE_CASE + 4, kernel_case_line(3));
+    calibrate_rotation();
+
+    // the phase-0 reads of lines 0 and 1 both match slots of partition 3, which takes only bank 0's
+    $display("kernel_load: two banks could return to one partition in one cycle");
+    for (int l = 0; l < LANES; l++) ring_write('h38 + l, 0);
+    park(0, 24, 0, LINE_CASE, none, jump[0]);
+    park(1, 24, 1, LINE_CASE + 1, none, jump[1]);
+    park(3, 24, 2, LINE_CASE + 1, none, jump[2]);
+    park(3, 25, 3, LINE_CASE, none, jump[3]);
+    wait_held(3, 25, jump[3]);
+    repeat (40) @(negedge clk);
+    request = next_phase(cycle + 12, 0) - 4;
+    release_at(0, 24, jump[0], request - 3);
+    release_at(1, 24, jump[1], request - 3);
+    release_at(3, 24, jump[2], request - 1);
+    release_at(3, 25, jump[3], request);
+    watch(0, 24, LINE_CASE * 4);
+    watch(1, 24, (LINE_CASE + 1) * 4);
+    watch(3, 24, (LINE_CASE + 1) * 4);
+    watch(3, 25, LINE_CASE * 4);
+    watched_edge(0, 24, "coalesce, partition 0", op_at[0]);
+    watched_edge(1, 24, "coalesce, partition 1", op_at[1]);
+    watched_edge(3, 25, "coalesce, partition 3 line 0", op_at[3]);
+    watched_edge(3, 24, "coalesce, partition 3 line 1", op_at[2]);
+    $display("  requests at edge %0d: operations at +%0d, +%0d, partition 3 +%0d (line 0) and +%0d (line 1)",
+             request, op_at[0] - request, op_at[1] - request, op_at[3] - request, op_at[2] - request);
+    if (op_at[0] != request + 16 || op_at[1] != request + 16)
+      fail("coalesce: the phase-0 reads of lines 0 and 1 did not reach partitions 0 and 1 with a round trip of 8");
+    if (op_at[3] != request + 16)
+      fail("coalesce: partition 3 did not take line 0 from the phase-0 read of bank 0");
+    if (op_at[2] != request + 18)
+      fail("coalesce: partition 3 did not take line 1 in its own phase, two cycles after the phase-0 reads");
+    wait_settled(500, "coalesce into one port");
+    for (int l = 0; l < LANES; l++) begin
+      ring_read('h38 + l, value);
+      if (value[7:0] > 9) fail($sformatf("coalesce: lane %0d round trip figure %0d", l, value[7:0]));
+    end
+
+    // the slot fills at the start of a phase-1 cycle, one cycle after its own phase
+    $display("kernel_load: worst-case round trip");
+    park(0, 26, 4, LINE_CASE + 4, none, jump[0]);
+    wait_held(0, 26, jump[0]);
+    repeat (40) @(negedge clk);
+    ring_write('h38, 0);
+    slot_fill = next_phase(cycle + 12, 1);
+    release_at(0, 26, jump[0], slot_fill - 4);
+    watch(0, 26, (LINE_CASE + 4) * 4);
+    watched_edge(0, 26, "worst-case round trip", op_at[0]);
+    if (op_at[0] != slot_fill - 4 + 20)
+      fail($sformatf("worst-case round trip: operation %0d cycles after the writeback, expected 20", op_at[0] - slot_fill + 4));
+    wait_settled(500, "worst-case round trip");
+    ring_read('h38, value);
+    $display("  lane 0 fetch figures: round trip %0d, wait %0d", value[7:0], value[15:8]);
+    if (value[7:0] != 9 || value[15:8] != LONE_WAIT)
+      fail($sformatf("worst-case round trip: figures read round trip %0d and wait %0d, expected 9 and %0d", value[7:0], value[15:8], LONE_WAIT));
+
+    // two lines of bank 0, each read in its own partition's phase
+    $display("kernel_load: same bank, different line");
+    park(0, 27, 5, LINE_CASE + 4, none, jump[0]);
+    park(1, 27, 6, LINE_CASE, none, jump[1]);
+    wait_held(1, 27, jump[1]);
+    repeat (40) @(negedge clk);
+    request = cycle + 8;
+    release_at(0, 27, jump[0], request - 3);
+    release_at(1, 27, jump[1], request - 3);
+    watch(0, 27, (LINE_CASE + 4) * 4);
+    watch(1, 27, LINE_CASE * 4);
+    watched_edge(0, 27, "same bank, partition 0", op_at[0]);
+    watched_edge(1, 27, "same bank, partition 1", op_at[1]);
+    if (op_at[0] != next_phase(request + 1, 0) + 12 || op_at[1] != next_phase(request + 1, 1) + 12)
+      fail($sformatf("same bank: operations %0d and %0d cycles after the requests, expected %0d and %0d",
+                     op_at[0] - request, op_at[1] - request, next_phase(request + 1, 0) + 12 - request,
+                     next_phase(request + 1, 1) + 12 - request));
+    wait_settled(500, "same bank, different line");
+
+    // Partition 3 reads the line in a phase-3 cycle and partition 0 either shares that read or, with its
+    // slot filled at the read edge, reads it two cycles later, after the AXI phase between them.
+    $display("kernel_load: a line rewritten while two partitions fetch it, with and without coalescing");
+    load_race_tail();
+    prologue.push_back(asm_addi(6, 0, 3));
+    splits = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int k = 0; k < 10; k++) begin
+        int version;
+        version = 2 * (variant * 10 + k) + 1;
+        load_program(LINE_RACE, kernel_race_line(version));
+        park(3, 20, 7, LINE_RACE, prologue, jump[3]);
+        park(0, 20, 8, LINE_RACE, prologue, jump[0]);
+        wait_held(0, 20, jump[0]);
+        repeat (40) @(negedge clk);
+        slot_fill = next_phase(cycle + 20, 3);
+        release_at(3, 20, jump[3], slot_fill - 4);
+        release_at(0, 20, jump[0], variant == 0 ? slot_fill - 4 : slot_fill - 3);
+        watch(3, 20, LINE_RACE * 4);
+        watch(0, 20, LINE_RACE * 4);
+        model.race_begin();
+        beats_of(kernel_race_line(version + 1), beats);
+        while (cycle < slot_fill - 12 + k) @(negedge clk);
+        axi_burst(LINE_RACE, beats, 13);
+        watched_edge(3, 20, "rewrite, partition 3", op_at[3]);
+        watched_edge(0, 20, "rewrite, partition 0", op_at[0]);
+        wait_settled(1000, "rewrite during a fetch");
+        model.racing = 1'b0;
+        seen[0] = model.version_seen(3 * THREADS + 20, LINE_RACE);
+        seen[1] = model.version_seen(0 * THREADS + 20, LINE_RACE);
+        if (op_at[3] != slot_fill + 12)
+          fail($sformatf("rewrite: partition 3 operation %0d cycles after its slot filled, expected 12", op_at[3] - slot_fill));
+        if (variant == 0 && (op_at[0] != op_at[3] || seen[0] != seen[1]))
+          fail($sformatf("rewrite: one read coalesced to two partitions gave versions %0d and %0d at edges %0d and %0d",
+                         seen[0], seen[1], op_at[3], op_at[0]));
+        if (variant == 1 && op_at[0] != slot_fill + 14)
+          fail($sformatf("rewrite: partition 0 operation %0d cycles after the other slot filled, expected 14", op_at[0] - slot_fill));
+        if (variant == 1 && seen[0] == 1 && seen[1] == 0)
+          fail("rewrite: the later read returned the old line after the earlier read returned the new one");
+        if (seen[0] != seen[1]) splits++;
+      end
+    end
+    $display("  %0d of 10 uncoalesced fetches straddled the write", splits);
+    check_errors("crossbar cases");
+  endtask
+
+  task automatic load_race_tail();
+    words_t p;
+    p.push_back(asm_addi(6, 6, -1));
+    p.push_back(asm_nop());
+    p.push_back(asm_nop());
+    p.push_back(asm_nop());
+    p.push_back(asm_bne(6, 0, -32));
+    p.push_back(asm_exit());
+    load_program(LINE_RACE + 1, p);
   endtask
 
   task automatic test_kernel_load();
@@ -1768,13 +2179,15 @@ module hailar_sched_tb;
     $display("kernel_load: a write to lines that are being fetched");
     p = kernel_version(5, 16);
     beats_of(p, beats);
-    model.racing = 1'b1;
+    model.race_begin();
     for (int i = 0; i < 8; i++) launch(i % LANES, 16 + i / LANES, LINE_SCRATCH * 4);
     axi_burst(LINE_SCRATCH, beats, 12);
     wait_settled(5000, "write during fetch");
     model.racing = 1'b0;
     run_scratch(4);
     check_errors("write during fetch");
+
+    xbar_cases();
     check_issue_counts("kernel_load");
   endtask
 
@@ -1952,7 +2365,7 @@ module hailar_sched_tb;
       for (int l = 0; l < LANES; l++) launch(l, t, pc_x);
     end
     for (int t = 0; t < THREADS; t++) begin
-      for (int l = 0; l < LANES; l++) wait_op(l, t, pc_x + 35, 3000, "independent operation behind 31 busy registers", since);
+      for (int l = 0; l < LANES; l++) wait_op(l, t, pc_x + 65, 3000, "independent operation behind 31 busy registers", since);
     end
     for (int l = 0; l < LANES; l++) wb_hold[l] = 1'b0;
     wait_settled(20000, "busy registers");
@@ -2048,7 +2461,131 @@ module hailar_sched_tb;
     launch(0, 9, LINE_SCRATCH * 4);
     wait_settled(2000, "slot freed by a mask write");
     check_errors("relaunch");
+
+    exit_with_arrival();
+    exit_with_prefetch();
+    every_slot_barrier();
     check_issue_counts("relaunch");
+  endtask
+
+  // The exit is picked while the arrival is still on its way to the barrier unit, and the slot must stay
+  // busy until the group fires.
+  task automatic exit_with_arrival();
+    int unsigned pc_p;
+    int unsigned pc_q;
+    int unsigned holds_p[$];
+    int unsigned holds_q[$];
+    longint since;
+
+    $display("relaunch: exit with an arrival in flight");
+    set_mask(3, '{2*THREADS + 12, 3*THREADS + 12});
+    place('{STEP_WORK, STEP_ARRIVE_IMM + 3, STEP_EXIT}, pc_p, holds_p);
+    place('{STEP_WORK, STEP_HOLD, STEP_ARRIVE + 3, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_q, holds_q);
+    hold_at(3, 12, holds_q[0]);
+    launch(3, 12, pc_q);
+    wait_held(3, 12, holds_q[0]);
+    watch(2, 12, pc_p);
+    launch(2, 12, pc_p);
+    while (watch_edge[2*THREADS + 12] < 0) @(negedge clk);
+    repeat (40) launch(2, 12, LINE_SCRATCH * 4, 1'b0);
+    since = cycle;
+    release_hold(3, 12, holds_q[0]);
+    wait_op(3, 12, after_wait(pc_q, 1), 60, "group 3 after the exited member's arrival", since);
+    repeat (20) @(negedge clk);
+    check_errors("exit with an arrival in flight");
+    $display("  40 launches refused while the exited thread's arrival was pending");
+
+    // the relaunched slot waits for the group again
+    place('{STEP_WORK, STEP_ARRIVE + 3, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_p, holds_p);
+    hold_at(3, 12, holds_q[0]);
+    launch(3, 12, pc_q);
+    launch(2, 12, pc_p);
+    wait_held(3, 12, holds_q[0]);
+    expect_no_op(2, 12, after_wait(pc_p, 1), 100, "relaunched slot passed its wait early");
+    since = cycle;
+    release_hold(3, 12, holds_q[0]);
+    wait_op(2, 12, after_wait(pc_p, 1), 60, "relaunched slot release", since);
+    wait_settled(2000, "exit with an arrival in flight");
+    set_mask(3, nobody);
+    check_errors("relaunch after an arrival in flight");
+  endtask
+
+  // A launch tried in the cycles after the exit is either refused or starts the slot from cleared state.
+  // The new kernel starts in the bank of the prefetched line, so a late prefetch taken for the new demand
+  // would run the wrong words.
+  task automatic exit_with_prefetch();
+    words_t p;
+    int unsigned start_line;
+    int refused;
+    int taken;
+
+    $display("relaunch: exit with a prefetch in flight");
+    start_line = LINE_SCRATCH;
+    p.push_back(asm_addi(1, 0, 1));
+    p.push_back(asm_exit());
+    p.push_back(asm_nop());
+    p.push_back(asm_nop());
+    p = {p, kernel_version(10, 1)};
+    load_program(start_line, p);
+    load_program(start_line + 5, kernel_version(11, 1));
+    refused = 0;
+    taken = 0;
+    for (int k = 0; k < 8; k++) begin
+      int unsigned gid;
+      gid = 1 * THREADS + 14;
+      watch(1, 14, start_line * 4);
+      launch(1, 14, start_line * 4);
+      while (watch_edge[gid] < 0) @(negedge clk);
+      repeat (k) @(negedge clk);
+      watch(1, 14, (start_line + 5) * 4);
+      launch(1, 14, (start_line + 5) * 4);
+      repeat (60) @(negedge clk);
+      if (watch_edge[gid] < 0) begin
+        model.threads[gid].clear();
+        model.expected_errors[ERR_LAUNCH_BUSY] = 1'b1;
+        refused++;
+      end else begin
+        taken++;
+      end
+      wait_settled(1000, "exit with a prefetch in flight");
+    end
+    $display("  relaunch tried 0 to 7 cycles after the first operation: %0d refused, %0d taken", refused, taken);
+    check_errors("exit with a prefetch in flight");
+  endtask
+
+  // Every slot first keeps a release in its flag across exit and relaunch, then waits on each group in
+  // turn with all other groups empty.
+  task automatic every_slot_barrier();
+    int unsigned pc_w;
+    int unsigned pc_h;
+    int unsigned holds_w[$];
+    int unsigned holds_h[$];
+    int everyone[$];
+
+    $display("relaunch: a release after exit in every slot, then a wait on each group");
+    for (int i = 0; i < LANES*THREADS; i++) everyone.push_back(i);
+    for (int g = 0; g < GROUPS; g++) set_mask(g, nobody);
+    place('{STEP_WORK, STEP_ARRIVE + 7, STEP_EXIT}, pc_w, holds_w);
+    launch_every_slot(pc_w, "arrival at an empty group");
+    check_errors("arrival at an empty group");
+
+    for (int g = 0; g < GROUPS; g++) begin
+      int holder;
+      holder = (g * 37 + 5) % (LANES*THREADS);
+      set_mask(g, everyone);
+      place('{STEP_WORK, STEP_ARRIVE + g, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_w, holds_w);
+      place('{STEP_WORK, STEP_HOLD, STEP_ARRIVE_IMM + g, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_h, holds_h);
+      hold_at(holder / THREADS, holder % THREADS, holds_h[0]);
+      for (int t = 0; t < THREADS; t++) begin
+        for (int l = 0; l < LANES; l++) launch(l, t, (l * THREADS + t == holder) ? pc_h : pc_w);
+      end
+      wait_held(holder / THREADS, holder % THREADS, holds_h[0]);
+      repeat (150) @(negedge clk);
+      release_hold(holder / THREADS, holder % THREADS, holds_h[0]);
+      wait_settled(3000, $sformatf("every slot on group %0d", g));
+      set_mask(g, nobody);
+    end
+    check_errors("every slot on each group");
   endtask
 
   // the edge, counted from the pin's rise, at which a port first accepts
