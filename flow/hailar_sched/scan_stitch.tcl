@@ -82,6 +82,13 @@ proc ::hailar_stitch {chain flops} {
   }
   $scan_out connect $net
   puts "scan stitch: chain $chain has [llength $flops] flops"
+
+  # list the chain under its scan port number
+  set position 0
+  foreach flop $flops {
+    puts $::hailar_scan_report "$chain\t$position\t[$flop getName]"
+    incr position
+  }
 }
 
 # Return the port that clocks a flop, through clock gates and buffers.
@@ -116,6 +123,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# open the chain report
+set ::hailar_scan_report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+puts $::hailar_scan_report "chain\tposition\tinstance"
+
 # split the clk flops into four bands, north to south
 set by_height [lsort -decreasing -command {apply {{a b} {
   expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
@@ -128,3 +139,4 @@ for {set chain 0} {$chain < 4} {incr chain} {
 
 # one chain for the ring node
 ::hailar_stitch 20 [::hailar_serpentine $ring_flops]
+close $::hailar_scan_report
