@@ -3,8 +3,8 @@
 .PHONY: ci ci-function ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top
 
 # sign-off groups of the function checks at every landing
-# Coverage joins them once the RTL is frozen.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined them at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The three streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-5

@@ -386,12 +386,22 @@ the two 8.36 x 28 um fetch-buffer macros (468 um\ :sup:`2`).
    A = \frac{3800 + 468}{0.52} = 8208\ \mu m^2, \qquad
    h = \sqrt{A / 1.5} = 74\ \mu m, \qquad w = 1.5\,h = 111\ \mu m
 
-The first estimate is therefore 111 x 74 um (51.96%). It is redone from the
-first synthesis and fixed at RTL freeze. The two fetch-buffer macros stand one
-above the other in the west third, centred on the partition's height, about
-8 um inside the west edge. They are mirrored so that their pins (all on one
-edge, on M4) face east toward the core, with a 2 um halo. The west pins reach
-the logic through the channel west of the macros and around their ends. The
+The first estimate is therefore 111 x 74 um (51.96%). The first synthesis
+gave 18,017 cells in 2,909 um\ :sup:`2` beside the 468 um\ :sup:`2` of macros,
+so the outline was redone from it and fixed at RTL freeze:
+
+.. math::
+
+   A = \frac{2909 + 468}{0.52} = 6494\ \mu m^2, \qquad
+   \text{core } 99.36 \times 65.34\ \mu m, \qquad
+   \text{die } 101.52 \times 67.50\ \mu m \ (1.504:1)
+
+The core is snapped to whole rows and sites, which gives 52.0%. The two
+fetch-buffer macros stand one above the other 16.2 um inside the west edge of
+the core, with equal channels of 3.1 um above, between and below them and a
+1.08 um halo. They are mirrored so that their pins (all on one edge, on M4)
+face east toward the core. The rows of the west strip are removed, so the
+strip is a wiring channel through which the west pins reach the logic. The
 thread table, picker and scoreboard sit in the middle, and the decoder and
 lane link at the east edge.
 
@@ -561,10 +571,13 @@ activity of the testbench's workload run.
 RTL freeze
 ==========
 
-At RTL freeze the partition outline is fixed from the synthesized area, the
-outline joins the limits of both levels, and coverage enters CI. After freeze
-the RTL and scripts stay as they are, and any change is made as an ECO on the
-frozen database. RTL freeze has not yet been declared.
+RTL freeze is declared with the commit that adds this paragraph, after the
+first layout of both levels reached GDS and a whole sign-off run. The outlines
+are fixed from here on: the partition's die is 101.52 x 67.50 um (1.504:1, 52%
+starting utilization), and the top's die is 159.84 x 341.28 um. Coverage now
+runs in CI with the other function checks. A later RTL change needs a reason
+from a report, a review or a failing test, and a change asked for as an ECO
+leaves the frozen RTL and scripts as they are.
 
 Verification
 ============
