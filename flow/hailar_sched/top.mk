@@ -86,7 +86,7 @@ final-top: route-top
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(call asap7_macro_lef,fakeram_256x64) $(TOP_LANE_LEF)
-TOP_PICTURE_RESOLUTION := 0.3
+TOP_PICTURE_RESOLUTION := 0.6
 picture-top: final-top
 	$(call stage,$(STAMPS)/picture-top,$(STAMPS)/final-top flow/common/picture.tcl \
 	  +resolution=$(TOP_PICTURE_RESOLUTION) -- $(TOP_BUILD)/hailar_sched.png,\

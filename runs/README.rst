@@ -1,0 +1,23 @@
+Layout runs
+===========
+
+Each row is a run that decided something. Slack is the sign-off command's
+figure where it ran (setup at SS, hold at FF, with extracted parasitics),
+else the flow's own report. Overflow counts global-route edges short of real
+tracks. Area is the die. The record of each run is in the file named in the
+last column.
+
+==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
+Run                         Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
+partition, first layout     GDS         +0.040    0         +0.012     0         0      6,853       ``sched_lane_first_layout.rst``
+partition, grid and halo    GDS         +0.043    0         +0.016     0         0      6,853       ``sched_lane_grid.rst``
+top, first placement        placement   +0.108    0         +0.026     n/a       n/a    54,550      ``hailar_sched_first_layout.rst``
+top, first layout           GDS         +0.078    0         +0.008     0         0      54,550      ``hailar_sched_first_layout.rst``
+top, on the present RTL     GDS         +0.043    0         +0.002     0         0      54,550      ``hailar_sched_first_layout.rst``
+==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
+
+The partition's first layout failed only the static drop (1.10% on VDD
+against its 1% share) and the gate-level runs, whose RTL assertions judged
+state before reset. The top's first whole run failed its drop (4.46% on VDD
+against 2%) with 25 um straps on M8 and M9.
