@@ -72,3 +72,8 @@ max = 9
 [[goal]]
 figure = "bench_max_pick_to_op_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 159.84 x 341.28 um, set by the store column and the partition stack
+[[goal]]
+figure = "die_area_um2"
+max = 54551

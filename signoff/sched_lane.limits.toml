@@ -27,3 +27,8 @@ macro_mw.fakeregfile_64x64 = 2.5
 [[goal]]
 figure = "bench_max_pick_to_op_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 101.52 x 67.50 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6853
