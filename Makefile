@@ -88,16 +88,17 @@ final-lane: route-lane
 	  $(LANE_ORFS) do-finish do-gds)
 
 # picture of the final layout
+PYTHON_EXE ?= python3
 LANE_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(call asap7_macro_lef,fakeregfile_64x64)
-LANE_PICTURE_RESOLUTION := 0.2
+LANE_PICTURE_RESOLUTION := 0.25
 picture-lane: final-lane
-	$(call stage,$(STAMPS)/picture-lane,$(STAMPS)/final-lane flow/common/picture.tcl \
+	$(call stage,$(STAMPS)/picture-lane,$(STAMPS)/final-lane flow/common/picture.py flow/sched_lane/picture.toml \
 	  +resolution=$(LANE_PICTURE_RESOLUTION) -- $(LANE_BUILD)/sched_lane.png,\
 	  PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_RESOLUTION=$(LANE_PICTURE_RESOLUTION) \
-	  PICTURE_OUT=$(LANE_BUILD)/sched_lane.png QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(LANE_CPUS) openroad -no_init -exit flow/common/picture.tcl)
+	  PICTURE_SETTINGS=flow/sched_lane/picture.toml PICTURE_OUT=$(LANE_BUILD)/sched_lane.png \
+	  taskset -c $(LANE_CPUS) $(PYTHON_EXE) flow/common/picture.py)
 
 # placed timing at the slow corner in the functional mode and with the
 # layout's constraints, with the netlist and DEF of the stage

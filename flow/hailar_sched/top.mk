@@ -86,13 +86,13 @@ final-top: route-top
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(call asap7_macro_lef,fakeram_256x64) $(TOP_LANE_LEF)
-TOP_PICTURE_RESOLUTION := 0.6
+TOP_PICTURE_RESOLUTION := 0.4
 picture-top: final-top
-	$(call stage,$(STAMPS)/picture-top,$(STAMPS)/final-top flow/common/picture.tcl \
+	$(call stage,$(STAMPS)/picture-top,$(STAMPS)/final-top flow/common/picture.py $(TOP_FLOW)/picture.toml \
 	  +resolution=$(TOP_PICTURE_RESOLUTION) -- $(TOP_BUILD)/hailar_sched.png,\
 	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) \
-	  PICTURE_OUT=$(TOP_BUILD)/hailar_sched.png QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(TOP_CPUS) openroad -no_init -exit flow/common/picture.tcl)
+	  PICTURE_SETTINGS=$(TOP_FLOW)/picture.toml PICTURE_OUT=$(TOP_BUILD)/hailar_sched.png \
+	  taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py)
 
 # placed timing at the slow corner
 timing-top:
