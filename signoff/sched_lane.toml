@@ -54,3 +54,37 @@ reason = "scan flops are swapped and stitched after the floorplan; the RTL decla
 module = "lane_thread_table"
 text = ["default: begin"]
 reason = "the thread state register holds only the six codes that reset and the transitions write, so codes 6 and 7 never occur"
+
+# faults for the project's own checks, each planted in a copy
+# run_check.sh keeps the CPUs that this run was given.
+[[fault]]
+name = "outline_aspect"
+patch = "tests/faults/lane_aspect.patch"
+command = "tests/faults/run_check.sh check-floorplan-partition"
+says = "FAIL aspect ratio"
+needs = ["build/flow/sched_lane/results/asap7/sched_lane/base/3_place.odb"]
+
+[[fault]]
+name = "register_off_tree"
+build = "tests/faults/cut_clock_pin.sh"
+command = "tests/faults/run_check.sh clocks-lane"
+says = "FAIL registers clocked"
+needs = [
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v",
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.spef",
+  "build/platform/asap7/lib/NLDM/*"
+]
+
+[[fault]]
+name = "scan_report_short"
+build = "tests/faults/drop_scan_row.sh"
+command = "tests/faults/run_check.sh scan-lane"
+says = "scan_shift: sched_lane FAIL"
+needs = ["build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "tests/faults/slvt_swap.sh build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v"
+command = "tests/faults/run_check.sh slvt-final-lane"
+says = "vt_share: FAIL"
+needs = ["build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v"]
