@@ -297,3 +297,48 @@ sources.VSS = [
   ["M9", 118.160, 304.000],
   ["M9", 118.160, 308.000]
 ]
+
+# faults for the project's own checks, each planted in a copy
+# run_check.sh keeps the CPUs that this run was given.
+[[fault]]
+name = "signals_on_m8"
+patch = "tests/faults/top_routing_layer.patch"
+command = "tests/faults/run_check.sh check-floorplan-top"
+says = "FAIL routing layers"
+needs = ["build/flow/hailar_sched/results/asap7/hailar_sched/base/3_place.odb"]
+
+[[fault]]
+name = "awready_unreset"
+patch = "tests/faults/awready_reset.patch"
+command = "tests/faults/run_check.sh reset-x"
+says = "axi_awready is unknown"
+
+[[fault]]
+name = "scan_link_skipped"
+build = "tests/faults/skip_scan_flop.py"
+command = "tests/faults/run_check.sh scan-top"
+says = "scan_shift: hailar_sched FAIL"
+needs = [
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v"
+]
+
+[[fault]]
+name = "partition_tree_late"
+build = "tests/faults/downsize_clock_tree.sh"
+command = "tests/faults/run_check.sh clocks-top"
+says = "FAIL levels clk"
+needs = [
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v",
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.spef",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.spef",
+  "build/platform/asap7/lib/NLDM/*"
+]
+
+[[fault]]
+name = "slvt_buffers"
+build = "tests/faults/slvt_swap.sh build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v"
+command = "tests/faults/run_check.sh slvt-final-top"
+says = "vt_share: FAIL"
+needs = ["build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v"]
