@@ -21,3 +21,7 @@ The partition's first layout failed only the static drop (1.10% on VDD
 against its 1% share) and the gate-level runs, whose RTL assertions judged
 state before reset. The top's first whole run failed its drop (4.46% on VDD
 against 2%) with 25 um straps on M8 and M9.
+
+The project's own checks are shown to fail on bad inputs by the fault
+entries of both sign-off configurations, except the flat timing of the top,
+whose run on tightened constraints is in ``hailar_sched_flat_timing_fault.rst``.
