@@ -183,3 +183,4 @@ clean:
 
 include ci.mk
 include signoff.mk
+include handoff.mk
