@@ -75,11 +75,13 @@ place-lane: floorplan-lane
 
 cts-lane: place-lane
 	$(call stage,$(STAMPS)/cts-lane,$(STAMPS)/place-lane $(LANE_CONFIG) flow/common/post_cts.tcl \
+	  flow/common/scan_restitch.tcl \
 	  -- $(LANE_RESULTS)/4_cts.odb,\
 	  $(LANE_ORFS) do-cts)
 
 route-lane: cts-lane
-	$(call stage,$(STAMPS)/route-lane,$(STAMPS)/cts-lane $(LANE_CONFIG) -- $(LANE_RESULTS)/5_route.odb,\
+	$(call stage,$(STAMPS)/route-lane,$(STAMPS)/cts-lane $(LANE_CONFIG) flow/common/route_repair.tcl \
+	  -- $(LANE_RESULTS)/5_route.odb,\
 	  $(LANE_ORFS) do-route)
 
 final-lane: route-lane

@@ -47,6 +47,9 @@ if {[dict size $counts] != 2} {
 } else {
   set missing [expr {[dict get $counts unannotated] + [dict get $counts "partially unannotated"]}]
   report parasitics [expr {$missing == 0}] "$missing drivers without parasitics"
+  if {$missing} {
+    puts [join [lrange [split [string trim $annotation_log] "\n"] 0 20] "\n"]
+  }
 }
 
 # setup and hold over the whole hierarchy
@@ -67,6 +70,12 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 3 > $out/$name.hold.rpt
 report_checks -path_delay max -format end -group_path_count 20 -digits 3
 report_checks -path_delay min -format end -group_path_count 10 -digits 3
+
+# every endpoint's slack, for comparing the levels' timing
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS)} {
+  source [file join [file dirname [info script]] endpoint_slacks.tcl]
+  ::write_endpoint_slacks $out/$name.hold.tsv min
+}
 
 puts "flat_timing: $name [expr {$failures ? "FAIL, $failures rules" : "PASS"}], reports in $out"
 exit [expr {$failures ? 1 : 0}]

@@ -6,6 +6,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# reorder the chains along the tree's branches
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

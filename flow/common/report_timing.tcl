@@ -39,6 +39,12 @@ report_tns > $out/$name.tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$name.electrical.rpt
 check_setup -verbose > $out/$name.check_setup.rpt
 
+# every endpoint's slack, for comparing the levels' timing
+if {[info exists ::env(REPORT_ENDPOINTS)] && $::env(REPORT_ENDPOINTS)} {
+  source [file join [file dirname [info script]] endpoint_slacks.tcl]
+  ::write_endpoint_slacks $out/$name.hold.tsv min
+}
+
 # netlist and DEF of the stage
 write_verilog $out/$name.v
 write_def $out/$name.def

@@ -66,7 +66,16 @@ export TNS_END_PERCENT = 100
 # clock tree: reread the constraints once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+
+# Chains are stitched again along the tree's leaves before timing repair.
+export SCAN_RESTITCH = 1
+
+# Hold margin in ps, after the tree and after routing, as in the partition
+export HOLD_SLACK_MARGIN = 8
+export ROUTE_HOLD_MARGIN = 8
+
+# repair with extracted parasitics once routed, then route the touched nets
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_repair.tcl
 
 # global route
 # Skip the repair on global routes. It buffers about 7,000 nets that run into

@@ -67,12 +67,14 @@ place-top: floorplan-top
 # clock tree, constraints read again behind it, then setup and hold repair
 cts-top: place-top
 	$(call stage,$(STAMPS)/cts-top,$(STAMPS)/place-top $(TOP_CONFIG) $(TOP_SDC) flow/common/post_cts.tcl \
+	  flow/common/scan_restitch.tcl \
 	  -- $(TOP_RESULTS)/4_cts.odb,\
 	  $(TOP_ORFS) do-cts)
 
 # global route with repair, detailed route with antenna repair, fill cells
 route-top: cts-top
-	$(call stage,$(STAMPS)/route-top,$(STAMPS)/cts-top $(TOP_CONFIG) -- $(TOP_RESULTS)/5_route.odb,\
+	$(call stage,$(STAMPS)/route-top,$(STAMPS)/cts-top $(TOP_CONFIG) flow/common/route_repair.tcl \
+	  -- $(TOP_RESULTS)/5_route.odb,\
 	  $(TOP_ORFS) do-route)
 
 # metal fill, final reports and DEF, GDS with the partitions merged

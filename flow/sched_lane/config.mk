@@ -65,4 +65,15 @@ export TNS_END_PERCENT = 100
 # clock tree: reread the constraints once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+
+# Chains are stitched again along the tree's leaves before timing repair.
+export SCAN_RESTITCH = 1
+
+# Hold margin in ps, after the tree and after routing. The flow's extracted
+# hold slack lay up to 7.2 ps above the sign-off and flat timing's on every
+# path class, boundary paths included (run record hold_by_class).
+export HOLD_SLACK_MARGIN = 8
+export ROUTE_HOLD_MARGIN = 8
+
+# repair with extracted parasitics once routed, then route the touched nets
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_repair.tcl
