@@ -22,15 +22,22 @@ Structure
 The design has two hardened levels.
 
 =============  ================  =============================  ====================
-Level          Module            Instances                      Planned size
+Level          Module            Instances                      Size
 =============  ================  =============================  ====================
-partition      ``sched_lane``    ``u_lane0`` (north) to         27,000 cells,
+partition      ``sched_lane``    ``u_lane0`` (north) to         about 18,000 cells,
                                  ``u_lane3`` (south)            2 macros each
-top            ``hailar_sched``  one                            16,000 cells of its
-                                                                own, 8 macros
+top            ``hailar_sched``  one                            about 15,000 cells
+                                                                of its own, 8 macros
 =============  ================  =============================  ====================
 
-The whole block is about 124,000 cells and 16 macros. The partition is
+The sizes are those of the synthesized netlists at ``THREADS = 32``: 18,017
+cells in the partition and 15,103 in the top's own logic. The plan gave
+27,000 and 16,000 cells as estimates. At ``THREADS = 32``, the largest value
+that the parameter accepts, the partition synthesizes to two thirds of its
+estimate. It is neither padded nor cut in function to meet the estimate. The
+four partitions and the top give about 87,000 synthesized cells and 16
+macros. The placed count, with taps, fill and buffers, is given in the
+README with the run that measured it. The partition is
 hardened once and placed four times. Its parameter ``THREADS`` (microthreads
 per lane) accepts 24 to 32 and is set once, to 32, in the package
 ``hailar_pkg``. No instance overrides it.
