@@ -32,7 +32,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # store macros
 define_pdn_grid -macro -cells fakeram_256x64 -name store -voltage_domains CORE \
   -halo {2.16 2.16 2.16 2.16}
+# The store macros draw their current from M4 rails. The core's M5 straps,
+# three a rail over a macro, left the column with the worst drop of the top
+# (1.83% on VSS), so the macros get their own M5 and M6 straps as the
+# partition's fetch buffer does.
+add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid store -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # partitions, joined at their M6 strap pins
 define_pdn_grid -macro -cells sched_lane -name lanes -voltage_domains CORE \
