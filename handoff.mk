@@ -14,8 +14,9 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 
 # Port slacks of a level's Liberty and of its flat netlist may differ by this
-# much, in ps. The views of the routed layouts came out within 4.1 ps, and a
-# view of the other corner misses by up to 200 ps.
+# much, in ps, and so may their offsets from sign-off's slacks differ from the
+# expected ones. The views of the routed layouts came out within 4.1 ps of the
+# flat slacks, and a view of the other corner misses by up to 200 ps.
 HANDOFF_TOLERANCE_PS := 10
 
 # libraries of a corner: $(1) ss or ff
@@ -49,8 +50,21 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HAN
 	$(HANDOFF)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib \
 	$(HANDOFF)/$(level)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 
-# integration constraints: $(1) level, $(2) mode
-handoff_sdc = INTEGRATION_SDC_SOURCE=constraints/$(1)_$(2).sdc INTEGRATION_SDC_TARGET=$(HANDOFF)/$(1)_$(2).sdc \
+# mean clock arrival at a level's registers: $(1) level, $(2) corner
+handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call handoff_view_libs_$(1),$(2))" \
+	ARRIVAL_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb ARRIVAL_SDC=constraints/$(1)_func.sdc \
+	ARRIVAL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" ARRIVAL_OUT=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
+	$(HANDOFF_RUN) flow/handoff/clock_arrivals.tcl 2>&1 | tee $(HANDOFF_WORK)/arrivals_$(1)_$(2).log
+
+# integration constraints: $(1) level, $(2) mode, and the read-back's
+# reference with the budgets from the registers at the mean: $(1) level, $(2) corner
+handoff_sdc_env = INTEGRATION_SDC_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner).arrivals)" \
+	INTEGRATION_SDC_ARRIVAL_SOURCE="6_final.odb of commit $$(git rev-parse --short HEAD)"
+handoff_sdc = $(call handoff_sdc_env,$(1)) \
+	INTEGRATION_SDC_SOURCE=constraints/$(1)_$(2).sdc INTEGRATION_SDC_TARGET=$(HANDOFF)/$(1)_$(2).sdc \
+	$(HANDOFF_RUN) flow/handoff/integration_sdc.tcl 2>&1 | tee -a $(HANDOFF_WORK)/integration_sdc.log
+handoff_reference_sdc = $(call handoff_sdc_env,$(1)) INTEGRATION_SDC_REFERENCE_CORNER=$(2) \
+	INTEGRATION_SDC_SOURCE=constraints/$(1)_func.sdc INTEGRATION_SDC_TARGET=$(HANDOFF_WORK)/$(1)_$(2)_reference.sdc \
 	$(HANDOFF_RUN) flow/handoff/integration_sdc.tcl 2>&1 | tee -a $(HANDOFF_WORK)/integration_sdc.log
 
 # Liberty and SPEF of a level at a corner, and its LEF at the slow one
@@ -66,26 +80,28 @@ handoff_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call handoff_vi
 handoff-views: final-lane final-top
 	$(call stage,$(STAMPS)/handoff-views,$(STAMPS)/final-lane $(STAMPS)/final-top handoff.mk \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
-	  flow/handoff/integration_sdc.tcl flow/handoff/views.tcl -- $(HANDOFF_VIEWS),\
+	  flow/handoff/clock_arrivals.tcl flow/handoff/integration_sdc.tcl flow/handoff/views.tcl -- $(HANDOFF_VIEWS),\
 	  rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
-	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) &&)) \
-	  $(foreach level,$(HANDOFF_LEVELS),grep -v -e '^set_driving_cell' -e '^set_case_analysis' \
-	    $(HANDOFF)/$(level)_func.sdc >$(HANDOFF_WORK)/$(level)_model.sdc &&) \
-	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(level),$(corner)) &&)) \
+	  $(foreach level,$(HANDOFF_LEVELS), \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrivals,$(level),$(corner)) &&) \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) &&) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_reference_sdc,$(level),$(corner)) &&) \
+	    grep -v -e '^set_driving_cell' -e '^set_case_analysis' \
+	      $(HANDOFF)/$(level)_func.sdc >$(HANDOFF_WORK)/$(level)_model.sdc && \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(level),$(corner)) &&)) \
 	  cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/sched_lane.gds && \
 	  cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/hailar_sched.gds && \
 	  cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/sched_lane.v && \
 	  cat $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v >$(HANDOFF)/hailar_sched.v)
 
 # Flat port slacks of the hand-off netlist and SPEF: $(1) level, $(2) corner,
-# $(3) mode. The mode signoff reads the level's own functional constraints,
-# whose budgets count from the mean clock arrival at the registers.
+# $(3) mode. The mode reference reads the level's own functional constraints,
+# with the budgets counted from the register that sign-off counts them from.
 handoff_flat = FLAT_TOP=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUT=$(HANDOFF_WORK) \
 	FLAT_LIBS="$(call handoff_cells,$(2)) $(call handoff_macro,fakeregfile_64x64,$(2)) \
 	$(call handoff_macro,fakeram_256x64,$(2))" FLAT_NETLIST=$(HANDOFF)/$(1).v FLAT_SPEF=$(HANDOFF)/$(1)_$(2).spef \
 	FLAT_BLOCK_SPEF=$(HANDOFF)/sched_lane_$(2).spef FLAT_BLOCK_INSTANCES="$(HANDOFF_INSTANCES_$(1))" \
-	FLAT_SDC=$(if $(filter signoff,$(3)),constraints/$(1)_func.sdc,$(HANDOFF)/$(1)_$(3).sdc) \
-	FLAT_TREE_BUILT=$(if $(filter signoff,$(3)),1,0) \
+	FLAT_SDC=$(if $(filter reference,$(3)),$(HANDOFF_WORK)/$(1)_$(2)_reference.sdc,$(HANDOFF)/$(1)_$(3).sdc) \
 	$(HANDOFF_RUN) flow/handoff/flat_slacks.tcl >$(HANDOFF_WORK)/flat_$(1)_$(2)_$(3).log 2>&1
 
 # the level's LEF and Liberty with its netlist, timed against the flat run
@@ -94,7 +110,8 @@ handoff_view_timing = VIEW_TOP=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF_WORK) VI
 	VIEW_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_$(1))" VIEW_BLOCKED_LAYERS="$(HANDOFF_BLOCKED_$(1))" \
 	VIEW_CLOCKS="$(HANDOFF_CLOCKS_$(1))" VIEW_UNCOMPARED="$(HANDOFF_UNCOMPARED_$(1))" \
 	VIEW_SDC=$(HANDOFF)/$(1)_func.sdc VIEW_FLAT_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)_func.slacks \
-	VIEW_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	VIEW_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) VIEW_REFERENCE_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)_reference.slacks \
+	VIEW_REFERENCE_CHECK=$(if $(filter ss,$(2)),setup,hold) VIEW_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2).arrivals \
 	$(HANDOFF_RUN) flow/handoff/view_timing.tcl >$(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1
 
 handoff_check_gds = $(KLAYOUT) -zz -rd block_gds=$(HANDOFF)/hailar_sched.gds -rd block_lef=$(HANDOFF)/hailar_sched.lef \
@@ -115,7 +132,7 @@ handoff: handoff-views
 handoff-readback:
 	@failed=0; rm -f $(HANDOFF)/readback.rpt $(HANDOFF)/MANIFEST $(HANDOFF_WORK)/*.rpt; \
 	echo "handoff: reading back the views in $(HANDOFF)"; \
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES) signoff, \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES) reference, \
 	  echo "handoff: flat timing of $(level) at $(corner) in $(mode)"; \
 	  $(call handoff_flat,$(level),$(corner),$(mode)) || failed=1;))) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -131,12 +148,13 @@ handoff-readback:
 	{ echo "Hailar-SCHED hand-off read-back, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Port slacks are in ps. The views' slacks must lie within $(HANDOFF_TOLERANCE_PS) ps of the flat netlist's with its SPEF,"; \
 	  echo "both timed against the hand-off constraints, whose budgets count from the clock at the pins. The runs"; \
-	  echo "marked signoff time the flat netlist against the level's own constraints, whose budgets count from the"; \
-	  echo "mean clock arrival at the registers, as sign-off does."; \
+	  echo "marked reference time the flat netlist against the level's own functional constraints, with the budgets"; \
+	  echo "counted from the register that sign-off counts them from. Against those, the views' setup slacks at SS"; \
+	  echo "and hold slacks at FF must differ by that register's clock derate, as each line gives it, within $(HANDOFF_TOLERANCE_PS) ps."; \
 	  echo; \
 	  cat $(HANDOFF_WORK)/gds.rpt $(HANDOFF_WORK)/partition_lef.rpt; \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-	    cat $(foreach mode,$(HANDOFF_MODES) signoff,$(HANDOFF_WORK)/$(level)_$(corner)_$(mode).flat.rpt) \
+	    cat $(foreach mode,$(HANDOFF_MODES) reference,$(HANDOFF_WORK)/$(level)_$(corner)_$(mode).flat.rpt) \
 	      $(HANDOFF_WORK)/$(level)_$(corner).view.rpt;)) \
 	  echo; \
 	  if [ $$failed = 0 ] && ! grep -q '^FAIL' $(HANDOFF_WORK)/*.rpt; then echo "handoff: PASS"; else echo "handoff: FAIL"; fi; \

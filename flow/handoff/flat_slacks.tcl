@@ -51,11 +51,7 @@ if {[dict size $counts] != 2} {
 }
 
 # Read the constraints without a warning
-# The block's own constraints count the budgets from the built trees. tee
-# takes the command as a list, with the path already in it.
-if {$::env(FLAT_TREE_BUILT)} {
-  set ::clock_tree_built 1
-}
+# tee takes the command as a list, with the path already in it.
 set sdc_log ""
 tee -quiet -variable sdc_log [list read_sdc $::env(FLAT_SDC)]
 set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $sdc_log]
@@ -93,26 +89,6 @@ foreach port [get_ports *] {
 close $table
 note 1 [format "%s ports: %d timed, worst setup %.1f ps at %s, worst hold %.1f ps at %s" $name $timed \
   [lindex $worst_setup 0] [lindex $worst_setup 1] [lindex $worst_hold 0] [lindex $worst_hold 1]]
-
-# Average the registers' clock arrival, where the sign-off budgets counted from
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![timed $late] || ![timed $early]} continue
-    set sum [expr {$sum + ($late + $early) / 2.0}]
-    incr count
-  }
-  if {$count} {
-    note 1 [format "%s arrival: %s at %d registers, mean %.1f ps after the pin" $name $clock_name $count [expr {$sum / $count}]]
-  } else {
-    note 0 "$name arrival: no register clocked by $clock_name"
-  }
-}
 
 close $report_channel
 puts "flat_slacks: $name [expr {$failures ? "FAIL, $failures rules" : "PASS"}]"

@@ -207,6 +207,77 @@ note [expr {![llength $mismatched]}] \
   "$name slacks: $compared compared within $tolerance ps, [llength $mismatched] beyond [lrange $mismatched 0 3],\
   untimed in both [lsort -unique $both_untimed]"
 
+# Compare the slacks with sign-off's, which count each budget from the
+# clock path of the register nearest the mean arrival. Sign-off derates that
+# path, so an input's slack here must exceed sign-off's by the reference
+# register's late arrival over the mean in setup, or the mean over its early
+# arrival in hold. An output's slack differs by at most the same derate, less
+# the pessimism that sign-off removes on the clock path that the launching
+# register shares with the reference.
+set check $::env(VIEW_REFERENCE_CHECK)
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set reference {}
+set channel [open $::env(VIEW_REFERENCE_SLACKS)]
+foreach line [split [read -nonewline $channel] "\n"] {
+  dict set reference [lindex $line 0] [lindex $line [expr {$check eq "setup" ? 1 : 2}]]
+}
+close $channel
+set arrivals {}
+set channel [open $::env(VIEW_ARRIVALS)]
+foreach line [split [read -nonewline $channel] "\n"] {
+  lassign $line clock arrival_corner mean pin early late
+  dict set arrivals $clock [list $mean $early $late]
+}
+close $channel
+
+set offsets {}
+set outside {}
+set reference_compared 0
+foreach port [dict keys $flat] {
+  set port_object [get_ports $port]
+  set view_slack [get_property $port_object slack_$side]
+  set reference_slack [dict get $reference $port]
+  if {![timed $view_slack] || ![timed $reference_slack]} continue
+  set direction [get_property $port_object direction]
+  if {$direction eq "input"} {
+    set path [find_timing_paths -from $port_object -path_delay $side]
+    set clock [get_name [get_property $path startpoint_clock]]
+  } else {
+    set path [find_timing_paths -to $port_object -path_delay $side]
+    set clock [get_name [get_property $path endpoint_clock]]
+  }
+  lassign [dict get $arrivals $clock] mean early late
+  set offset [expr {$view_slack - $reference_slack}]
+  if {$direction eq "input"} {
+    set low [expr {$check eq "setup" ? $late - $mean : $mean - $early}]
+    set high $low
+  } elseif {$check eq "setup"} {
+    set low [expr {$mean - $late}]
+    set high [expr {$mean - $early}]
+  } else {
+    set low [expr {$early - $mean}]
+    set high [expr {$late - $mean}]
+  }
+  set key "$direction $clock"
+  if {![dict exists $offsets $key]} {
+    dict set offsets $key [list $offset $offset $low $high]
+  }
+  lassign [dict get $offsets $key] smallest largest
+  dict set offsets $key [list [expr {min($smallest, $offset)}] [expr {max($largest, $offset)}] $low $high]
+  if {$offset < $low - $tolerance || $offset > $high + $tolerance} {
+    lappend outside [format "%s %+.1f" $port $offset]
+  }
+  incr reference_compared
+}
+dict for {key range} $offsets {
+  lassign $range smallest largest low high
+  note 1 [format "%s %s against sign-off, %s ports on %s: %+.1f to %+.1f ps, expected %+.1f to %+.1f ps" \
+    $name $check {*}$key $smallest $largest $low $high]
+}
+note [expr {$reference_compared > 0 && ![llength $outside]}] \
+  "$name $check against sign-off: $reference_compared compared within $tolerance ps of the expected offsets,\
+  [llength $outside] beyond [lrange $outside 0 3]"
+
 close $report_channel
 puts "view_timing: $name [expr {$failures ? "FAIL, $failures rules" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
