@@ -550,10 +550,12 @@ behind one port buffer, so the partition takes the top's own east budgets.
      - 600 ps
      -
 
-The minimum delays are 0, and the budgets count from the mean clock arrival.
-After 35 ps of uncertainty the partition keeps 541 ps for its own part of a
-west path, including its clock insertion delay, 671 ps for an east output and
-611 ps for an east input. The top's port buffer and the few micrometres of
+The minimum delays are 0, and the budgets count from the mean clock arrival
+at the level's registers, not from the clock pin, so the insertion delay is
+not charged to a port path. After 35 ps of uncertainty the partition keeps
+541 ps for its own part of a west path, 671 ps for an east output and 611 ps
+for an east input. The integration notes give each budget against the clock
+at the pins. The top's port buffer and the few micrometres of
 wire between a partition's east pins and the die edge (about 30 ps) are not in
 the partition's budget, so the partition must close its east ports with at
 least that much slack, and the top's flat timing checks the whole path.
