@@ -169,7 +169,7 @@ handoff-readback:
 	    $(call handoff_row,$(level)_$(corner).lib,Liberty,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted$(comma) at $(call handoff_corner_name,$(corner))$(if $(filter hailar_sched,$(level)),$(comma) partitions by sched_lane_$(corner).lib)) \
 	    $(call handoff_row,$(level)_$(corner).spef,SPEF,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted in the $(call handoff_corner_name,$(corner)) session)) \
 	  $(call handoff_row,$(level).v,netlist,$(if $(filter hailar_sched,$(level)),$(LANE_RESULTS)/6_final.v and )$(HANDOFF_RESULTS_$(level))/6_final.v) \
-	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb))) \
 	$(call handoff_row,readback.rpt,report,the read-back of the views above) \
 	cat $(HANDOFF)/readback.rpt; \
 	exit $$failed
