@@ -186,3 +186,4 @@ clean:
 include ci.mk
 include signoff.mk
 include handoff.mk
+include release.mk

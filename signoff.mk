@@ -22,13 +22,19 @@ SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-la
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) \
 	NUM_CORES=$(SIGNOFF_THREADS) LANE_ABSTRACT_SOURCE=$(SIGNOFF_ABSTRACT_SOURCE)
 
+# options of each level's run: --release for the release bars, and
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv
+SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_RECORD ?=
+signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
-signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) | tee $(STEP_DIR)/$(1).verdict \
-	&& tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
+signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(signoff_run_flags) \
+	| tee $(STEP_DIR)/$(1).verdict && tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels to GDS, logs in $(STEP_DIR)"
+	@echo "signoff: building both levels to GDS, logs in $(STEP_DIR)$(if $(strip $(signoff_run_flags)), sign-off runs with $(strip $(signoff_run_flags)))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
