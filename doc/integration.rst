@@ -2,81 +2,268 @@
 Hailar-SCHED integration
 =========================
 
-Hailar-SCHED is delivered as one hard block, ``hailar_sched``, which contains
-the four partitions ``u_lane0`` to ``u_lane3``. You place it once per lane
+Hailar-SCHED is delivered as one hard block, ``hailar_sched``, of 159.84 by
+341.28 um. It contains four instances of the partition ``sched_lane`` (101.52
+by 67.50 um), ``u_lane0`` at the north to ``u_lane3`` at the south, and eight
+store macros in a column along its west edge. You place it once per lane
 array, with its west edge toward the kernel load, launch and ring sources and
-its east edge abutting the array's four execution lanes.
-
-Placement
-=========
-
-The block is a rectangle of about 170 x 354 um (first estimate, redone from
-the first synthesis). Its store macros form a column along the west edge, and
-the partitions stack north (``u_lane0``) to south (``u_lane3``) along the east
-edge. Place lane *N* east of ``u_laneN`` so that its link stays short: the
-east budgets leave the lane 470 ps after the clock for the operation and
-require credit and writeback 530 ps after the clock, at the block's pins.
-
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. You can
-route over it on layers above M9 only.
-
-Pins
-====
-
-=========  ===========================  =====================================
-Edge       Layer                        Groups, north to south or west to east
-=========  ===========================  =====================================
-west       M6                           ring ports, ``ring_clk`` and
-                                        ``ring_rst_n``, launch, AXI AW,
-                                        ``clk`` and ``rst_n`` at mid-height,
-                                        AXI W, AXI B
-east       M4                           lane 0 to lane 3, each beside its
-                                        partition, operation fields first,
-                                        then credit and writeback
-north      M5                           ``scan_en``, then ``scan_in`` and
-                                        ``scan_out`` by chain
-=========  ===========================  =====================================
-
-The pin order files delivered with the block give the exact order. Every
-input has one port buffer behind it and goes straight to a register, except
-``axi_bready``. Every output comes from a register.
+its east edge toward the array's four execution lanes. The partition's views
+are delivered too, so that you can time the block flat or inspect a
+partition.
 
 Views
 =====
 
-=====================  ======================================================
-View                   Contents
-=====================  ======================================================
-GDS                    the routed block with both levels merged
-LEF                    abstract with pins, obstructions on M1 to M7 and the
-                       M8 and M9 supply pins
-Liberty                one file per corner (SS 0.63 V 100 C, FF), timing of
-                       the ports against ``clk`` and ``ring_clk``
-netlist                the final Verilog netlist of the block with its
-                       partitions
-SPEF                   parasitics of the top and of the partition, per corner
-SDC                    one file per mode (``func``, ``shift``)
-=====================  ======================================================
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+the routed databases, and reads each of them back. ``MANIFEST`` lists every
+file with the database or constraint file that it comes from and the start of
+its SHA-256 checksum. ``make release`` builds the same views from a clean
+clone after a sign-off run with the release bars, and writes a summary to
+``build/release/summary.txt``.
 
-Macro timing and power in these views are estimates, because the macros have
-only typical-corner abstract views.
+=========================================  =========================================================
+File                                       Contents
+=========================================  =========================================================
+``hailar_sched.gds``                       the routed block with the four partitions merged, filler
+                                           and decap cells included
+``sched_lane.gds``                         the routed partition
+``hailar_sched.lef``                       abstract of the block: signal pins, obstructions on M1 to
+                                           M7, supply pins on the M8 and M9 straps
+``sched_lane.lef``                         abstract of the partition, the view that the block was
+                                           placed and routed with: supply pins on the M6 straps,
+                                           obstructions on M1 to M6
+``hailar_sched_ss.lib``, ``_ff.lib``       timing model of the block at SS (0.63 V, 100 C) and FF,
+                                           every port timed against ``clk`` or ``ring_clk``
+``sched_lane_ss.lib``, ``_ff.lib``         timing model of the partition at SS and FF
+``hailar_sched.v``                         final netlist of the block with the partition's module
+``sched_lane.v``                           final netlist of the partition
+``hailar_sched_ss.spef``, ``_ff.spef``     parasitics of the block's own nets, per corner
+``sched_lane_ss.spef``, ``_ff.spef``       parasitics of the partition, per corner
+``hailar_sched_func.sdc``, ``_shift.sdc``  integration constraints of the block, per mode
+``sched_lane_func.sdc``, ``_shift.sdc``    integration constraints of the partition, per mode
+``MANIFEST``                               every file above with its source and checksum
+``readback.rpt``                           the result of the read-back
+=========================================  =========================================================
+
+Each timing model is written from the routed database with extracted
+parasitics, in a session that loads only its own corner. The block's model
+holds the partitions by their own models of the same corner. ASAP7 has one set
+of extraction rules, so the SS and FF parasitics are the same extraction. The
+netlists leave out the physical cells (taps, fillers and decaps), which only
+the GDS holds.
+
+Every port of both levels is registered, so no arc of a timing model passes
+through a macro. The reset ports are bounded by a maximum delay that ignores
+clock latency, which the models' arcs include, so time ``rst_n`` and
+``ring_rst_n`` on the netlist with its SPEF.
+
+Read-back
+---------
+
+Every view is read back by the tool that uses it:
+
+* KLayout reads both GDS files. It checks the top cells and their outlines
+  against the LEF sizes, the four placements of the partition in the block,
+  that the merged partition holds the same cells as its own GDS, the filler and
+  decap cells, and that only the macros have no layout.
+* The router reads each LEF and timing model with a wrapper that holds the
+  level as one instance under its own port names. Every port must be a LEF pin
+  and a Liberty pin, the supply pins and blocked layers must be as listed
+  above, and every port except the clocks must have an arc to a clock.
+* The router reads each final netlist with its SPEF (the partition's under
+  each of ``u_lane0`` to ``u_lane3``), checks that every driver is annotated,
+  and reads both modes' integration constraints without a warning.
+
+The timing models' port slacks, against the functional integration
+constraints, must lie within 10 ps of the flat netlist's against the same
+constraints. They must also agree with the slacks that sign-off computes, as
+described under Port budgets. In the hand-off build of commit 8645b2d the
+models agreed with the flat netlist to within 2.2 ps at the partition (660
+checks per corner) and 3.9 ps at the block (1,418 checks per corner).
+
+Placement and pins
+==================
+
+The store column sets the block's height, and the partitions stack along its
+east edge with channels of 10.26 um. Place lane *N* east of ``u_laneN``, so
+that its link stays short. The block uses M1 to M7 for signals and M8 and M9
+for its power mesh, so you can route over it only above M9.
+
+=====  =====  =============================================================
+Edge   Layer  Groups, north to south or west to east
+=====  =====  =============================================================
+west   M6     launch, AXI AW, AXI W, ``clk``, ``rst_n``, ``ring_clk``,
+              ``ring_rst_n``, AXI B, ring in, ring out
+east   M4     lane 0 to lane 3, each beside its partition, operation fields
+              first, then credit and writeback
+north  M5     ``scan_en``, then ``scan_in`` and ``scan_out`` by chain
+=====  =====  =============================================================
+
+The partition has its crossbar, barrier, launch, status and ``rst_n`` pins on
+its west edge on M4, its lane link on its east edge on M4, its scan pins on
+its north edge on M5, and ``clk`` on its south edge on M5. The exact order of
+each level's pins is kept in its pin order file,
+``flow/hailar_sched/pin_order.tsv`` and ``flow/sched_lane/pin_order.tsv``.
+
+Every input has one port buffer behind it and goes straight to a register,
+except ``axi_bready``. Every output comes from a register.
 
 Clocks
 ======
 
-``clk`` runs at 850 MHz in ``func``, and ``ring_clk`` at 100 MHz, asynchronous
-to it. Both run at 100 MHz during scan shift. The port budgets are relative
-to the clock at the block's pins, as listed in the statement of work, section
-Targets: 600 ps for the west inputs and outputs, 470 ps for the east outputs,
-530 ps for the credit and writeback inputs, and 5 ns for the ring ports
-against ``ring_clk``. Both clocks must run whenever either reset is asserted,
-because every register except the reset synchronizers resets synchronously.
+``clk`` runs at 850 MHz (1.176 ns) in ``func``, and ``ring_clk`` at 100 MHz,
+asynchronous to it. Both run at 100 MHz during scan shift. Both clocks must
+run whenever either reset is asserted, because the reset synchronizers retime
+assertion as well as release, and every other register resets synchronously.
+
+Each level has one clock tree per clock, and the block's tree drives the
+partitions' ``clk`` pins early enough that their registers meet the block's
+own. The project's clock-tree check (``make clocks-lane clocks-top``, tables
+in ``build/checks/clocks_lane`` and ``build/checks/clocks_top``) gives the late
+clock arrival after the pin at every register, with the 5% on-chip variation
+derate of the constraints. It requires each partition's mean to lie within 5%
+of the period (58.8 ps) of the block's own. On the layouts of commit 8645b2d it
+gave:
+
+===============================  ============  =========  =====================  =======  =====================  =======
+Registers                        Clock         Registers  Insertion at SS (ps),  Skew at  Insertion at FF (ps),  Skew at
+                                                          min to max, mean       SS (ps)  min to max, mean       FF (ps)
+===============================  ============  =========  =====================  =======  =====================  =======
+``sched_lane`` alone             ``clk``       5,532      215.3 to 239.6, 228.0  24.3     111.2 to 129.3, 119.9  18.1
+``hailar_sched``, own registers  ``clk``       3,192      374.8 to 410.1, 389.5  35.2     201.0 to 222.9, 210.9  21.9
+each partition in the block      ``clk``       5,532      371.1 to 398.6,        24.3     189.7 to 220.3,        18.1
+                                                          383.8 to 386.9                  198.4 to 210.9
+``hailar_sched``, all registers  ``clk``       25,320     371.1 to 410.1         39.0     189.7 to 222.9         33.2
+``hailar_sched``                 ``ring_clk``  119        101.5 to 103.9, 102.6  2.4      53.4 to 55.7, 54.5     2.4
+===============================  ============  =========  =====================  =======  =====================  =======
+
+The timing models carry this insertion delay in their arcs, so you balance
+the block against the rest of the chip as you would any macro with internal
+clock trees.
+
+Port budgets
+============
+
+The port budgets come from the statement of work and the constraints of each
+level. The block was closed with every budget counted from the mean clock
+arrival at its registers (midway between early and late arrival, averaged
+over the level's registers without the macros and partitions), not from the
+clock pin. The integration constraints give the same budgets against the
+clock at the pins. An input delay there is the budget plus the mean arrival,
+and an output delay is the budget less it. The ``-max`` values take the
+arrival at SS and the ``-min`` values the arrival at FF, so time setup at SS
+and hold at FF with them. Hold at SS reads low by the difference of the two
+arrivals (98 ps in the partition, 165 ps in the block) and is not a check.
+
+==============================  =========================  ============  ============  =============
+Interface (block)               Ports                      Clock         Input delay,  Output delay,
+                                                                         max and min   max and min
+==============================  =========================  ============  ============  =============
+west, kernel load (AXI4 write)  ``axi_*``                  ``clk``       600, 0 ps     600, 0 ps
+west, thread launch             ``launch_*``               ``clk``       600, 0 ps     600, 0 ps
+east, operations                ``laneN_op_*``             ``clk``                     470, 0 ps
+east, credits and writebacks    ``laneN_credit``,          ``clk``       530, 0 ps
+                                ``laneN_wb_*``
+west, register ring             ``ring_in_*``,             ``ring_clk``  5,000, 0 ps   5,000, 0 ps
+                                ``ring_out_*``
+north, scan chains 0 to 19      ``scan_in``, ``scan_out``  ``clk``       600, 0 ps     600, 0 ps
+north, scan chain 20            ``scan_in[20]``,           ``ring_clk``  600, 0 ps     600, 0 ps
+                                ``scan_out[20]``
+==============================  =========================  ============  ============  =============
+
+============================  ==================================  =======  ============  =============
+Interface (partition)         Ports                               Clock    Input delay,  Output delay,
+                                                                           max and min   max and min
+============================  ==================================  =======  ============  =============
+west, inputs                  ``fetch_rsp_*``, ``bar_release*``,  ``clk``  600, 0 ps
+                              ``launch_*``, ``cfg_enable``,
+                              ``stat_clear``, ``rst_n``
+west, outputs                 ``fetch_req_*``, ``bar_arrive_*``,  ``clk``                600, 0 ps
+                              ``stat_*``
+east, operations              ``op_*``                            ``clk``                470, 0 ps
+east, credits and writebacks  ``credit``, ``wb_*``                ``clk``  530, 0 ps
+north, scan chains            ``scan_in``, ``scan_out``           ``clk``  600, 0 ps     600, 0 ps
+============================  ==================================  =======  ============  =============
+
+The budgets hold in both modes. ``scan_en`` is set by case analysis (0 in
+``func``, 1 in ``shift``) and is not timed. The block's resets have a maximum
+delay of one ``clk`` period (1,176 ps), without clock latency or a hold check.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+10 fF. The arrivals below were measured on the layouts of commit 8645b2d, and
+each integration constraint file states its own in a comment.
+
+================  ============  ==============  ==============
+Level             Clock         Mean at SS      Mean at FF
+================  ============  ==============  ==============
+``hailar_sched``  ``clk``       361.6 ps        196.2 ps
+``hailar_sched``  ``ring_clk``  94.5 ps         50.4 ps
+``sched_lane``    ``clk``       208.1 ps        110.3 ps
+================  ============  ==============  ==============
+
+With these, the block's west inputs have an input delay of 961.6 ps at most
+and 196.2 ps at least against ``clk`` at its pin, and its east outputs an
+output delay of 108.4 ps at most and -196.2 ps at least.
+
+Sign-off counts each budget from the clock pin of the register nearest the
+mean and derates that register's clock path like any other, late where the
+budget launches and early where it captures. Your slacks against the
+integration constraints are therefore higher than sign-off's by that derate.
+An input's differs by exactly the reference register's late arrival over the
+mean in setup (20.3 ps in the partition and 28.2 ps in the block for
+``clk``), or the mean over its early arrival in hold (9.8 ps and 14.8 ps). An
+output's differs by at most the same amounts, less the pessimism that
+sign-off removes on the clock path that it shares with the reference
+register. The read-back checks both within 10 ps.
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
+asynchronously at the pins and released through a synchronizer in each
+domain. The two resets are independent, and either can be asserted alone at
+any time. At power-up assert both, with both clocks running, for at least
+the longer minimum, and release them in either order.
+
+==============  =========================================  ===========  ===========
+Reset           Minimum time low at the pin                ``func``     ``shift``
+==============  =========================================  ===========  ===========
+``rst_n``       the longer of 8 ``clk`` cycles and 3       30 ns        80 ns
+                ``ring_clk`` periods
+``ring_rst_n``  the longer of 4 ``ring_clk`` periods and   40 ns        60 ns
+                6 ``clk`` cycles
+==============  =========================================  ===========  ===========
+
+The core reset must empty the credit loop, so that no credit or writeback for
+an operation sent before it arrives after it, and must let a ring access that
+is crossing into ``clk`` finish with an error response. The ring reset must
+reach both sides of the ring handshake. The derivation is in the
+specification, section Resets. The testbench holds each reset for 40 ns, the
+longer minimum in ``func``, alone, together, in mid-traffic and in every
+cycle of a ring transfer.
+
+During a core reset the core stops, every thread becomes idle, every lane's
+credits return to 8, ``axi_awready``, ``axi_wready`` and ``launch_ready`` are
+low and no operation leaves the east port. The ring keeps working and answers
+accesses to core registers with an error. During a ring reset an access in
+flight is lost without a response, and the core keeps running with its
+register values.
+
+=================================  ==========================================================
+Port                               Accepts again, edges of its clock after the pin rises
+=================================  ==========================================================
+``axi_awready``, ``launch_ready``  rise at ``clk`` edge 5 or 6
+``axi_wready``                     low until a burst's address has transferred
+lane link (``credit``, ``wb_*``)   sampled from ``clk`` edge 6 or 7, before any operation
+                                   can leave the port
+ring (``ring_in_*``)               words from ``ring_clk`` edge 6 are taken, words before
+                                   edge 5 are ignored, and a word at edge 5 may go either way
+=================================  ==========================================================
 
 Obligations of the lane
 =======================
 
-* The lane returns exactly one credit for every operation it receives, and
-  never more credits than operations.
+* The lane returns exactly one credit for every operation that it receives,
+  and never more credits than operations.
 * It returns each credit within a turnaround of 2 cycles, so that the credit
   for an operation that leaves the port at edge *o* is sampled by edge
   *o* + 4.
@@ -88,7 +275,7 @@ Obligations of the lane
   for a thread that is not waiting for one.
 * It can bypass a written register to a dependent operation that leaves the
   block's port 6 cycles after the block samples the writeback, the earliest
-  such an operation can come.
+  that such an operation can come.
 * It is reset with the core, or returns nothing after a core reset for
   operations sent before it.
 
@@ -115,42 +302,80 @@ it are launched. Loading lines that running threads execute is allowed, but
 those threads may run old or new lines. Launch only idle slots. A launch of a
 busy slot is dropped and sets the error flag LAUNCH_BUSY.
 
-Reset sequencing
-================
-
-The two resets are independent. At power-up assert both, with both clocks
-running, for at least 40 ns, and release them in either order. Either reset
-can also be asserted alone at any time:
-
-* ``rst_n`` must stay low for the longer of 8 ``clk`` cycles and 3 ``ring_clk``
-  periods. The core stops, every thread becomes idle and every lane's credits
-  return to 8. The ring keeps working and answers accesses to the core with an
-  error during the reset.
-* ``ring_rst_n`` must stay low for the longer of 4 ``ring_clk`` periods and 6
-  ``clk`` cycles. An access in flight is lost without a response. The core
-  keeps running with its register values.
-
-``axi_awready`` and ``launch_ready`` rise five or six ``clk`` edges after
-``rst_n`` rises. Wait for them before the first transfer. ``axi_wready``
-rises only after a burst's address has transferred.
-
 Scan
 ====
 
 The block has 21 scan chains, all at the north edge: 16 from the partitions
-(``scan_in[4N+k]`` and ``scan_out[4N+k]`` for chain *k* of ``u_laneN``), 4 for
-the top's ``clk`` logic (bits 19 to 16) and 1 for its ``ring_clk`` logic (bit
-20). No chain is longer than 2,000 flops. Tie ``scan_en`` low in functional
-operation. For shift, hold ``scan_en`` high and run both clocks at 100 MHz.
-Chain 20 shifts on ``ring_clk`` and all others on ``clk``, so the tester must
-clock both. Capture is not timed by the delivered SDC.
+(``scan_in[4N+k]`` and ``scan_out[4N+k]`` for chain *k* of ``u_laneN``, 1,382
+or 1,383 flops each), 4 for the block's own ``clk`` logic (bits 16 to 19, 795
+flops each) and 1 for its ``ring_clk`` logic (bit 20, 117 flops). Tie
+``scan_en`` low in functional operation. For shift, hold ``scan_en`` high and
+run both clocks at 100 MHz. Chain 20 shifts on ``ring_clk`` and all others on
+``clk``, so the tester must clock both. Capture is not timed by the delivered
+constraints.
 
 Power
 =====
 
-The supply pins are the M9 straps of the top's mesh. The analysis takes a
-bump on a 50 um pitch for each rail as an ideal source and allows 3% static
-drop inside the block, 2% at the top and 1% in the partitions. Any drop above
-the bumps is the chip's. The macro power used is 4 mW per store macro (32 mW)
-and 2.5 mW per fetch-buffer macro (20 mW for the four partitions), both
-estimates.
+The block's supply pins are the straps of its mesh on M8 and M9 (``VDD`` and
+``VSS``), and the partition's are its M6 straps, which the block's M7 straps
+cross. The drop analysis takes bumps on a 50 um pitch for each rail as ideal
+sources on the M9 straps. M9 carries a strap of each rail every 8 um, so a
+bump row along x takes the first strap at least 49 um from the last one, and
+the bumps land 56 um apart in x and 50 um apart in y:
+
+=======  ===================  ===================  =====
+Rail     x (um)               y (um)               Bumps
+=======  ===================  ===================  =====
+``VDD``  9.76, 65.76, 121.76  25 to 325, every 50  21
+``VSS``  6.16, 62.16, 118.16  50 to 300, every 50  18
+=======  ===================  ===================  =====
+
+Each bump feeds its strap through a 16 um pad, so the analysis takes it as
+five points 4 um apart along the strap. Your bumps must be at least as dense
+and as close to these places, and any drop above them is the chip's. The
+partition's own analysis feeds it at its M6 supply pins. Both are static, at
+the typical corner. The limit of 3% per rail is shared out as 1% in the
+partition and 2% in the block, because the drops of the two levels add.
+
+================  =====  ================  ============
+Level             Limit  Drop, worst rail  Sign-off run
+================  =====  ================  ============
+``sched_lane``    1%     to be filled      to be filled
+``hailar_sched``  2%     to be filled      to be filled
+================  =====  ================  ============
+
+Estimates
+=========
+
+The store and fetch-buffer macros (``fakeram_256x64`` and
+``fakeregfile_64x64``) have only typical views, which the build copies to
+each corner, and no layout. These figures rest on those views and are
+estimates:
+
+* the timing of every path into, through or out of a macro inside the block,
+  on which the block's own slack rests (the constraints derate these macros
+  by 10%);
+* the macro power, 4 mW for each of the eight store macros (32 mW) and 2.5 mW
+  for each of the eight fetch-buffer macros (20 mW), from the statement of
+  work, section Targets;
+* the static drop, which uses that power.
+
+What was not run or checked
+===========================
+
+* The ASAP7 LVS of sign-off holds each cell's layout to its library's and
+  traces the GDS's metal and vias to every pin, supplies included. It extracts
+  no device, so the cells' transistors are not compared.
+* The DRC of sign-off runs the flow's KLayout deck, which allows the markers
+  that stock blocks have, and checks a large die on a sample of 10 um windows
+  (36 of them or a fifth, whichever is more, as ``signoff help decks`` gives
+  it). That is 36 of about 77 windows in the partition and 112 of about 560
+  in the block.
+* The macros are black boxes with empty cells in the GDS. Replace them with
+  the memories' own layouts before you run DRC and LVS on the chip.
+* The platform has no metal fill rules, so the GDS has no metal fill and no
+  density was checked.
+* Current density in the supply and signal wires was not checked.
+* Scan capture is not timed, and the reset minima of ``shift`` were derived
+  but not simulated.
