@@ -59,7 +59,7 @@ handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call h
 # integration constraints: $(1) level, $(2) mode, and the read-back's
 # reference with the budgets from the registers at the mean: $(1) level, $(2) corner
 handoff_sdc_env = INTEGRATION_SDC_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner).arrivals)" \
-	INTEGRATION_SDC_ARRIVAL_SOURCE="6_final.odb of commit $$(git rev-parse --short HEAD)"
+	INTEGRATION_SDC_ARRIVAL_SOURCE="6_final.odb, read by the hand-off of commit $$(git rev-parse --short HEAD)"
 handoff_sdc = $(call handoff_sdc_env,$(1)) \
 	INTEGRATION_SDC_SOURCE=constraints/$(1)_$(2).sdc INTEGRATION_SDC_TARGET=$(HANDOFF)/$(1)_$(2).sdc \
 	$(HANDOFF_RUN) flow/handoff/integration_sdc.tcl 2>&1 | tee -a $(HANDOFF_WORK)/integration_sdc.log
