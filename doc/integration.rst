@@ -77,9 +77,9 @@ Every view is read back by the tool that uses it:
 The timing models' port slacks, against the functional integration
 constraints, must lie within 10 ps of the flat netlist's against the same
 constraints. They must also agree with the slacks that sign-off computes, as
-described under Port budgets. In the hand-off build of commit 8645b2d the
+described under Port budgets. Built from the layouts of commit bda63f2, the
 models agreed with the flat netlist to within 2.2 ps at the partition (660
-checks per corner) and 3.9 ps at the block (1,418 checks per corner).
+checks per corner) and 4.0 ps at the block (1,418 checks per corner).
 
 Placement and pins
 ==================
@@ -122,7 +122,7 @@ own. The project's clock-tree check (``make clocks-lane clocks-top``, tables
 in ``build/checks/clocks_lane`` and ``build/checks/clocks_top``) gives the late
 clock arrival after the pin at every register, with the 5% on-chip variation
 derate of the constraints. It requires each partition's mean to lie within 5%
-of the period (58.8 ps) of the block's own. On the layouts of commit 8645b2d it
+of the period (58.8 ps) of the block's own. On the layouts of commit bda63f2 it
 gave:
 
 ===============================  ============  =========  =====================  =======  =====================  =======
@@ -130,11 +130,11 @@ Registers                        Clock         Registers  Insertion at SS (ps), 
                                                           min to max, mean       SS (ps)  min to max, mean       FF (ps)
 ===============================  ============  =========  =====================  =======  =====================  =======
 ``sched_lane`` alone             ``clk``       5,532      215.3 to 239.6, 228.0  24.3     111.2 to 129.3, 119.9  18.1
-``hailar_sched``, own registers  ``clk``       3,192      374.8 to 410.1, 389.5  35.2     201.0 to 222.9, 210.9  21.9
-each partition in the block      ``clk``       5,532      371.1 to 398.6,        24.3     189.7 to 220.3,        18.1
-                                                          383.8 to 386.9                  198.4 to 210.9
-``hailar_sched``, all registers  ``clk``       25,320     371.1 to 410.1         39.0     189.7 to 222.9         33.2
-``hailar_sched``                 ``ring_clk``  119        101.5 to 103.9, 102.6  2.4      53.4 to 55.7, 54.5     2.4
+``hailar_sched``, own registers  ``clk``       3,192      370.4 to 400.7, 382.3  30.3     200.6 to 218.5, 207.1  17.9
+each partition in the block      ``clk``       5,532      367.4 to 404.8,        24.3     186.2 to 218.1,        18.1
+                                                          380.1 to 393.2                  194.9 to 208.7
+``hailar_sched``, all registers  ``clk``       25,320     367.4 to 404.8         37.4     186.2 to 218.5         32.3
+``hailar_sched``                 ``ring_clk``  119        98.4 to 100.2, 99.3    1.9      51.5 to 53.6, 52.6     2.1
 ===============================  ============  =========  =====================  =======  =====================  =======
 
 The timing models carry this insertion delay in their arcs, so you balance
@@ -153,7 +153,7 @@ clock at the pins. An input delay there is the budget plus the mean arrival,
 and an output delay is the budget less it. The ``-max`` values take the
 arrival at SS and the ``-min`` values the arrival at FF, so time setup at SS
 and hold at FF with them. Hold at SS reads low by the difference of the two
-arrivals (98 ps in the partition, 165 ps in the block) and is not a check.
+arrivals (98 ps in the partition, 163 ps in the block) and is not a check.
 
 ==============================  =========================  ============  ============  =============
 Interface (block)               Ports                      Clock         Input delay,  Output delay,
@@ -189,28 +189,28 @@ The budgets hold in both modes. ``scan_en`` is set by case analysis (0 in
 ``func``, 1 in ``shift``) and is not timed. The block's resets have a maximum
 delay of one ``clk`` period (1,176 ps), without clock latency or a hold check.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-10 fF. The arrivals below were measured on the layouts of commit 8645b2d, and
+10 fF. The arrivals below were measured on the layouts of commit bda63f2, and
 each integration constraint file states its own in a comment.
 
 ================  ============  ==============  ==============
 Level             Clock         Mean at SS      Mean at FF
 ================  ============  ==============  ==============
-``hailar_sched``  ``clk``       361.6 ps        196.2 ps
-``hailar_sched``  ``ring_clk``  94.5 ps         50.4 ps
+``hailar_sched``  ``clk``       355.5 ps        193.0 ps
+``hailar_sched``  ``ring_clk``  91.3 ps         48.5 ps
 ``sched_lane``    ``clk``       208.1 ps        110.3 ps
 ================  ============  ==============  ==============
 
-With these, the block's west inputs have an input delay of 961.6 ps at most
-and 196.2 ps at least against ``clk`` at its pin, and its east outputs an
-output delay of 108.4 ps at most and -196.2 ps at least.
+With these, the block's west inputs have an input delay of 955.5 ps at most
+and 193.0 ps at least against ``clk`` at its pin, and its east outputs an
+output delay of 114.5 ps at most and -193.0 ps at least.
 
 Sign-off counts each budget from the clock pin of the register nearest the
 mean and derates that register's clock path like any other, late where the
 budget launches and early where it captures. Your slacks against the
 integration constraints are therefore higher than sign-off's by that derate.
 An input's differs by exactly the reference register's late arrival over the
-mean in setup (20.3 ps in the partition and 28.2 ps in the block for
-``clk``), or the mean over its early arrival in hold (9.8 ps and 14.8 ps). An
+mean in setup (20.3 ps in the partition and 28.1 ps in the block for
+``clk``), or the mean over its early arrival in hold (9.8 ps and 13.7 ps). An
 output's differs by at most the same amounts, less the pessimism that
 sign-off removes on the clock path that it shares with the reference
 register. The read-back checks both within 10 ps.
