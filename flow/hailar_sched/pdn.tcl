@@ -8,16 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rails and the mesh up to M9
 # M8 and M9 carry the mesh that the bumps feed. M7 crosses the partitions'
 # M6 strap pins, and M5 crosses the store macros' M4 pins. M8 and M9 have
-# the sheet resistance of M7 in the kit, so their straps are wide and dense:
-# at 1.6 um every 25 um the drop from 50 um bumps was over 4%.
+# the sheet resistance of M7 in the kit and a 2 um width limit, so their
+# straps are dense: at 2 um every 8 um the partitions, midway between two
+# bump columns, saw 1.96% of static drop, and every 6 um 1.63%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
 # vias between the layers
 # V6 and V8 arrays get explicit cut pitches: pdngen's default places V6 cuts

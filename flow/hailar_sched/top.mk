@@ -22,7 +22,7 @@ TOP_LANE_VIEWS := $(wildcard $(TOP_LANE_SLOW_LIB))
 # cells without SLVT, which the top leaves to the partitions
 TOP_SLOW_CELL_LIBS := $(foreach lib,$(ASAP7_SLOW_CELL_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
 
-.PHONY: synth-top floorplan-top place-top timing-top check-floorplan top cts-top route-top final-top \
+.PHONY: power-sources-top synth-top floorplan-top place-top timing-top check-floorplan top cts-top route-top final-top \
 	picture-top timing-cts-top timing-route-top abstract-lane-typical
 
 # synthesis of the top at the slow corner
@@ -137,6 +137,11 @@ abstract-lane-typical: abstract-lane
 
 top: place-top timing-top check-floorplan cts-top timing-cts-top route-top timing-route-top \
 	final-top picture-top
+
+# Copy the floorplan's supply points into the sign-off configuration, which
+# commits them, after a change of the top's grid or outline
+power-sources-top: floorplan-top
+	python3 flow/hailar_sched/power_sources.py signoff/hailar_sched.toml $(TOP_RESULTS)/power_sources.toml
 
 # floorplan and scan targets of both levels
 LANE_PLACED := $(LANE_BUILD)/results/asap7/sched_lane/base/3_place.odb
