@@ -1,5 +1,8 @@
 # Top pins by data flow
 
+source [file join [file dirname [info script]] .. common pin_order.tcl]
+set rows [::pin_order_rows [file join [file dirname [info script]] pin_order.tsv] {spread beside}]
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -64,17 +67,6 @@ proc ::hailar_free_tracks {tracks spans low high count} {
   return $picked
 }
 
-# Return the bit names of the ports that match a pattern, by bus and bit.
-proc ::hailar_ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
 # find the store column and the partitions
 set column_low 1e9
 set column_high -1e9
@@ -94,27 +86,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-# west edge on M6 over the store column
-# Launch and kernel load sit north, the clocks and resets in the middle, and
-# the write response and the ring south.
-set west {}
-foreach pattern {launch_* axi_aw* axi_w* clk rst_n ring_clk ring_rst_n axi_b* ring_in_* ring_out_*} {
-  lappend west {*}[::hailar_ports $pattern]
+# Return the ports and layer of an edge's rows, which must all be placed one
+# way, in file order.
+proc ::hailar_edge_ports {rows edge place} {
+  set ports {}
+  set layers {}
+  foreach row $rows {
+    if {[dict get $row edge] ne $edge} continue
+    if {[dict get $row place] ne $place} {
+      utl::error FLW 912 "pins: row [dict get $row pattern] can't be placed by [dict get $row place] on the $edge edge"
+    }
+    lappend ports {*}[dict get $row ports]
+    dict set layers [dict get $row layer] 1
+  }
+  if {[dict size $layers] != 1} {
+    utl::error FLW 913 "pins: the $edge rows must name one layer, not [llength [dict keys $layers]]"
+  }
+  return [list $ports [lindex [dict keys $layers] 0]]
 }
-set west [lreverse $west]
-set y_list [::hailar_free_tracks [::hailar_tracks M6 y] [::hailar_strap_spans M6 y] \
-  $column_low $column_high [llength $west]]
-foreach name $west y $y_list {
-  place_pin -pin_name $name -layer M6 -location [list [::hailar_um [$die xMin]] $y] -force_to_die_boundary
-}
-puts "pins: [llength $west] west pins on M6 from y [lindex $y_list 0] to [lindex $y_list end]"
 
-# east edge on M4 beside each partition's own pin
-set m4_tracks [::hailar_tracks M4 y]
+# The south edge faces no source of the block, so it takes no pins.
+foreach row $rows {
+  if {[dict get $row edge] eq "south"} {
+    utl::error FLW 915 "pins: row [dict get $row pattern] is on the south edge, which takes no pins"
+  }
+}
+
+# west edge over the store column, north to south
+lassign [::hailar_edge_ports $rows west spread] west west_layer
+set y_list [::hailar_free_tracks [::hailar_tracks $west_layer y] [::hailar_strap_spans $west_layer y] \
+  $column_low $column_high [llength $west]]
+foreach name $west y [lreverse $y_list] {
+  place_pin -pin_name $name -layer $west_layer -location [list [::hailar_um [$die xMin]] $y] -force_to_die_boundary
+}
+puts "pins: [llength $west] west pins on $west_layer from y [lindex $y_list 0] to [lindex $y_list end]"
+
+# east edge beside each partition's own pin
+lassign [::hailar_edge_ports $rows east beside] east east_layer
+set east_tracks [::hailar_tracks $east_layer y]
 set used {}
-set east_count 0
-foreach name [::hailar_ports lane*] {
-  regexp {^lane([0-3])_(.*)$} $name -> lane inner
+foreach name $east {
+  if {![regexp {^lane([0-3])_(.*)$} $name -> lane inner]} {
+    utl::error FLW 914 "pins: port $name belongs to no partition"
+  }
   set iterm [[dict get $lanes u_lane$lane] findITerm $inner]
   if {$iterm eq "NULL"} {
     utl::error FLW 911 "pins: u_lane$lane has no pin $inner for port $name"
@@ -122,31 +136,27 @@ foreach name [::hailar_ports lane*] {
   set box [$iterm getBBox]
   set want [expr {[::hailar_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
   set best ""
-  foreach track $m4_tracks {
+  foreach track $east_tracks {
     if {[dict exists $used $track]} continue
     if {$best eq "" || abs($track - $want) < abs($best - $want)} {
       set best $track
     }
   }
   dict set used $best 1
-  place_pin -pin_name $name -layer M4 -location [list [::hailar_um [$die xMax]] $best] -force_to_die_boundary
-  incr east_count
+  place_pin -pin_name $name -layer $east_layer -location [list [::hailar_um [$die xMax]] $best] -force_to_die_boundary
 }
-puts "pins: $east_count east pins on M4 beside their partition pins"
+puts "pins: [llength $east] east pins on $east_layer beside their partition pins"
 
-# north edge on M5 over the strip
-set north [list scan_en]
-for {set chain 0} {$chain < 21} {incr chain} {
-  lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+# north edge over the strip, west to east
+lassign [::hailar_edge_ports $rows north spread] north north_layer
 set strip_left [expr {$column_right + 2.16}]
 set strip_right 1e9
 dict for {name inst} $lanes {
   set strip_right [expr {min($strip_right, [::hailar_um [[$inst getBBox] xMin]] - 2.16)}]
 }
-set x_list [::hailar_free_tracks [::hailar_tracks M5 x] [::hailar_strap_spans M5 x] \
+set x_list [::hailar_free_tracks [::hailar_tracks $north_layer x] [::hailar_strap_spans $north_layer x] \
   $strip_left $strip_right [llength $north]]
 foreach name $north x $x_list {
-  place_pin -pin_name $name -layer M5 -location [list $x [::hailar_um [$die yMax]]] -force_to_die_boundary
+  place_pin -pin_name $name -layer $north_layer -location [list $x [::hailar_um [$die yMax]]] -force_to_die_boundary
 }
-puts "pins: [llength $north] north pins on M5 from x [lindex $x_list 0] to [lindex $x_list end]"
+puts "pins: [llength $north] north pins on $north_layer from x [lindex $x_list 0] to [lindex $x_list end]"

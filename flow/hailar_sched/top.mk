@@ -50,7 +50,8 @@ floorplan-top: synth-top
 	@mkdir -p $(TOP_RESULTS)
 	$(call stage,$(STAMPS)/floorplan-top,$(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SDC) $(TOP_LANE_LEF) \
 	  $(TOP_LANE_SLOW_LIB) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl \
-	  $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/supply_points.tcl \
+	  $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_order.tsv flow/common/pin_order.tcl \
+	  $(TOP_FLOW)/supply_points.tcl \
 	  $(TOP_FLOW)/return_registers.tcl flow/common/scan_swap.tcl $(PLATFORM_STAMP) \
 	  -- $(TOP_RESULTS)/2_floorplan.odb,\
 	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
