@@ -70,6 +70,7 @@ floorplan-lane: synth-lane
 
 place-lane: floorplan-lane
 	$(call stage,$(STAMPS)/place-lane,$(STAMPS)/floorplan-lane $(LANE_CONFIG) flow/sched_lane/pins.tcl \
+	  flow/sched_lane/pin_order.tsv flow/common/pin_order.tcl \
 	  flow/common/scan_stitch.tcl -- $(LANE_RESULTS)/3_place.odb,\
 	  $(LANE_ORFS) do-place)
 

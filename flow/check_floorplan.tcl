@@ -355,7 +355,7 @@ if {$level eq "top"} {
   report "macros" [expr {[llength $macros] == 2 && ![llength $wrong]}] "[llength $macros] macros, pins east; [lrange $wrong 0 3]"
 
   # pin sides
-  check_pins {fetch_* bar_* launch_* cfg_* stat_* rst_n} west {M4 M6}
+  check_pins {fetch_* bar_* launch_* cfg_* stat_* clk rst_n} west {M4 M6}
   check_pins {op_* credit* wb_*} east {M4 M6}
   check_pins {scan_*} north {M3 M5}
 

@@ -1,77 +1,102 @@
-# Partition pin sides and order
+# Partition pins from the pin order
+
+source [file join [file dirname [info script]] .. common pin_order.tcl]
+set rows [::pin_order_rows [file join [file dirname [info script]] pin_order.tsv] {spread middle section free}]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
 
-# Sort bus bits by base name, then index
-proc ::lane_pin_key {name} {
-  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-    return [format "%s %06d" $base $bit]
+# Spread and middle pins belong on the west and east edges
+foreach row $rows {
+  if {[dict get $row place] in {spread middle} && [dict get $row edge] ni {west east}} {
+    utl::error FLW 940 "pins: row [dict get $row pattern] can't be placed by [dict get $row place] on the [dict get $row edge] edge"
   }
-  return [format "%s %06d" $name 0]
 }
 
-proc ::lane_pins {block patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set group {}
-    foreach term [$block getBTerms] {
-      if {[string match $pattern [$term getName]]} {
-        lappend group [list [::lane_pin_key [$term getName]] [$term getName]]
+# Spread an edge's pins evenly over the core's height, first pin at the
+# north, on every step-th track of its layer. Middle pins go into the gap
+# nearest the core's middle, at least two tracks from every other pin.
+foreach edge {west east} {
+  set spread {}
+  set middle {}
+  foreach row $rows {
+    if {[dict get $row edge] ne $edge} continue
+    foreach port [dict get $row ports] {
+      switch [dict get $row place] {
+        spread { lappend spread [list $port [dict get $row layer]] }
+        middle { lappend middle [list $port [dict get $row layer]] }
       }
     }
-    if {![llength $group]} {
-      utl::error FLW 940 "pins: no port matches $pattern"
-    }
-    foreach entry [lsort -index 0 $group] {
-      lappend found [lindex $entry 1]
-    }
   }
-  return $found
-}
+  if {![llength $spread]} continue
 
-# West edge, north to south: launch and configuration, barrier, crossbar,
-# statistics and reset
-set west [::lane_pins $block {cfg_enable launch_* bar_release* bar_arrive_* fetch_req_*
-  fetch_rsp_valid fetch_rsp_bank* fetch_rsp_data* stat_* rst_n}]
+  # tracks of the first spread pin's layer
+  set layer [lindex $spread 0 1]
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+  lassign [$grid getGridPatternY 0] origin - pitch
+  set origin [expr {double($origin) / $dbu}]
+  set pitch [expr {double($pitch) / $dbu}]
 
-# East edge, north to south: the operation out, credit and writeback in
-set east [::lane_pins $block {op_valid op_thread* op_pc* op_class* op_funct3* op_alt
-  op_rd* op_rs1* op_rs2* op_imm* credit wb_*}]
-
-# Spread a side's pins evenly over the core's height, first pin at the
-# north, on every step-th track of the layer
-proc ::lane_place_side {block pins x layer pitch offset} {
-  set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set bottom [expr {double([$core yMin]) / $dbu}]
-  set top [expr {double([$core yMax]) / $dbu}]
-  set step [expr {max(1, int(floor(($top - $bottom) / [llength $pins] / $pitch)))}]
-  set first [expr {$offset + ceil(($top - $offset) / $pitch - 1) * $pitch}]
+  set x [expr {$edge eq "west" ? double([$die xMin]) / $dbu : double([$die xMax]) / $dbu}]
+  set step [expr {max(1, int(floor(($top - $bottom) / [llength $spread] / $pitch)))}]
+  set first [expr {$origin + ceil(($top - $origin) / $pitch - 1) * $pitch}]
   set index 0
-  foreach pin $pins {
+  foreach pin $spread {
+    lassign $pin port layer
     set y [expr {$first - $index * $step * $pitch}]
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
     incr index
   }
-  return [expr {$step * $pitch}]
+  puts [format "pins: %d %s pins every %.3f um on %s" [llength $spread] $edge [expr {$step * $pitch}] $layer]
+
+  if {![llength $middle]} continue
+  if {[llength $spread] < 2 || $step < 2 * ([llength $middle] + 1)} {
+    utl::error FLW 941 "pins: no room for [llength $middle] middle pins between the $edge pins, $step tracks apart"
+  }
+  set gap [expr {round(($first - ($top + $bottom) / 2.0) / ($step * $pitch) - 0.5)}]
+  set gap [expr {min(max($gap, 0), [llength $spread] - 2)}]
+  set index 0
+  foreach pin $middle {
+    lassign $pin port layer
+    incr index
+    set y [expr {$first - ($gap * $step + round($index * $step / ([llength $middle] + 1.0))) * $pitch}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    puts [format "pins: %s on the %s edge at y %.3f, between %s and %s" $port $edge $y \
+      [lindex $spread $gap 0] [lindex $spread [expr {$gap + 1}] 0]]
+  }
 }
 
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set right [expr {double([$die xMax]) / $dbu}]
-set west_pitch [::lane_place_side $block $west 0 M4 0.048 0.012]
-set east_pitch [::lane_place_side $block $east $right M4 0.048 0.012]
-puts [format "pins: west every %.3f um, east every %.3f um" $west_pitch $east_pitch]
-
-# North edge: scan enable, and each chain's input beside its output over
-# the column that the stitch gives that chain
+# Give each section row an equal share of its edge, in file order, in which
+# the pin placer keeps the row's order. The scan chains' rows put each
+# chain's input beside its output over the column that the stitch gives that
+# chain. Free pins go anywhere on their edge.
 set width [expr {double([$die dx]) / $dbu}]
-set chains [llength [::lane_pins $block {scan_in*}]]
-set_io_pin_constraint -region top:* -pin_names [::lane_pins $block {scan_en}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set left [expr {$width * $chain / $chains}]
-  set right [expr {$width * ($chain + 1) / $chains}]
-  set_io_pin_constraint -region [format "top:%.2f-%.2f" $left $right] -group -order \
-    -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+set height [expr {double([$die dy]) / $dbu}]
+foreach edge {north south west east} {
+  set region [dict get {north top south bottom west left east right} $edge]
+  set length [expr {$edge in {north south} ? $width : $height}]
+  set sections 0
+  foreach row $rows {
+    if {[dict get $row edge] eq $edge && [dict get $row place] eq "section"} { incr sections }
+  }
+  set section 0
+  foreach row $rows {
+    if {[dict get $row edge] ne $edge} continue
+    switch [dict get $row place] {
+      free {
+        set_io_pin_constraint -region $region:* -pin_names [dict get $row ports]
+      }
+      section {
+        set low [expr {$length * $section / $sections}]
+        set high [expr {$length * ($section + 1) / $sections}]
+        set_io_pin_constraint -region [format "%s:%.2f-%.2f" $region $low $high] -group -order \
+          -pin_names [dict get $row ports]
+        incr section
+      }
+    }
+  }
 }
-puts "pins: [llength $west] west, [llength $east] east, [expr {2 * $chains + 1}] north; clk is free"
