@@ -177,6 +177,7 @@ lane: synth-lane floorplan-lane place-lane timing-lane slvt-lane equiv-lane abst
 
 -include model/model.mk
 -include flow/hailar_sched/top.mk
+include flow/common/pin_table.mk
 
 clean-lane:
 	rm -rf $(STAMPS)/*-lane $(LANE_BUILD)
