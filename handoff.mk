@@ -48,7 +48,8 @@ HANDOFF_UNCOMPARED_hailar_sched := rst_n ring_rst_n
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef \
 	$(HANDOFF)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib \
-	$(HANDOFF)/$(level)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+	$(HANDOFF)/$(level)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
+	$(HANDOFF)/$(level)_pins.tsv)
 
 # mean clock arrival at a level's registers: $(1) level, $(2) corner
 handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call handoff_view_libs_$(1),$(2))" \
@@ -80,7 +81,8 @@ handoff_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call handoff_vi
 handoff-views: final-lane final-top
 	$(call stage,$(STAMPS)/handoff-views,$(STAMPS)/final-lane $(STAMPS)/final-top handoff.mk \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
-	  flow/handoff/clock_arrivals.tcl flow/handoff/integration_sdc.tcl flow/handoff/views.tcl -- $(HANDOFF_VIEWS),\
+	  flow/handoff/clock_arrivals.tcl flow/handoff/integration_sdc.tcl flow/handoff/views.tcl \
+	  flow/common/pin_table.tcl -- $(HANDOFF_VIEWS),\
 	  rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
 	  $(foreach level,$(HANDOFF_LEVELS), \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrivals,$(level),$(corner)) &&) \
@@ -92,7 +94,9 @@ handoff-views: final-lane final-top
 	  cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/sched_lane.gds && \
 	  cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/hailar_sched.gds && \
 	  cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/sched_lane.v && \
-	  cat $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v >$(HANDOFF)/hailar_sched.v)
+	  cat $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v >$(HANDOFF)/hailar_sched.v && \
+	  $(foreach level,$(HANDOFF_LEVELS),PIN_DB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	    PIN_TABLE=$(HANDOFF)/$(level)_pins.tsv $(HANDOFF_RUN) flow/common/pin_table.tcl &&) true)
 
 # Flat port slacks of the hand-off netlist and SPEF: $(1) level, $(2) corner,
 # $(3) mode. The mode reference reads the level's own functional constraints,
@@ -169,7 +173,8 @@ handoff-readback:
 	    $(call handoff_row,$(level)_$(corner).lib,Liberty,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted$(comma) at $(call handoff_corner_name,$(corner))$(if $(filter hailar_sched,$(level)),$(comma) partitions by sched_lane_$(corner).lib)) \
 	    $(call handoff_row,$(level)_$(corner).spef,SPEF,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted in the $(call handoff_corner_name,$(corner)) session)) \
 	  $(call handoff_row,$(level).v,netlist,$(if $(filter hailar_sched,$(level)),$(LANE_RESULTS)/6_final.v and )$(HANDOFF_RESULTS_$(level))/6_final.v) \
-	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb)) \
+	  $(call handoff_row,$(level)_pins.tsv,pins,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) placed pins)) \
 	$(call handoff_row,readback.rpt,report,the read-back of the views above) \
 	cat $(HANDOFF)/readback.rpt; \
 	exit $$failed

@@ -99,11 +99,50 @@ east   M4     lane 0 to lane 3, each beside its partition, operation fields
 north  M5     ``scan_en``, then ``scan_in`` and ``scan_out`` by chain
 =====  =====  =============================================================
 
-The partition has its crossbar, barrier, launch, status and ``rst_n`` pins on
-its west edge on M4, its lane link on its east edge on M4, its scan pins on
-its north edge on M5, and ``clk`` on its south edge on M5. The exact order of
-each level's pins is kept in its pin order file,
-``flow/hailar_sched/pin_order.tsv`` and ``flow/sched_lane/pin_order.tsv``.
+The partition has its crossbar, barrier, launch, status, ``clk`` and
+``rst_n`` pins on its west edge on M4, its lane link on its east edge on M4
+and its scan pins on its north edge on M5. ``clk`` and ``rst_n`` stand at
+mid-height of the west edge, facing the block's strip, from which its clock
+tree and reset synchronizer reach all four partitions.
+
+Pin order files
+---------------
+
+The exact order is kept in two pin order files, which the layout's pin
+scripts read: ``flow/hailar_sched/pin_order.tsv`` for the block and
+``flow/sched_lane/pin_order.tsv`` for the partition inside it. You can
+change an order there without reading the scripts, and the next layout
+build places the pins by it. Each file is tab-separated, with the header
+``edge layer place ports`` and one row for each group of ports. The rows of an
+edge run north to south on the west and east edges and west to east on the
+north edge. In the ports column ``*`` stands for any characters, and every
+other character is literal (``scan_*[3]`` is chain 3's input and output). A
+row's ports follow in dictionary order, so bus bits go by index. The layout
+build stops when a port matches no row or more than one, and when a row
+matches no port.
+
+===========  ===============================================================
+Place        Pins of the row
+===========  ===============================================================
+``spread``   next along the edge, evenly spaced (over the free tracks beside
+             the store column on the block's west edge and over the strip on
+             its north edge, over the core's height in the partition)
+``beside``   each at the height of the partition pin that it connects to
+``middle``   in the gap between spread pins nearest the middle of the edge,
+             at least two tracks from their neighbours
+``section``  in an equal share of the edge of their own, in row order, where
+             the pin placer keeps the row's order
+``free``     anywhere on their edge, where the pin placer puts them
+===========  ===============================================================
+
+The partition's ``clk`` and ``rst_n`` are ``middle`` pins of its west edge, so
+that they face the block's strip, from which its clock tree and reset
+synchronizer reach all four partitions.
+
+``make pin-table-top`` and ``make pin-table-lane`` write the placed pins of
+each level, with name, edge, layer and centre in um, from the final database
+to ``pins.tsv`` in the level's build folder, and ``make handoff`` puts both
+tables among the views.
 
 Every input has one port buffer behind it and goes straight to a register,
 except ``axi_bready``. Every output comes from a register.

@@ -99,203 +99,203 @@ reason = "scan flops are swapped and stitched after the floorplan; the RTL decla
 # under each 16 um pad (written by the floorplan as power_sources.toml)
 [power]
 sources.VDD = [
-  ["M9", 9.760, 17.000],
-  ["M9", 9.760, 21.000],
-  ["M9", 9.760, 25.000],
-  ["M9", 9.760, 29.000],
-  ["M9", 9.760, 33.000],
-  ["M9", 9.760, 67.000],
-  ["M9", 9.760, 71.000],
-  ["M9", 9.760, 75.000],
-  ["M9", 9.760, 79.000],
-  ["M9", 9.760, 83.000],
-  ["M9", 9.760, 117.000],
-  ["M9", 9.760, 121.000],
-  ["M9", 9.760, 125.000],
-  ["M9", 9.760, 129.000],
-  ["M9", 9.760, 133.000],
-  ["M9", 9.760, 167.000],
-  ["M9", 9.760, 171.000],
-  ["M9", 9.760, 175.000],
-  ["M9", 9.760, 179.000],
-  ["M9", 9.760, 183.000],
-  ["M9", 9.760, 217.000],
-  ["M9", 9.760, 221.000],
-  ["M9", 9.760, 225.000],
-  ["M9", 9.760, 229.000],
-  ["M9", 9.760, 233.000],
-  ["M9", 9.760, 267.000],
-  ["M9", 9.760, 271.000],
-  ["M9", 9.760, 275.000],
-  ["M9", 9.760, 279.000],
-  ["M9", 9.760, 283.000],
-  ["M9", 9.760, 317.000],
-  ["M9", 9.760, 321.000],
-  ["M9", 9.760, 325.000],
-  ["M9", 9.760, 329.000],
-  ["M9", 9.760, 333.000],
-  ["M9", 65.760, 17.000],
-  ["M9", 65.760, 21.000],
-  ["M9", 65.760, 25.000],
-  ["M9", 65.760, 29.000],
-  ["M9", 65.760, 33.000],
-  ["M9", 65.760, 67.000],
-  ["M9", 65.760, 71.000],
-  ["M9", 65.760, 75.000],
-  ["M9", 65.760, 79.000],
-  ["M9", 65.760, 83.000],
-  ["M9", 65.760, 117.000],
-  ["M9", 65.760, 121.000],
-  ["M9", 65.760, 125.000],
-  ["M9", 65.760, 129.000],
-  ["M9", 65.760, 133.000],
-  ["M9", 65.760, 167.000],
-  ["M9", 65.760, 171.000],
-  ["M9", 65.760, 175.000],
-  ["M9", 65.760, 179.000],
-  ["M9", 65.760, 183.000],
-  ["M9", 65.760, 217.000],
-  ["M9", 65.760, 221.000],
-  ["M9", 65.760, 225.000],
-  ["M9", 65.760, 229.000],
-  ["M9", 65.760, 233.000],
-  ["M9", 65.760, 267.000],
-  ["M9", 65.760, 271.000],
-  ["M9", 65.760, 275.000],
-  ["M9", 65.760, 279.000],
-  ["M9", 65.760, 283.000],
-  ["M9", 65.760, 317.000],
-  ["M9", 65.760, 321.000],
-  ["M9", 65.760, 325.000],
-  ["M9", 65.760, 329.000],
-  ["M9", 65.760, 333.000],
-  ["M9", 121.760, 17.000],
-  ["M9", 121.760, 21.000],
-  ["M9", 121.760, 25.000],
-  ["M9", 121.760, 29.000],
-  ["M9", 121.760, 33.000],
-  ["M9", 121.760, 67.000],
-  ["M9", 121.760, 71.000],
-  ["M9", 121.760, 75.000],
-  ["M9", 121.760, 79.000],
-  ["M9", 121.760, 83.000],
-  ["M9", 121.760, 117.000],
-  ["M9", 121.760, 121.000],
-  ["M9", 121.760, 125.000],
-  ["M9", 121.760, 129.000],
-  ["M9", 121.760, 133.000],
-  ["M9", 121.760, 167.000],
-  ["M9", 121.760, 171.000],
-  ["M9", 121.760, 175.000],
-  ["M9", 121.760, 179.000],
-  ["M9", 121.760, 183.000],
-  ["M9", 121.760, 217.000],
-  ["M9", 121.760, 221.000],
-  ["M9", 121.760, 225.000],
-  ["M9", 121.760, 229.000],
-  ["M9", 121.760, 233.000],
-  ["M9", 121.760, 267.000],
-  ["M9", 121.760, 271.000],
-  ["M9", 121.760, 275.000],
-  ["M9", 121.760, 279.000],
-  ["M9", 121.760, 283.000],
-  ["M9", 121.760, 317.000],
-  ["M9", 121.760, 321.000],
-  ["M9", 121.760, 325.000],
-  ["M9", 121.760, 329.000],
-  ["M9", 121.760, 333.000]
+  ["M9", 8.160, 17.000],
+  ["M9", 8.160, 21.000],
+  ["M9", 8.160, 25.000],
+  ["M9", 8.160, 29.000],
+  ["M9", 8.160, 33.000],
+  ["M9", 8.160, 67.000],
+  ["M9", 8.160, 71.000],
+  ["M9", 8.160, 75.000],
+  ["M9", 8.160, 79.000],
+  ["M9", 8.160, 83.000],
+  ["M9", 8.160, 117.000],
+  ["M9", 8.160, 121.000],
+  ["M9", 8.160, 125.000],
+  ["M9", 8.160, 129.000],
+  ["M9", 8.160, 133.000],
+  ["M9", 8.160, 167.000],
+  ["M9", 8.160, 171.000],
+  ["M9", 8.160, 175.000],
+  ["M9", 8.160, 179.000],
+  ["M9", 8.160, 183.000],
+  ["M9", 8.160, 217.000],
+  ["M9", 8.160, 221.000],
+  ["M9", 8.160, 225.000],
+  ["M9", 8.160, 229.000],
+  ["M9", 8.160, 233.000],
+  ["M9", 8.160, 267.000],
+  ["M9", 8.160, 271.000],
+  ["M9", 8.160, 275.000],
+  ["M9", 8.160, 279.000],
+  ["M9", 8.160, 283.000],
+  ["M9", 8.160, 317.000],
+  ["M9", 8.160, 321.000],
+  ["M9", 8.160, 325.000],
+  ["M9", 8.160, 329.000],
+  ["M9", 8.160, 333.000],
+  ["M9", 62.160, 17.000],
+  ["M9", 62.160, 21.000],
+  ["M9", 62.160, 25.000],
+  ["M9", 62.160, 29.000],
+  ["M9", 62.160, 33.000],
+  ["M9", 62.160, 67.000],
+  ["M9", 62.160, 71.000],
+  ["M9", 62.160, 75.000],
+  ["M9", 62.160, 79.000],
+  ["M9", 62.160, 83.000],
+  ["M9", 62.160, 117.000],
+  ["M9", 62.160, 121.000],
+  ["M9", 62.160, 125.000],
+  ["M9", 62.160, 129.000],
+  ["M9", 62.160, 133.000],
+  ["M9", 62.160, 167.000],
+  ["M9", 62.160, 171.000],
+  ["M9", 62.160, 175.000],
+  ["M9", 62.160, 179.000],
+  ["M9", 62.160, 183.000],
+  ["M9", 62.160, 217.000],
+  ["M9", 62.160, 221.000],
+  ["M9", 62.160, 225.000],
+  ["M9", 62.160, 229.000],
+  ["M9", 62.160, 233.000],
+  ["M9", 62.160, 267.000],
+  ["M9", 62.160, 271.000],
+  ["M9", 62.160, 275.000],
+  ["M9", 62.160, 279.000],
+  ["M9", 62.160, 283.000],
+  ["M9", 62.160, 317.000],
+  ["M9", 62.160, 321.000],
+  ["M9", 62.160, 325.000],
+  ["M9", 62.160, 329.000],
+  ["M9", 62.160, 333.000],
+  ["M9", 116.160, 17.000],
+  ["M9", 116.160, 21.000],
+  ["M9", 116.160, 25.000],
+  ["M9", 116.160, 29.000],
+  ["M9", 116.160, 33.000],
+  ["M9", 116.160, 67.000],
+  ["M9", 116.160, 71.000],
+  ["M9", 116.160, 75.000],
+  ["M9", 116.160, 79.000],
+  ["M9", 116.160, 83.000],
+  ["M9", 116.160, 117.000],
+  ["M9", 116.160, 121.000],
+  ["M9", 116.160, 125.000],
+  ["M9", 116.160, 129.000],
+  ["M9", 116.160, 133.000],
+  ["M9", 116.160, 167.000],
+  ["M9", 116.160, 171.000],
+  ["M9", 116.160, 175.000],
+  ["M9", 116.160, 179.000],
+  ["M9", 116.160, 183.000],
+  ["M9", 116.160, 217.000],
+  ["M9", 116.160, 221.000],
+  ["M9", 116.160, 225.000],
+  ["M9", 116.160, 229.000],
+  ["M9", 116.160, 233.000],
+  ["M9", 116.160, 267.000],
+  ["M9", 116.160, 271.000],
+  ["M9", 116.160, 275.000],
+  ["M9", 116.160, 279.000],
+  ["M9", 116.160, 283.000],
+  ["M9", 116.160, 317.000],
+  ["M9", 116.160, 321.000],
+  ["M9", 116.160, 325.000],
+  ["M9", 116.160, 329.000],
+  ["M9", 116.160, 333.000]
 ]
 sources.VSS = [
-  ["M9", 6.160, 42.000],
-  ["M9", 6.160, 46.000],
-  ["M9", 6.160, 50.000],
-  ["M9", 6.160, 54.000],
-  ["M9", 6.160, 58.000],
-  ["M9", 6.160, 92.000],
-  ["M9", 6.160, 96.000],
-  ["M9", 6.160, 100.000],
-  ["M9", 6.160, 104.000],
-  ["M9", 6.160, 108.000],
-  ["M9", 6.160, 142.000],
-  ["M9", 6.160, 146.000],
-  ["M9", 6.160, 150.000],
-  ["M9", 6.160, 154.000],
-  ["M9", 6.160, 158.000],
-  ["M9", 6.160, 192.000],
-  ["M9", 6.160, 196.000],
-  ["M9", 6.160, 200.000],
-  ["M9", 6.160, 204.000],
-  ["M9", 6.160, 208.000],
-  ["M9", 6.160, 242.000],
-  ["M9", 6.160, 246.000],
-  ["M9", 6.160, 250.000],
-  ["M9", 6.160, 254.000],
-  ["M9", 6.160, 258.000],
-  ["M9", 6.160, 292.000],
-  ["M9", 6.160, 296.000],
-  ["M9", 6.160, 300.000],
-  ["M9", 6.160, 304.000],
-  ["M9", 6.160, 308.000],
-  ["M9", 62.160, 42.000],
-  ["M9", 62.160, 46.000],
-  ["M9", 62.160, 50.000],
-  ["M9", 62.160, 54.000],
-  ["M9", 62.160, 58.000],
-  ["M9", 62.160, 92.000],
-  ["M9", 62.160, 96.000],
-  ["M9", 62.160, 100.000],
-  ["M9", 62.160, 104.000],
-  ["M9", 62.160, 108.000],
-  ["M9", 62.160, 142.000],
-  ["M9", 62.160, 146.000],
-  ["M9", 62.160, 150.000],
-  ["M9", 62.160, 154.000],
-  ["M9", 62.160, 158.000],
-  ["M9", 62.160, 192.000],
-  ["M9", 62.160, 196.000],
-  ["M9", 62.160, 200.000],
-  ["M9", 62.160, 204.000],
-  ["M9", 62.160, 208.000],
-  ["M9", 62.160, 242.000],
-  ["M9", 62.160, 246.000],
-  ["M9", 62.160, 250.000],
-  ["M9", 62.160, 254.000],
-  ["M9", 62.160, 258.000],
-  ["M9", 62.160, 292.000],
-  ["M9", 62.160, 296.000],
-  ["M9", 62.160, 300.000],
-  ["M9", 62.160, 304.000],
-  ["M9", 62.160, 308.000],
-  ["M9", 118.160, 42.000],
-  ["M9", 118.160, 46.000],
-  ["M9", 118.160, 50.000],
-  ["M9", 118.160, 54.000],
-  ["M9", 118.160, 58.000],
-  ["M9", 118.160, 92.000],
-  ["M9", 118.160, 96.000],
-  ["M9", 118.160, 100.000],
-  ["M9", 118.160, 104.000],
-  ["M9", 118.160, 108.000],
-  ["M9", 118.160, 142.000],
-  ["M9", 118.160, 146.000],
-  ["M9", 118.160, 150.000],
-  ["M9", 118.160, 154.000],
-  ["M9", 118.160, 158.000],
-  ["M9", 118.160, 192.000],
-  ["M9", 118.160, 196.000],
-  ["M9", 118.160, 200.000],
-  ["M9", 118.160, 204.000],
-  ["M9", 118.160, 208.000],
-  ["M9", 118.160, 242.000],
-  ["M9", 118.160, 246.000],
-  ["M9", 118.160, 250.000],
-  ["M9", 118.160, 254.000],
-  ["M9", 118.160, 258.000],
-  ["M9", 118.160, 292.000],
-  ["M9", 118.160, 296.000],
-  ["M9", 118.160, 300.000],
-  ["M9", 118.160, 304.000],
-  ["M9", 118.160, 308.000]
+  ["M9", 5.160, 42.000],
+  ["M9", 5.160, 46.000],
+  ["M9", 5.160, 50.000],
+  ["M9", 5.160, 54.000],
+  ["M9", 5.160, 58.000],
+  ["M9", 5.160, 92.000],
+  ["M9", 5.160, 96.000],
+  ["M9", 5.160, 100.000],
+  ["M9", 5.160, 104.000],
+  ["M9", 5.160, 108.000],
+  ["M9", 5.160, 142.000],
+  ["M9", 5.160, 146.000],
+  ["M9", 5.160, 150.000],
+  ["M9", 5.160, 154.000],
+  ["M9", 5.160, 158.000],
+  ["M9", 5.160, 192.000],
+  ["M9", 5.160, 196.000],
+  ["M9", 5.160, 200.000],
+  ["M9", 5.160, 204.000],
+  ["M9", 5.160, 208.000],
+  ["M9", 5.160, 242.000],
+  ["M9", 5.160, 246.000],
+  ["M9", 5.160, 250.000],
+  ["M9", 5.160, 254.000],
+  ["M9", 5.160, 258.000],
+  ["M9", 5.160, 292.000],
+  ["M9", 5.160, 296.000],
+  ["M9", 5.160, 300.000],
+  ["M9", 5.160, 304.000],
+  ["M9", 5.160, 308.000],
+  ["M9", 59.160, 42.000],
+  ["M9", 59.160, 46.000],
+  ["M9", 59.160, 50.000],
+  ["M9", 59.160, 54.000],
+  ["M9", 59.160, 58.000],
+  ["M9", 59.160, 92.000],
+  ["M9", 59.160, 96.000],
+  ["M9", 59.160, 100.000],
+  ["M9", 59.160, 104.000],
+  ["M9", 59.160, 108.000],
+  ["M9", 59.160, 142.000],
+  ["M9", 59.160, 146.000],
+  ["M9", 59.160, 150.000],
+  ["M9", 59.160, 154.000],
+  ["M9", 59.160, 158.000],
+  ["M9", 59.160, 192.000],
+  ["M9", 59.160, 196.000],
+  ["M9", 59.160, 200.000],
+  ["M9", 59.160, 204.000],
+  ["M9", 59.160, 208.000],
+  ["M9", 59.160, 242.000],
+  ["M9", 59.160, 246.000],
+  ["M9", 59.160, 250.000],
+  ["M9", 59.160, 254.000],
+  ["M9", 59.160, 258.000],
+  ["M9", 59.160, 292.000],
+  ["M9", 59.160, 296.000],
+  ["M9", 59.160, 300.000],
+  ["M9", 59.160, 304.000],
+  ["M9", 59.160, 308.000],
+  ["M9", 113.160, 42.000],
+  ["M9", 113.160, 46.000],
+  ["M9", 113.160, 50.000],
+  ["M9", 113.160, 54.000],
+  ["M9", 113.160, 58.000],
+  ["M9", 113.160, 92.000],
+  ["M9", 113.160, 96.000],
+  ["M9", 113.160, 100.000],
+  ["M9", 113.160, 104.000],
+  ["M9", 113.160, 108.000],
+  ["M9", 113.160, 142.000],
+  ["M9", 113.160, 146.000],
+  ["M9", 113.160, 150.000],
+  ["M9", 113.160, 154.000],
+  ["M9", 113.160, 158.000],
+  ["M9", 113.160, 192.000],
+  ["M9", 113.160, 196.000],
+  ["M9", 113.160, 200.000],
+  ["M9", 113.160, 204.000],
+  ["M9", 113.160, 208.000],
+  ["M9", 113.160, 242.000],
+  ["M9", 113.160, 246.000],
+  ["M9", 113.160, 250.000],
+  ["M9", 113.160, 254.000],
+  ["M9", 113.160, 258.000],
+  ["M9", 113.160, 292.000],
+  ["M9", 113.160, 296.000],
+  ["M9", 113.160, 300.000],
+  ["M9", 113.160, 304.000],
+  ["M9", 113.160, 308.000]
 ]
 
 # faults for the project's own checks, each planted in a copy
