@@ -1,6 +1,6 @@
 # Sign-off of both levels
 
-.PHONY: signoff scan-lane scan-top reset-x flat-timing-top clocks-lane clocks-top slvt-final-lane slvt-final-top
+.PHONY: signoff cell-counts scan-lane scan-top reset-x flat-timing-top clocks-lane clocks-top slvt-final-lane slvt-final-top
 
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_THREADS ?= 8
@@ -15,7 +15,7 @@ signoff: STEP_TAG = signoff
 SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top
 SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
-	check-floorplan-partition check-floorplan-top clocks-lane clocks-top
+	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -58,6 +58,7 @@ signoff:
 	$(call run_step,check-floorplan-top,$(SIGNOFF_MAKE) check-floorplan-top,final-top)
 	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
 	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
+	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # routed netlists, parasitics and scan reports of both levels
@@ -135,6 +136,16 @@ clocks-top:
 	$(call flat_top,func,SS,$(FLAT_SLOW_LIBS)) $(call flat_script,clock_tree) \
 	$(call flat_top,func,FF,$(FLAT_FAST_LIBS)) $(call flat_script,clock_tree) \
 	exit $$failed
+
+# Cells of each routed level by kind, and its hold buffers by path class,
+# for the README and the run records
+cell_report = COUNT_LEVEL=$(1) COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(CHECKS_DIR)/counts/$(1).tsv \
+	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/cell_counts.tcl && \
+	HOLD_DB=$(2)/6_final.odb HOLD_OUT=$(CHECKS_DIR)/counts/$(1)_hold.tsv \
+	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_classes.tcl
+cell-counts:
+	@mkdir -p $(CHECKS_DIR)/counts
+	$(call cell_report,sched_lane,$(LANE_RESULTS)) && $(call cell_report,hailar_sched,$(TOP_RESULTS))
 
 # SLVT share of each level's routed netlist
 slvt-final-lane:
