@@ -556,6 +556,10 @@ those of the section Fetch.
    * - fetch-buffer write of a demanded line to the thread's next operation at
        the port
      - 8
+   * - a thread's operation at the port to its next operation at the port, for
+       the next instruction in program order using no busy register (into the
+       next line only if the thread entered its line at the first word)
+     - 4
    * - pick of ``bar.arrive`` to the arrival in the partition's west port
        register
      - 2
@@ -584,9 +588,12 @@ those of the section Fetch.
      - 5 ``ring_clk`` cycles (``func``)
 
 The latencies ending at the port assume that the lane is enabled, a credit is
-free and no other thread of the lane is ready. A commit that leaves every
-remaining member arrived releases the group two cycles after the new mask
-takes effect, as an arrival would.
+free and no other thread of the lane is ready. With other threads ready, a
+thread's next operation can come more than 4 cycles after its previous one,
+but the lane then sends an operation of another thread at every edge in
+between, unless that thread's pick is handled in the partition. A commit that
+leaves every remaining member arrived releases the group two cycles after the
+new mask takes effect, as an arrival would.
 
 At the ports the testbench checks the barrier by order. No member's operation
 after its ``bar.wait`` may leave the port before every member's operation

@@ -122,6 +122,19 @@ The pick loop (select among 32 registered ready bits, then the scoreboard
 update for the chosen destination) closes in one cycle. It is the partition's
 critical path and the main user of SL cells.
 
+One thread is picked at most once every four cycles. Its following
+instruction is read from the fetch buffer in its I cycle, written into its
+instruction register at the end of the D cycle and registered as ready at the
+end of the O cycle, so a lane needs four ready threads to pick in every cycle.
+A thread that runs alone on its lane is picked exactly every four cycles
+while its instructions follow in program order, use no busy register and find
+a credit free. This holds across a line boundary too, because the next line
+is prefetched when the thread enters a line and is in the buffer in time if
+the thread entered at the line's first word. When other threads of the lane
+are ready as well, a thread can be picked later than four cycles after its
+previous pick, but only while the lane picks another thread in every cycle in
+between.
+
 Credits and throughput
 ----------------------
 
@@ -673,7 +686,9 @@ Run                         Covers
                             figures below, activity for power
 ``single_thread``           one running thread on a lane, checked operation
                             by operation, no second pick before the following
-                            instruction, redirect-to-operation times
+                            instruction, redirect-to-operation times, the
+                            issue rate of every slot alone and of one thread
+                            among five
 ``barrier_overlap``         overlapping groups in both arrival orders,
                             non-member and duplicate arrivals, release before
                             wait

@@ -42,6 +42,14 @@ package hailar_model_pkg;
     int visit_version;
     bit wait_unchecked;
 
+    // issue rate
+    longint last_op;
+    int unsigned last_op_pc;
+    bit last_op_control;
+    int unsigned line_entry;
+    bit paced;
+    bit paced_alone;
+
     // barrier bookkeeping
     bit arrival_open;
     int unsigned arrival_group;
@@ -70,6 +78,12 @@ package hailar_model_pkg;
       visit_line = 'hffff;
       visit_version = -1;
       wait_unchecked = 0;
+      last_op = -100;
+      last_op_pc = 0;
+      last_op_control = 0;
+      line_entry = 0;
+      paced = 0;
+      paced_alone = 0;
       arrival_open = 0;
       arrival_group = 0;
       arrival_index = 0;
@@ -105,14 +119,23 @@ package hailar_model_pkg;
     bit [4:0] expected_errors;
     bit [4:0] possible_errors;
     string note;
+    longint lane_op_time[LANES][$];
+    int unsigned lane_op_thread[LANES][$];
+    int unsigned issue_checked;
+    int unsigned issue_shared;
 
     // pick to port, and the earliest a returned writeback can matter
     localparam int PICK_TO_PORT = 4;
     localparam int CREDITS_START = 8;
 
+    // one thread is picked at most once in this many cycles
+    localparam int ISSUE_INTERVAL = 4;
+
     function new();
       for (int i = 0; i < LANES*THREADS; i++) threads[i] = new();
       racing = 0;
+      issue_checked = 0;
+      issue_shared = 0;
       foreach (store_words[w]) begin
         store_words[w] = 0;
         store_old[w] = 0;
@@ -127,6 +150,10 @@ package hailar_model_pkg;
       foreach (mask_words[g, w]) mask_words[g][w] = 0;
       foreach (fired[g]) fired[g] = 0;
       foreach (data_words[l, w]) data_words[l][w] = 0;
+      foreach (lane_op_time[l]) begin
+        lane_op_time[l].delete();
+        lane_op_thread[l].delete();
+      end
       expected_errors = 0;
       possible_errors = 0;
     endfunction
@@ -161,6 +188,13 @@ package hailar_model_pkg;
       th.pc = pc_word * 4;
       th.last_event = now;
       advance(lane, thread, now);
+    endfunction
+
+    // Hold a launched thread to the issue rate. Its registers are never busy, its lane has credits, and alone
+    // means no other thread runs on the lane until it exits.
+    function void pace(int unsigned lane, int unsigned thread, bit alone);
+      threads[id(lane, thread)].paced = 1;
+      threads[id(lane, thread)].paced_alone = alone;
     endfunction
 
     // the slot can take a new launch once nothing can still land on it
@@ -348,6 +382,23 @@ package hailar_model_pkg;
         if (verdict != "") return {where, ": ", verdict};
       end
 
+      // issue rate
+      begin
+        string verdict;
+        verdict = check_issue(lane, thread, now);
+        if (verdict != "") return {where, ": ", verdict};
+      end
+      if (th.pc/16 != th.last_op_pc/16 || th.ops == 0) th.line_entry = (th.pc/4) % 4;
+      th.last_op = now;
+      th.last_op_pc = th.pc;
+      th.last_op_control = d.control;
+      lane_op_time[lane].push_back(now);
+      lane_op_thread[lane].push_back(thread);
+      if (lane_op_time[lane].size() > 64) begin
+        void'(lane_op_time[lane].pop_front());
+        void'(lane_op_thread[lane].pop_front());
+      end
+
       execute(lane, th, d, instr, wb);
       wb.thread = thread;
       th.ops++;
@@ -398,6 +449,36 @@ package hailar_model_pkg;
     function bit register_blocked(thread_state th, int unsigned r, longint now);
       if (th.busy[r]) return 1;
       return now < th.busy_clear_time[r] + PICK_TO_PORT + 1;
+    endfunction
+
+    // At most one operation every four cycles. A paced thread's next instruction in its line follows exactly four
+    // cycles later, or later only while the lane sends another thread's operation at every edge in between. Alone
+    // on its lane, a thread that entered its line at the first word keeps that rate into the next line.
+    function string check_issue(int unsigned lane, int unsigned thread, longint now);
+      thread_state th;
+      bit follows;
+      bit in_time;
+      th = threads[id(lane, thread)];
+      if (th.ops == 0) return "";
+      if (now - th.last_op < ISSUE_INTERVAL)
+        return $sformatf("operation %0d cycles after the thread's previous one, at most one every %0d",
+                         now - th.last_op, ISSUE_INTERVAL);
+      follows = !th.last_op_control && th.pc == th.last_op_pc + 4;
+      in_time = th.pc/16 == th.last_op_pc/16 || (th.paced_alone && th.line_entry == 0);
+      if (!th.paced || !follows || !in_time) return "";
+      issue_checked++;
+      if (now - th.last_op > ISSUE_INTERVAL) issue_shared++;
+      for (longint at = th.last_op + ISSUE_INTERVAL; at < now; at++) begin
+        bit taken;
+        taken = 0;
+        for (int i = 0; i < lane_op_time[lane].size(); i++) begin
+          if (lane_op_time[lane][i] == at && lane_op_thread[lane][i] != thread) taken = 1;
+        end
+        if (!taken)
+          return $sformatf("operation %0d cycles after the thread's previous one, with no other operation of the lane at edge %0d",
+                           now - th.last_op, at);
+      end
+      return "";
     endfunction
 
     function string check_wait(int unsigned gid, longint now);

@@ -1175,7 +1175,7 @@ module hailar_sched_tb;
     return p;
   endfunction
 
-  // jumps to the next line, which the prefetch has brought in, and within that line
+  // jumps to the next line, which the prefetch has brought in, and within that line, then straight into two more
   function automatic words_t kernel_near();
     words_t p;
     p.push_back(asm_addi(1, 0, 1));
@@ -1186,6 +1186,7 @@ module hailar_sched_tb;
     p.push_back(asm_jal(0, 8));
     p.push_back(asm_addi(5, 0, 5));
     p.push_back(asm_addi(6, 0, 6));
+    for (int i = 0; i < 8; i++) p.push_back(asm_addi(7 + i, 0, 7 + i));
     p.push_back(asm_exit());
     return p;
   endfunction
@@ -1359,7 +1360,7 @@ module hailar_sched_tb;
     far_targets.delete();
   endtask
 
-  // each slot alone on its lane: launch timing, then redirects to lines in the buffer
+  // each slot alone on its lane: launch timing, issue rate and redirects to lines in the buffer
   task automatic run_lone_threads();
     int unsigned start;
     logic [31:0] value;
@@ -1369,6 +1370,7 @@ module hailar_sched_tb;
     near_targets.push_back(start + 4);
     near_targets.push_back(start + 7);
     redirect_near_samples = 0;
+    model.issue_checked = 0;
     for (int l = 0; l < LANES; l++) ring_write('h38 + l, 0);
     measure_launch = 1'b1;
     for (int t = 0; t < THREADS; t++) begin
@@ -1377,6 +1379,7 @@ module hailar_sched_tb;
         hold_at(l, t, start + 3);
         hold_at(l, t, start + 5);
         launch(l, t, start);
+        model.pace(l, t, 1'b1);
       end
 
       // hold each jump long enough for the prefetch to land
@@ -1404,8 +1407,45 @@ module hailar_sched_tb;
     measure_launch = 1'b0;
     if (redirect_near_samples != 2 * LANES * THREADS)
       fail($sformatf("%0d redirects into the buffer measured, expected %0d", redirect_near_samples, 2 * LANES * THREADS));
-    $display("  %0d lone launches and %0d redirects into the buffer checked", LANES * THREADS, redirect_near_samples);
+    if (model.issue_checked != 12 * LANES * THREADS)
+      fail($sformatf("%0d operations checked against the issue rate, expected %0d", model.issue_checked, 12 * LANES * THREADS));
+    $display("  %0d lone launches, %0d redirects into the buffer and %0d issue intervals checked", LANES * THREADS,
+             redirect_near_samples, model.issue_checked);
     near_targets.delete();
+  endtask
+
+  // Five threads on each lane leave a barrier in one cycle and run straight code, one of them paced. Its program is
+  // the shortest, so no other thread of its lane exits while it runs. Threads are started this way because a thread
+  // that waits for its first instruction gets the fetch-buffer read port only in a cycle without a read-ahead, and
+  // four threads in straight code read ahead in every cycle.
+  task automatic run_shared_lanes();
+    words_t paced;
+    words_t others;
+    int members[$];
+    paced = '{asm_arrive(0), asm_wait()};
+    others = '{asm_arrive(0), asm_wait()};
+    for (int i = 0; i < 16; i++) paced.push_back(asm_addi(1 + i, 0, i));
+    for (int i = 0; i < 24; i++) others.push_back(asm_addi(1 + i, 0, i));
+    paced.push_back(asm_exit());
+    others.push_back(asm_exit());
+    load_program(LINE_SCRATCH, paced);
+    load_program(LINE_STRAIGHT, others);
+    for (int l = 0; l < LANES; l++) begin
+      for (int t = 8; t < 13; t++) members.push_back(l * THREADS + t);
+    end
+    set_mask(0, members);
+    model.issue_checked = 0;
+    model.issue_shared = 0;
+    for (int l = 0; l < LANES; l++) begin
+      launch(l, 12, LINE_SCRATCH * 4);
+      model.pace(l, 12, 1'b0);
+      for (int t = 8; t < 12; t++) launch(l, t, LINE_STRAIGHT * 4);
+    end
+    wait_settled(2000, "five threads a lane");
+    if (model.issue_shared == 0) fail("no paced thread waited for the other threads of its lane");
+    $display("  %0d issue intervals checked, %0d longer than 4 while the lane picked others", model.issue_checked,
+             model.issue_shared);
+    set_mask(0, nobody);
   endtask
 
   // every slot of every lane must be idle again and take a launch
@@ -1473,8 +1513,10 @@ module hailar_sched_tb;
   task automatic test_single_thread();
     $display("single_thread: one thread per lane, operation by operation");
     run_single_threads(4'hf);
-    $display("single_thread: each slot alone, launch and redirects to lines in the buffer");
+    $display("single_thread: each slot alone, launch, issue rate and redirects to lines in the buffer");
     run_lone_threads();
+    $display("single_thread: issue rate of one thread among five on each lane");
+    run_shared_lanes();
     check_issue_counts("single_thread");
     check_errors("single_thread");
   endtask
