@@ -1067,6 +1067,7 @@ module hailar_sched_tb;
   localparam int LINE_CASE = 640;
   localparam int LINE_RACE = 648;
   localparam int LINE_HOME = 672;
+  localparam int LINE_EXIT = 551;
 
   // barrier program steps
   localparam int STEP_WORK = 1;
@@ -1360,12 +1361,16 @@ module hailar_sched_tb;
     far_targets.delete();
   endtask
 
-  // each slot alone on its lane: launch timing, issue rate and redirects to lines in the buffer
+  // each slot alone on its lane: launch timing, issue rate, redirects to lines in the buffer, and a launch behind
+  // another slot's demand to the same bank
   task automatic run_lone_threads();
     int unsigned start;
     logic [31:0] value;
+    words_t exit_only;
     start = LINE_NEAR * 4;
     load_program(LINE_NEAR, kernel_near());
+    exit_only.push_back(asm_exit());
+    load_program(LINE_EXIT, exit_only);
     near_targets.delete();
     near_targets.push_back(start + 4);
     near_targets.push_back(start + 7);
@@ -1401,6 +1406,22 @@ module hailar_sched_tb;
         if (launch_excess_worst[l] > value[7:0] + value[15:8])
           fail($sformatf("lane %0d thread %0d: launch took %0d cycles beyond the fixed %0d, more than the figures' %0d",
                          l, t, launch_excess_worst[l], LAUNCH_C, value[7:0] + value[15:8]));
+      end
+
+      // The partner's launch comes two cycles earlier, so its demand leaves when the slot's wait starts and
+      // holds the bank for a round trip of at least 5.
+      for (int l = 0; l < LANES; l++) begin
+        launch(l, (t + 1) % THREADS, LINE_EXIT * 4);
+        launch(l, t, LINE_EXIT * 4);
+        if (launch_edge[l * THREADS + t] != launch_edge[l * THREADS + (t + 1) % THREADS] + 2)
+          fail($sformatf("lane %0d thread %0d: launch not two cycles after its partner's", l, t));
+      end
+      wait_settled(200, $sformatf("launch of thread %0d behind a partner", t));
+      for (int l = 0; l < LANES; l++) begin
+        ring_read('h38 + l, value);
+        if (value[15:8] < 5)
+          fail($sformatf("lane %0d thread %0d: wait figure %0d after a launch behind a demand to its bank, expected at least 5",
+                         l, t, value[15:8]));
         ring_write('h38 + l, 0);
       end
     end
