@@ -16,6 +16,8 @@ module hailar_sched_tb;
   localparam int REDIRECT_C = 9;
   localparam int LAUNCH_C = 11;
   localparam int LONE_WAIT = 2;
+  // jump's writeback onto bar.arrive to a removed member's next operation, arrival and commit in one cycle
+  localparam int COMMIT_MARK = 17;
   localparam int RING_RESPONSE_LIMIT = 8;
   localparam int RING_TIMEOUT = 40;
 
@@ -1856,47 +1858,105 @@ module hailar_sched_tb;
     check_errors("removed member");
   endtask
 
-  // Arrivals of members of group 1 swept cycle by cycle across commits of group 5, which holds none of
-  // them. Each must be judged against the mask of group 1 alone.
+  // Arrivals at group 1 in the cycle of a commit of group 5 must be judged against the mask of group 1 alone. Each
+  // try takes one slot on all four lanes, because a lane sends one arrival a cycle. The commit also removes a waiting
+  // member of group 5, whose next operation tells the commit's cycle. The crossing's delay depends on the phase of
+  // clk at the ring edge that starts the write, so each try aims with the delay seen at the nearest phase so far,
+  // and a slot whose arrivals missed the commit cycle is tried again.
   task automatic commits_of_other_groups();
     int unsigned pc_a;
+    int unsigned pc_x;
     int unsigned holds_a[$];
+    int unsigned holds_x[$];
     int ids[$];
-    logic [31:0] empty[LANES];
+    int removed;
+    int stays;
+    logic [31:0] words[LANES];
     longint since;
+    longint base;
+    longint seen;
+    longint sampled;
+    int delay;
+    int offset;
+    int tries;
+    int reached[int];
+    real phase;
+    real best;
+    real seen_phase[$];
+    int seen_delay[$];
 
-    $display("barrier_mask_rewrite: arrivals at group 1 swept across commits of group 5");
-    ids = '{0*THREADS + 0, 1*THREADS + 0, 2*THREADS + 0, 3*THREADS + 0, 3*THREADS + 25};
-    set_mask(1, ids);
-    mask_of(empty, nobody);
-    for (int w = 0; w < 3; w++) ring_write(4*5 + w, 0);
+    $display("barrier_mask_rewrite: arrivals at group 1 in the cycle of a commit of group 5, every slot");
     place('{STEP_WORK, STEP_HOLD, STEP_ARRIVE_IMM + 1, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_a, holds_a);
-    for (int k = 16; k < 48; k++) begin
+    place('{STEP_WORK, STEP_ARRIVE_IMM + 5, STEP_WAIT, STEP_WORK, STEP_EXIT}, pc_x, holds_x);
+    delay = 50;
+    tries = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      ids.delete();
+      for (int l = 0; l < LANES; l++) ids.push_back(l * THREADS + t);
+      removed = 3 * THREADS + (t + 16) % THREADS;
+      stays = 3 * THREADS + (t + 17) % THREADS;
+
+      // Group 1 holds the arriving slot of every lane. Group 5 holds two threads of lane 3, so its commit
+      // needs a new word 3 only, and the removed one waits in it.
+      set_mask(1, ids);
+      set_mask(5, '{removed, stays});
+      mask_of(words, '{stays});
+      launch(removed / THREADS, removed % THREADS, pc_x);
       foreach (ids[i]) begin
         hold_at(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
         launch(ids[i] / THREADS, ids[i] % THREADS, pc_a);
       end
       foreach (ids[i]) wait_held(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+      repeat (30) @(negedge clk);
+      watch(removed / THREADS, removed % THREADS, after_wait(pc_x, 1));
+
+      // start at a ring edge and aim with the delay seen nearest its phase
+      @(negedge ring_clk);
+      base = cycle;
+      phase = $realtime - clk_period_ns * $floor($realtime / clk_period_ns);
+      foreach (seen_phase[i]) begin
+        real distance;
+        distance = seen_phase[i] > phase ? seen_phase[i] - phase : phase - seen_phase[i];
+        if (distance > clk_period_ns / 2.0) distance = clk_period_ns - distance;
+        if (i == 0 || distance < best) begin
+          best = distance;
+          delay = seen_delay[i];
+        end
+      end
+      sampled = base + delay - COMMIT_MARK;
+      since = cycle;
       fork
-        ring_write(4*5 + 3, 0);
+        ring_write(4*5 + 3, words[3]);
         begin
           @(negedge ring_clk);
-          model.commit_mask(5, empty);
+          model.commit_mask(5, words);
         end
         begin
-          repeat (k) @(negedge clk);
-          for (int i = 0; i < 4; i++) release_hold(ids[i] / THREADS, ids[i] % THREADS, holds_a[0]);
+          repeat (sampled - base - 3) @(negedge clk);
+          foreach (ids[i]) release_at(ids[i] / THREADS, ids[i] % THREADS, holds_a[0], sampled);
         end
       join
-      repeat (40) @(negedge clk);
-      since = cycle;
-      release_hold(3, 25, holds_a[0]);
+      watched_edge(removed / THREADS, removed % THREADS, "release of the member that group 5 lost", seen);
+      offset = int'(seen - sampled) - COMMIT_MARK;
+      reached[offset]++;
+      seen_phase.push_back(phase);
+      seen_delay.push_back(int'(seen - base));
       foreach (ids[i]) wait_op(ids[i] / THREADS, ids[i] % THREADS, after_wait(pc_a, 1), 100,
-                               $sformatf("group 1 after a commit of group 5, offset %0d", k), since);
+                               $sformatf("group 1 after a commit of group 5, offset %0d", offset), since);
       wait_settled(1000, "commits of another group");
+
+      // try the slot again when its arrivals missed the commit cycle
+      tries++;
+      if (offset != 0) begin
+        if (tries > THREADS + 16) fail($sformatf("commits of another group: %0d tries, slot %0d still missed the commit cycle", tries, t));
+        t--;
+      end
     end
+    $display("  %0d tries: %0d in the commit cycle, %0d a cycle before, %0d a cycle after", tries,
+             reached.exists(0) ? reached[0] : 0, reached.exists(1) ? reached[1] : 0, reached.exists(-1) ? reached[-1] : 0);
     check_errors("commits of another group");
     set_mask(1, nobody);
+    set_mask(5, nobody);
   endtask
 
   task automatic test_barrier_loops();
