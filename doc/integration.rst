@@ -77,9 +77,9 @@ Every view is read back by the tool that uses it:
 The timing models' port slacks, against the functional integration
 constraints, must lie within 10 ps of the flat netlist's against the same
 constraints. They must also agree with the slacks that sign-off computes, as
-described under Port budgets. Built from the layouts of commit bda63f2, the
-models agreed with the flat netlist to within 2.2 ps at the partition (660
-checks per corner) and 4.0 ps at the block (1,418 checks per corner).
+described under Port budgets. In the release run on commit 442af72, the
+models agreed with the flat netlist to within 3.0 ps at the partition (660
+checks per corner) and 3.7 ps at the block (1,418 checks per corner).
 
 Placement and pins
 ==================
@@ -161,19 +161,19 @@ own. The project's clock-tree check (``make clocks-lane clocks-top``, tables
 in ``build/checks/clocks_lane`` and ``build/checks/clocks_top``) gives the late
 clock arrival after the pin at every register, with the 5% on-chip variation
 derate of the constraints. It requires each partition's mean to lie within 5%
-of the period (58.8 ps) of the block's own. On the layouts of commit bda63f2 it
-gave:
+of the period (58.8 ps) of the block's own. In the release run on commit
+442af72 it gave:
 
 ===============================  ============  =========  =====================  =======  =====================  =======
 Registers                        Clock         Registers  Insertion at SS (ps),  Skew at  Insertion at FF (ps),  Skew at
                                                           min to max, mean       SS (ps)  min to max, mean       FF (ps)
 ===============================  ============  =========  =====================  =======  =====================  =======
-``sched_lane`` alone             ``clk``       5,532      215.3 to 239.6, 228.0  24.3     111.2 to 129.3, 119.9  18.1
-``hailar_sched``, own registers  ``clk``       3,192      370.4 to 400.7, 382.3  30.3     200.6 to 218.5, 207.1  17.9
-each partition in the block      ``clk``       5,532      367.4 to 404.8,        24.3     186.2 to 218.1,        18.1
-                                                          380.1 to 393.2                  194.9 to 208.7
-``hailar_sched``, all registers  ``clk``       25,320     367.4 to 404.8         37.4     186.2 to 218.5         32.3
-``hailar_sched``                 ``ring_clk``  119        98.4 to 100.2, 99.3    1.9      51.5 to 53.6, 52.6     2.1
+``sched_lane`` alone             ``clk``       5,532      236.9 to 267.2, 252.3  30.4     125.3 to 141.8, 132.5  16.5
+``hailar_sched``, own registers  ``clk``       3,192      387.6 to 420.5, 400.7  32.9     207.8 to 231.2, 216.7  23.4
+each partition in the block      ``clk``       5,532      378.4 to 424.2,        30.4     207.6 to 239.5,        16.5
+                                                          393.9 to 409.3                  214.9 to 230.3
+``hailar_sched``, all registers  ``clk``       25,320     378.4 to 424.2         45.8     207.6 to 239.5         31.9
+``hailar_sched``                 ``ring_clk``  119        99.4 to 102.1, 100.9   2.7      52.8 to 55.1, 54.0     2.2
 ===============================  ============  =========  =====================  =======  =====================  =======
 
 The timing models carry this insertion delay in their arcs, so you balance
@@ -192,7 +192,7 @@ clock at the pins. An input delay there is the budget plus the mean arrival,
 and an output delay is the budget less it. The ``-max`` values take the
 arrival at SS and the ``-min`` values the arrival at FF, so time setup at SS
 and hold at FF with them. Hold at SS reads low by the difference of the two
-arrivals (98 ps in the partition, 163 ps in the block) and is not a check.
+arrivals (109 ps in the partition, 171 ps in the block) and is not a check.
 
 ==============================  =========================  ============  ============  =============
 Interface (block)               Ports                      Clock         Input delay,  Output delay,
@@ -228,28 +228,28 @@ The budgets hold in both modes. ``scan_en`` is set by case analysis (0 in
 ``func``, 1 in ``shift``) and is not timed. The block's resets have a maximum
 delay of one ``clk`` period (1,176 ps), without clock latency or a hold check.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-10 fF. The arrivals below were measured on the layouts of commit bda63f2, and
+10 fF. The arrivals below were measured in the release run on commit 442af72, and
 each integration constraint file states its own in a comment.
 
 ================  ============  ==============  ==============
 Level             Clock         Mean at SS      Mean at FF
 ================  ============  ==============  ==============
-``hailar_sched``  ``clk``       355.5 ps        193.0 ps
-``hailar_sched``  ``ring_clk``  91.3 ps         48.5 ps
-``sched_lane``    ``clk``       208.1 ps        110.3 ps
+``hailar_sched``  ``clk``       372.7 ps        202.1 ps
+``hailar_sched``  ``ring_clk``  92.9 ps         49.9 ps
+``sched_lane``    ``clk``       231.4 ps        122.3 ps
 ================  ============  ==============  ==============
 
-With these, the block's west inputs have an input delay of 955.5 ps at most
-and 193.0 ps at least against ``clk`` at its pin, and its east outputs an
-output delay of 114.5 ps at most and -193.0 ps at least.
+With these, the block's west inputs have an input delay of 972.7 ps at most
+and 202.1 ps at least against ``clk`` at its pin, and its east outputs an
+output delay of 97.3 ps at most and -202.1 ps at least.
 
 Sign-off counts each budget from the clock pin of the register nearest the
 mean and derates that register's clock path like any other, late where the
 budget launches and early where it captures. Your slacks against the
 integration constraints are therefore higher than sign-off's by that derate.
 An input's differs by exactly the reference register's late arrival over the
-mean in setup (20.3 ps in the partition and 28.1 ps in the block for
-``clk``), or the mean over its early arrival in hold (9.8 ps and 13.7 ps). An
+mean in setup (21.8 ps in the partition and 28.8 ps in the block for
+``clk``), or the mean over its early arrival in hold (10.2 ps and 15.4 ps). An
 output's differs by at most the same amounts, less the pessimism that
 sign-off removes on the clock path that it shares with the reference
 register. The read-back checks both within 10 ps.
@@ -359,15 +359,15 @@ Power
 The block's supply pins are the straps of its mesh on M8 and M9 (``VDD`` and
 ``VSS``), and the partition's are its M6 straps, which the block's M7 straps
 cross. The drop analysis takes bumps on a 50 um pitch for each rail as ideal
-sources on the M9 straps. M9 carries a strap of each rail every 8 um, so a
+sources on the M9 straps. M9 carries a strap of each rail every 6 um, so a
 bump row along x takes the first strap at least 49 um from the last one, and
-the bumps land 56 um apart in x and 50 um apart in y:
+the bumps land 54 um apart in x and 50 um apart in y:
 
 =======  ===================  ===================  =====
 Rail     x (um)               y (um)               Bumps
 =======  ===================  ===================  =====
-``VDD``  9.76, 65.76, 121.76  25 to 325, every 50  21
-``VSS``  6.16, 62.16, 118.16  50 to 300, every 50  18
+``VDD``  8.16, 62.16, 116.16  25 to 325, every 50  21
+``VSS``  5.16, 59.16, 113.16  50 to 300, every 50  18
 =======  ===================  ===================  =====
 
 Each bump feeds its strap through a 16 um pad, so the analysis takes it as
@@ -380,8 +380,8 @@ partition and 2% in the block, because the drops of the two levels add.
 ================  =====  ================  ============
 Level             Limit  Drop, worst rail  Sign-off run
 ================  =====  ================  ============
-``sched_lane``    1%     to be filled      to be filled
-``hailar_sched``  2%     to be filled      to be filled
+``sched_lane``    1%     0.49%             442af72
+``hailar_sched``  2%     1.63%             442af72
 ================  =====  ================  ============
 
 Estimates

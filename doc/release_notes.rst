@@ -12,27 +12,30 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
-Release 1.0 is commit *to be filled*. It was built from a clean clone by
+Release 1.0 is commit 442af72. It was built from a clean clone by
 ``make release``, which runs ``make signoff`` with the sign-off command's
 release bars on both levels and then ``make handoff``. The summary of that
-run is written to ``build/release/summary.txt``.
+run is written to ``build/release/summary.txt``. The run took 2,724 s on
+eight threads (2,688 s for ``make signoff``, 36 s for ``make handoff``), and
+both levels' layouts were byte for byte those of the incremental build whose
+sign-off runs were recorded in ``runs/signoff.csv``.
 
 Verdicts
 ========
 
-===================================  ===================================
+===================================  ========================================
 Check                                Result
-===================================  ===================================
-sign-off of ``sched_lane``           to be filled
-sign-off of ``hailar_sched``         to be filled
-scan shift, partition and block      to be filled
-four-state reset simulation          to be filled
-flat timing of the block             to be filled
-SLVT share, partition and block      to be filled
-floorplan and scan targets           to be filled
-clock insertion and skew             to be filled
-read-back of the hand-off views      to be filled
-===================================  ===================================
+===================================  ========================================
+sign-off of ``sched_lane``           SIGNOFF PASS, 30 checks, release bars
+sign-off of ``hailar_sched``         SIGNOFF PASS, 31 checks, release bars
+scan shift, partition and block      PASS, 4 and 21 chains
+four-state reset simulation          PASS
+flat timing of the block             PASS, hold +0.010 ns at FF
+SLVT share, partition and block      PASS, 0.79% and 0%
+floorplan and scan targets           PASS
+clock insertion and skew             PASS
+read-back of the hand-off views      PASS
+===================================  ========================================
 
 The targets and the measured figures of the release are in the README's
 table, which is refreshed from the same run.
@@ -55,9 +58,12 @@ Open and estimated items
   layout. Their power (4 mW per store macro, 2.5 mW per fetch-buffer macro),
   the static drop that rests on it, and every path through a macro are
   estimates. The macros' cells are empty in the GDS.
-* The static drop of each level against its share of 3% is *to be filled*.
-* Items still listed in ``signoff/pending`` at the release commit are *to be
-  filled*.
+* The static drop is 0.49% in the partition (share 1%) and 1.63% in the
+  block (share 2%), both resting on the macros' power above.
+* ``signoff/pending`` is empty at the release commit.
+* Two mutants survive at each level, for the reasons given in
+  ``tb/README.rst``, and a newly launched thread can wait for the fetch
+  buffer's read port behind four read-aheads (listed there as a weakness).
 * What sign-off does not cover on ASAP7 (no device extraction in LVS, DRC on
   a sample of windows, no metal fill) is listed in the integration notes,
   section What was not run or checked.

@@ -17,6 +17,8 @@ top, first layout           GDS         +0.078    0         +0.008     0        
 top, on the present RTL     GDS         +0.043    0         +0.002     0         0      54,550      ``hailar_sched_first_layout.rst``
 partition, hold by class    GDS         +0.057    0         +0.010     0         0      6,853       ``hold_by_class.rst``
 top, hold and drop          GDS         +0.042    0         +0.010     0         0      54,550      ``hailar_sched_drop.rst``
+release 1.0, both levels    GDS         +0.057    0         +0.010     0         0      6,853       ``release_1.0.rst``
+                                        +0.042    0         +0.010     0         0      54,550
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
