@@ -574,6 +574,17 @@ the partition's budget, so the partition must close its east ports with at
 least that much slack, and the top's flat timing checks the whole path.
 ``scan_en`` is held constant in ``func`` by case analysis.
 
+Hold margin
+-----------
+
+The layout repairs hold to 8 ps above the 8 ps hold uncertainty, after the
+clock tree and again on the routed database with extracted parasitics. The
+margin covers the largest difference measured between the layout's own
+timing and the sign-off and flat timing of the same layouts, 7.2 ps on the
+partition's register paths. Boundary paths differed by less (5.5 ps at most),
+so they get the same margin and no more. The figures are in the run record
+on hold by path class.
+
 Power grid
 ==========
 
