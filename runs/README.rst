@@ -27,5 +27,9 @@ state before reset. The top's first whole run failed its drop (4.46% on VDD
 against 2%) with 25 um straps on M8 and M9.
 
 The project's own checks are shown to fail on bad inputs by the fault
-entries of both sign-off configurations, except the flat timing of the top,
-whose run on tightened constraints is in ``hailar_sched_flat_timing_fault.rst``.
+entries of both sign-off configurations. The flat timing of the top was
+first shown so by a recorded run on tightened constraints
+(``hailar_sched_flat_timing_fault.rst``), while it still failed on the good
+layouts too. Once it passed, the same patch became the fault entry
+``flat_hold_tightened``: on the layouts of 442af72 the clean copy passed in
+both modes at both corners and the patched one failed ``func`` at SS and FF.

@@ -324,6 +324,19 @@ needs = [
 ]
 
 [[fault]]
+name = "flat_hold_tightened"
+patch = "tests/faults/flat_tight_sdc.patch"
+command = "tests/faults/run_check.sh flat-timing-top"
+says = "flat_timing: func_FF FAIL"
+needs = [
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.v",
+  "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.spef",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.spef",
+  "build/platform/asap7/lib/NLDM/*"
+]
+
+[[fault]]
 name = "partition_tree_late"
 build = "tests/faults/downsize_clock_tree.sh"
 command = "tests/faults/run_check.sh clocks-top"
