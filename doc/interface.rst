@@ -368,6 +368,16 @@ so a thread that stays ready is picked within 32 picks of its lane. Which ready
 thread of a lane goes first is not part of the interface. The operations of one
 thread leave the port in program order.
 
+A running thread whose instruction register is empty (after a launch or a
+redirect, for example) gets its instruction read from the fetch buffer ahead
+of any read-ahead of the picked thread, as
+the specification, section Fetch-buffer read port, describes. The read is
+issued at most 31 cycles after the cycle in which the thread enters RUN,
+whatever the other threads of the lane do, and in that cycle itself when no
+other thread of the lane waits for a refill. The thread's first operation can
+then leave the port 7 edges after the read at the earliest. Which of several
+waiting threads is served first is not part of the interface.
+
 An exit is picked whatever the thread's busy registers, and the thread then
 waits in EXITING until it has no busy register, no outstanding fetch and no
 pending arrival, and becomes IDLE. Because a launch clears the slot's line
@@ -589,9 +599,12 @@ those of the section Fetch.
 
 The latencies ending at the port assume that the lane is enabled, a credit is
 free and no other thread of the lane is ready. With other threads ready, a
-thread's next operation can come more than 4 cycles after its previous one,
-but the lane then sends an operation of another thread at every edge in
-between, unless that thread's pick is handled in the partition. A commit that
+thread's next operation can come more than 4 cycles after its previous one.
+The lane then sends an operation of another thread at every edge in between,
+unless that thread's pick is handled in the partition, or the thread's
+read-ahead yielded to another thread's refill, which delays its next
+operation by 1 + *w* cycles, *w* being its wait for the read port (at most
+31). A commit that
 leaves every remaining member arrived releases the group two cycles after the
 new mask takes effect, as an arrival would.
 
