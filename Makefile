@@ -189,3 +189,6 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include release.mk
+include eco.mk
+-include eco_top.mk
+-include eco_checks.mk
