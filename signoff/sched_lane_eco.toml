@@ -59,7 +59,23 @@ reason = "the thread state register holds only the six codes that reset and the 
 [frozen]
 start = "build/flow/sched_lane/results/asap7/sched_lane/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes only the read port's priority, by cells added beside the released layout"
+# The ECO removes these 74 released cells: 73 gates of the refill pointer's
+# next state and one address buffer (rebuffer3166), which drove only the
+# pointer's D pins and the read-port pins that the added cells now drive.
+# The ECO script writes their names to its report 6_0_eco_removed.txt.
+except = [
+  "_19706_", "_19722_", "_19723_", "_19724_", "_19727_", "_19744_", "_19745_", "_19746_",
+  "_19763_", "_22130_", "_22131_", "_22132_", "_22257_", "_22258_", "_22259_", "_22260_",
+  "_22261_", "_22262_", "_22263_", "_22264_", "_22265_", "_22266_", "_22267_", "_22268_",
+  "_22269_", "_22270_", "_22271_", "_22272_", "_22273_", "_22274_", "_22275_", "_22276_",
+  "_22277_", "_22278_", "_22279_", "_22280_", "_22281_", "_22282_", "_22283_", "_22284_",
+  "_22285_", "_22286_", "_22287_", "_22288_", "_22289_", "_22290_", "_22291_", "_22292_",
+  "_22293_", "_22294_", "_22295_", "_22296_", "_22297_", "_22298_", "_22299_", "_22300_",
+  "_22301_", "_22302_", "_22303_", "_22304_", "_22305_", "_22306_", "_22307_", "_22308_",
+  "_22309_", "_22310_", "_22311_", "_22312_", "_22313_", "_22314_", "_22315_", "_22316_",
+  "_22317_", "rebuffer3166"
+]
+reason = "release 1.1 changes only the read port's priority: its cells are added beside the released layout, and the released logic that fed only the moved pins is removed"
 
 # targets of the ECO
 [[goal]]

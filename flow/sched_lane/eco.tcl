@@ -176,7 +176,7 @@ proc ::eco_net {name} {
   }
   if {![dict exists $::nets $name]} {
     set clean [string map {[ _ ] "" \\ ""} $name]
-    set net [odb::dbNet_create $::block "$::prefix[string trim $clean _]"]
+    set net [odb::dbNet_create $::block "${::prefix}net_[string trim $clean _]"]
     if {$net eq "NULL"} {
       error "eco: cannot create the net for $name"
     }
@@ -226,7 +226,7 @@ dict for {port net} $inputs {
   }
   set clean [string trim [string map {[ _ ] "" \\ ""} $port] _]
   set tap [odb::dbInst_create $block $tap_master "${prefix}tap_$clean"]
-  set tapped [odb::dbNet_create $block "${prefix}tap_$clean"]
+  set tapped [odb::dbNet_create $block "${prefix}net_tap_$clean"]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tapped
   foreach iterm $loads {
