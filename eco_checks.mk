@@ -1,7 +1,7 @@
 # Scan chains of the routed levels, and the project's checks on release 1.1
 
 .PHONY: final-chains-lane final-chains-top final-chains-lane-eco scan-lane-eco scan-top-eco reset-x-eco \
-	slvt-final-lane-eco check-floorplan-partition-eco clocks-lane-eco fault-database
+	slvt-final-lane-eco check-floorplan-partition-eco clocks-lane-eco fault-database netlist-cone-lane-eco
 
 # Trace every chain of a routed database against the flow's chain table:
 # $(1) results folder, $(2) chain table, $(3) config.mk, $(4) output folder
@@ -98,3 +98,10 @@ clocks-lane-eco:
 fault-database:
 	@test -f "$(FAULT_SCRIPT)" && test -f "$(FAULT_DB)" || { echo "fault-database: no FAULT_SCRIPT or FAULT_DB"; exit 1; }
 	FAULT_DB=$(FAULT_DB) taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) $(FAULT_SCRIPT)
+
+# The ECO netlist may differ from the release's only in the cone of the
+# moved pins, besides the added and repair cells.
+netlist-cone-lane-eco:
+	@mkdir -p $(CHECKS_DIR)/netlist_cone
+	$(PYTHON_EXE) flow/common/netlist_cone.py $(LANE_RESULTS)/6_final.v $(LANE_ECO_CHECK_RESULTS)/6_final.v \
+	  $(CHECKS_DIR)/netlist_cone 2>&1 | tee $(CHECKS_DIR)/netlist_cone/netlist_cone.log

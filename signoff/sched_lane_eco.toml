@@ -89,3 +89,35 @@ min = 3.5
 [[goal]]
 figure = "bench_max_fetch_latency_cycles"
 max = 9
+
+# faults for the project's own checks on the ECO, each planted in a copy
+# run_check.sh keeps the CPUs that this run was given.
+[[fault]]
+name = "scan_flop_bypassed"
+build = "tests/faults/run_check.sh fault-database FAULT_SCRIPT=tests/faults/bypass_scan_flop.tcl FAULT_DB=build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.odb"
+command = "tests/faults/run_check.sh final-chains-lane-eco"
+says = "forks after"
+needs = [
+  "build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.odb",
+  "build/flow/sched_lane/reports/asap7/sched_lane/base/scan_chains.tsv"
+]
+
+[[fault]]
+name = "reset_x_patched"
+patch = "tests/faults/awready_reset.patch"
+command = "tests/faults/run_check.sh reset-x-eco"
+says = "axi_awready is unknown"
+
+[[fault]]
+name = "outline_aspect"
+patch = "tests/faults/lane_aspect.patch"
+command = "tests/faults/run_check.sh check-floorplan-partition-eco"
+says = "FAIL aspect ratio"
+needs = ["build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.odb"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "tests/faults/slvt_swap.sh build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.v"
+command = "tests/faults/run_check.sh slvt-final-lane-eco"
+says = "vt_share: FAIL"
+needs = ["build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.v"]
