@@ -598,15 +598,21 @@ those of the section Fetch.
      - 5 ``ring_clk`` cycles (``func``)
 
 The latencies ending at the port assume that the lane is enabled, a credit is
-free and no other thread of the lane is ready. With other threads ready, a
-thread's next operation can come more than 4 cycles after its previous one.
-The lane then sends an operation of another thread at every edge in between,
-unless that thread's pick is handled in the partition, or the thread's
-read-ahead yielded to another thread's refill, which delays its next
-operation by 1 + *w* cycles, *w* being its wait for the read port (at most
-31). A commit that
-leaves every remaining member arrived releases the group two cycles after the
-new mask takes effect, as an arrival would.
+free and no other thread of the lane is ready or waits for a refill of its
+instruction register. With other threads ready, a thread's next operation can
+come more than 4 cycles after its previous one. The lane then sends an
+operation of another thread at every edge in between, unless that thread's
+pick is handled in the partition. A thread that waits for a refill, even one
+that is not ready, can also make the read-ahead of a running thread yield.
+That thread's next operation then comes 5 + *w* cycles after its previous one,
+*w* being its wait for the read port (at most 31), with or without operations
+of other threads in between. Where a latency above ends with a refill (a
+launch, a redirect, a demanded line), add *w* to it. After a ``bar.wait``
+whose read-ahead yielded, the released thread is refilled after its release,
+so the release register to its earliest pick takes 5 + *w* cycles instead of
+3, and the last member's ``bar.arrive`` to its first operation 16 + *w*
+instead of 14. A commit that leaves every remaining member arrived releases
+the group two cycles after the new mask takes effect, as an arrival would.
 
 At the ports the testbench checks the barrier by order. No member's operation
 after its ``bar.wait`` may leave the port before every member's operation

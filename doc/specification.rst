@@ -134,7 +134,8 @@ the thread entered at the line's first word. When other threads of the lane
 are ready as well, a thread can be picked later than four cycles after its
 previous pick while the lane picks another thread in every cycle in between.
 It can also be picked 5 + *w* cycles after its previous pick, with idle
-cycles in between, when its read-ahead yields to a refill (next section).
+cycles in between, when its read-ahead yields to another thread's refill
+(next section).
 
 Fetch-buffer read port
 ----------------------
@@ -144,7 +145,8 @@ The fetch buffer has one read port, and two kinds of read share it. A
 when that instruction's line is in the buffer. A *refill* loads the
 instruction register of a running thread whose register is empty. Threads
 need a refill after a launch, after redirect wait, and after a read-ahead that
-missed its line or yielded. A thread
+missed its line or yielded, which for ``bar.wait`` means after the release. A
+thread
 is a refill candidate in every cycle in which it is in RUN, its instruction
 register is empty, it is not in I and its register is not being loaded. A
 candidate stays one until it is served, because nothing else takes a thread
@@ -153,7 +155,8 @@ out of RUN.
 The port serves a refill in every cycle that has a candidate, and the picked
 thread's read-ahead only in a cycle without one. The read-ahead that yields is
 not retried. Its thread has already advanced its PC in I, so it becomes a
-refill candidate in the next cycle and waits in turn. Candidates are served
+refill candidate in the next cycle and waits in turn. A thread in ``bar.wait``
+becomes one only when its release has taken it back to RUN. Candidates are served
 one per cycle in rotating order, starting after the thread served last, so a
 candidate has at most ``THREADS`` - 1 = 31 services ahead of it.
 
@@ -162,12 +165,13 @@ refill candidate to the cycle in which its read is issued. Whatever the other
 threads of the lane do, *w* is at most 31, and it is 0 when the thread is the
 only candidate. A thread enters RUN one edge after its line is written into
 the fetch buffer, or one edge after it enters FETCH_WAIT when its line is
-there already, and is a candidate from the cycle that starts at that edge.
+there already. If its instruction register is empty, it is a candidate from
+the cycle that starts at that edge.
 
 ====================  ========================================================
 Edge                  Event
 ====================  ========================================================
-*r*                   the thread enters RUN, a candidate from this cycle on
+*r*                   the thread enters RUN with its register empty
 *r* + *w*             its refill read is issued (*w* at most 31)
 *r* + *w* + 2         its instruction register is written
 *r* + *w* + 3         its ready bit is registered, earliest pick
@@ -175,13 +179,16 @@ Edge                  Event
 ====================  ========================================================
 
 With eight ready threads a lane still picks in every cycle that has a credit.
-Every pick is followed by exactly one read for its thread, a read-ahead or a
-refill, and the port serves one read in every cycle that asks for one, so the
-reads keep up with the picks. A thread whose read-ahead yielded and that is
-served at once (*w* = 0) is ready again 5 cycles after its pick, within the 8
-cycles that the seven other threads take. The testbench's workload run gave
-3.992 operations per cycle over the four lanes with this port (against at
-least 3.5), and 3.987 with the release 1.0 port.
+A thread whose read-ahead yielded is ready again 5 + *w* cycles after its
+pick. While the lane picks in every cycle, each cycle serves one waiting
+thread and makes at most one read-ahead yield, so the number of waiting
+threads does not grow, and each cycle without a pick takes one away. With *N*
+threads in straight code, at most *N* - 4 therefore wait at once, so *w* is
+at most *N* - 5, and each thread is ready again within *N* cycles of its pick.
+Eight threads thus keep the lane picking in every cycle, with *w* at most 3.
+The sign-off bench run of the ECO's partition configuration gave 3.991
+operations per cycle over the four lanes with this port (against at least
+3.5), and the release 1.0 run 3.987.
 
 Release 1.0 served the read-ahead first and a refill only in a cycle without
 one. Four threads that run straight code ask for a read-ahead in every cycle,
