@@ -97,7 +97,7 @@ clocks-lane-eco:
 # edits FAULT_DB in place.
 fault-database:
 	@test -f "$(FAULT_SCRIPT)" && test -f "$(FAULT_DB)" || { echo "fault-database: no FAULT_SCRIPT or FAULT_DB"; exit 1; }
-	FAULT_DB=$(FAULT_DB) taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) $(FAULT_SCRIPT)
+	FAULT_DB=$(FAULT_DB) FAULT_FLOP="$(FAULT_FLOP)" taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) $(FAULT_SCRIPT)
 
 # The ECO netlist may differ from the release's only in the cone of the
 # moved pins, besides the added and repair cells.

@@ -4,6 +4,19 @@ read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set name {u_thread_table.g_thread\[30\].pc_q\[0\]$_DFF_P_}
 set flop [$block findInst $name]
+
+# Or the flop named by FAULT_FLOP, brackets unescaped and the mapping suffix left off
+if {[info exists ::env(FAULT_FLOP)] && $::env(FAULT_FLOP) ne ""} {
+  set name $::env(FAULT_FLOP)
+  set flop NULL
+  foreach inst [$block getInsts] {
+    set clean [string map {\\ ""} [$inst getName]]
+    regsub {\$_[A-Z0-9_]+_$} $clean "" clean
+    if {$clean eq $name} {
+      set flop $inst
+    }
+  }
+}
 if {$flop eq "NULL"} {
   puts "bypass_scan_flop: no flop $name"
   exit 1
