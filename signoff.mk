@@ -1,6 +1,6 @@
 # Sign-off of both levels
 
-.PHONY: signoff cell-counts scan-lane scan-top reset-x flat-timing-top clocks-lane clocks-top slvt-final-lane slvt-final-top
+.PHONY: signoff cell-counts cell-counts-eco scan-lane scan-top reset-x flat-timing-top clocks-lane clocks-top slvt-final-lane slvt-final-top
 
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_THREADS ?= 8
@@ -12,10 +12,14 @@ SIGNOFF_ABSTRACT_SOURCE ?= 5_route
 signoff: STEP_DIR = $(CHECKS_DIR)/signoff
 signoff: STEP_TAG = signoff
 
-SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top
-SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched
+SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top \
+	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco
+SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
-	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts
+	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
+	final-chains-lane final-chains-top \
+	final-chains-lane-eco scan-lane-eco scan-top-eco reset-x-eco flat-timing-top-eco slvt-final-lane-eco \
+	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -23,18 +27,20 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CP
 	NUM_CORES=$(SIGNOFF_THREADS) LANE_ABSTRACT_SOURCE=$(SIGNOFF_ABSTRACT_SOURCE)
 
 # options of each level's run: --release for the release bars, and
-# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv
+# SIGNOFF_RECORD=1 writes the figures of the configurations in
+# SIGNOFF_RECORD_LEVELS to runs/signoff.csv
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
-signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco
+signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
-signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(signoff_run_flags) \
+signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(call signoff_run_flags,$(1)) \
 	| tee $(STEP_DIR)/$(1).verdict && tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels to GDS, logs in $(STEP_DIR)$(if $(strip $(signoff_run_flags)), sign-off runs with $(strip $(signoff_run_flags)))"
+	@echo "signoff: building both levels and the ECO to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
@@ -45,8 +51,16 @@ signoff:
 	$(call run_step,route-top,$(SIGNOFF_MAKE) route-top,cts-top)
 	$(call run_step,final-top,$(SIGNOFF_MAKE) final-top,route-top)
 
+	$(call run_step,eco-sources,$(SIGNOFF_MAKE) eco-sources)
+	$(call run_step,synth-lane-eco,$(SIGNOFF_MAKE) synth-lane-eco,eco-sources)
+	$(call run_step,eco-lane,$(SIGNOFF_MAKE) eco-lane,final-lane)
+	$(call run_step,abstract-lane-eco,$(SIGNOFF_MAKE) abstract-lane-eco,eco-lane abstract-lane)
+	$(call run_step,final-top-eco,$(SIGNOFF_MAKE) final-top-eco,final-top abstract-lane-eco)
+
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
-	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top)
+	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
+	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
+	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -59,6 +73,20 @@ signoff:
 	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
 	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
 	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top)
+	$(call run_step,final-chains-lane,$(SIGNOFF_MAKE) final-chains-lane,final-lane)
+	$(call run_step,final-chains-top,$(SIGNOFF_MAKE) final-chains-top,final-top)
+
+	$(call run_step,final-chains-lane-eco,$(SIGNOFF_MAKE) final-chains-lane-eco,eco-lane)
+	$(call run_step,scan-lane-eco,$(SIGNOFF_MAKE) scan-lane-eco,eco-lane)
+	$(call run_step,scan-top-eco,$(SIGNOFF_MAKE) scan-top-eco,eco-lane final-top)
+	$(call run_step,reset-x-eco,$(SIGNOFF_MAKE) reset-x-eco,eco-sources)
+	$(call run_step,flat-timing-top-eco,$(SIGNOFF_MAKE) flat-timing-top-eco,eco-lane final-top)
+	$(call run_step,slvt-final-lane-eco,$(SIGNOFF_MAKE) slvt-final-lane-eco,eco-lane)
+	$(call run_step,check-floorplan-partition-eco,$(SIGNOFF_MAKE) check-floorplan-partition-eco,eco-lane)
+	$(call run_step,clocks-lane-eco,$(SIGNOFF_MAKE) clocks-lane-eco,eco-lane)
+	$(call run_step,clocks-top-eco,$(SIGNOFF_MAKE) clocks-top-eco,eco-lane final-top)
+	$(call run_step,cell-counts-eco,$(SIGNOFF_MAKE) cell-counts-eco,eco-lane)
+	$(call run_step,netlist-cone-lane-eco,$(SIGNOFF_MAKE) netlist-cone-lane-eco,final-lane eco-lane)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # routed netlists, parasitics and scan reports of both levels
@@ -146,6 +174,11 @@ cell_report = COUNT_LEVEL=$(1) COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(CHECKS_DIR)
 cell-counts:
 	@mkdir -p $(CHECKS_DIR)/counts
 	$(call cell_report,sched_lane,$(LANE_RESULTS)) && $(call cell_report,hailar_sched,$(TOP_RESULTS))
+
+# the ECO partition's counts, the top's being those of the release
+cell-counts-eco:
+	@mkdir -p $(CHECKS_DIR)/counts
+	$(call cell_report,sched_lane_eco,$(LANE_ECO_RESULTS))
 
 # SLVT share of each level's routed netlist
 slvt-final-lane:
