@@ -1,18 +1,23 @@
 # Continuous integration
 
-.PHONY: ci ci-function ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top
+.PHONY: ci ci-function ci-function-eco ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top
 
 # sign-off groups of the function checks at every landing
 # Coverage joined them at RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The three streams run side by side, each on CPUs of its own.
-CI_FUNCTION_CPUS ?= 0-5
-CI_FUNCTION_THREADS ?= 6
-CI_LANE_CPUS ?= 6-11
-CI_LANE_THREADS ?= 6
-CI_TOP_CPUS ?= 12-14
-CI_TOP_THREADS ?= 3
+# function checks of release 1.1's ECO configurations
+CI_ECO_CHECKS ?= lock,design,bench,mutants
+
+# The four streams run side by side, each on CPUs of its own.
+CI_FUNCTION_CPUS ?= 0-4
+CI_FUNCTION_THREADS ?= 5
+CI_ECO_CPUS ?= 5-9
+CI_ECO_THREADS ?= 5
+CI_LANE_CPUS ?= 10-13
+CI_LANE_THREADS ?= 4
+CI_TOP_CPUS ?= 14
+CI_TOP_THREADS ?= 1
 
 CI_DIR := $(BUILD)/ci
 CI_LEVELS := sched_lane hailar_sched
@@ -51,10 +56,11 @@ endef
 
 ci: STEP_DIR = $(CI_DIR)
 ci: STEP_TAG = ci
-ci-function ci-lane ci-top: STEP_DIR = $(CI_DIR)
-ci-function ci-lane ci-top: STEP_TAG = ci
+ci-function ci-function-eco ci-lane ci-top: STEP_DIR = $(CI_DIR)
+ci-function ci-function-eco ci-lane ci-top: STEP_TAG = ci
 
 CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
+	eco-sources $(foreach level,$(CI_LEVELS),function-$(level)_eco) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
 	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane
 
@@ -63,7 +69,7 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) steps, function checks $(CI_FUNCTION_CHECKS), logs in $(CI_DIR)"
 	$(call run_step,lock,signoff lock)
 	$(call run_step,platform,$(MAKE) --no-print-directory -j1 platform)
-	@$(MAKE) --no-print-directory -k -j3 ci-function ci-lane ci-top || true
+	@$(MAKE) --no-print-directory -k -j4 ci-function ci-function-eco ci-lane ci-top || true
 	$(call summarize_steps,$(CI_STEPS))
 
 # function checks of both levels
@@ -72,6 +78,14 @@ CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml -
 ci-function:
 	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane))
 	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched))
+
+# the same for the ECO configurations, on the patched copy of the sources
+CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_eco.toml --only $(CI_ECO_CHECKS) \
+	--out $(BUILD)/signoff/ci-$(1)_eco -j $(CI_ECO_THREADS)
+ci-function-eco:
+	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
+	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane),eco-sources)
+	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched),eco-sources)
 
 # partition through global placement, its checks, equivalence and early sign-off
 # Each step makes its targets with -j1, because the flow's stage goals must
