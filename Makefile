@@ -192,3 +192,4 @@ include release.mk
 include eco.mk
 -include eco_top.mk
 -include eco_checks.mk
+include handoff_eco.mk

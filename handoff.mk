@@ -2,12 +2,23 @@
 
 .PHONY: handoff handoff-views handoff-readback
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# Sources of the views, release 1.0's by default
+# handoff_eco.mk sets them on the command line of a separate make, which then
+# writes to separate folders and stamps.
+HANDOFF_NAME ?= handoff
+HANDOFF_TITLE ?= Hailar-SCHED hand-off
+HANDOFF_AFTER ?= final-lane final-top
+HANDOFF_MAKEFILES ?= handoff.mk
+HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
+HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+
+HANDOFF := $(BUILD)/$(HANDOFF_NAME)
+HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
 HANDOFF_CPUS ?= $(TOP_CPUS)
 HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(PNR_TCL_CMD)
 KLAYOUT ?= klayout
 comma := ,
+space := $(subst ,, )
 
 HANDOFF_LEVELS := sched_lane hailar_sched
 HANDOFF_CORNERS := ss ff
@@ -27,8 +38,12 @@ HANDOFF_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # what each level's views hold
-HANDOFF_RESULTS_sched_lane = $(LANE_RESULTS)
+HANDOFF_RESULTS_sched_lane = $(HANDOFF_LANE_RESULTS)
 HANDOFF_RESULTS_hailar_sched = $(TOP_RESULTS)
+HANDOFF_GDS_sched_lane = $(HANDOFF_LANE_RESULTS)/6_final.gds
+HANDOFF_GDS_hailar_sched = $(HANDOFF_TOP_GDS)
+HANDOFF_NETLISTS_sched_lane = $(HANDOFF_LANE_RESULTS)/6_final.v
+HANDOFF_NETLISTS_hailar_sched = $(HANDOFF_LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 handoff_view_libs_sched_lane = $(call handoff_cells,$(1)) $(call handoff_macro,fakeregfile_64x64,$(1))
 handoff_view_libs_hailar_sched = $(call handoff_cells,$(1)) $(call handoff_macro,fakeram_256x64,$(1)) \
 	$(HANDOFF)/sched_lane_$(1).lib
@@ -78,8 +93,8 @@ handoff_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call handoff_vi
 	VIEWS_SUPPLY_LAYERS="$(if $(filter hailar_sched,$(1)),$(HANDOFF_SUPPLY_$(1)))" PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(HANDOFF_RUN) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF_WORK)/views_$(1)_$(2).log
 
-handoff-views: final-lane final-top
-	$(call stage,$(STAMPS)/handoff-views,$(STAMPS)/final-lane $(STAMPS)/final-top handoff.mk \
+handoff-views: $(HANDOFF_AFTER)
+	$(call stage,$(STAMPS)/$(HANDOFF_NAME)-views,$(addprefix $(STAMPS)/,$(HANDOFF_AFTER)) $(HANDOFF_MAKEFILES) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
 	  flow/handoff/clock_arrivals.tcl flow/handoff/integration_sdc.tcl flow/handoff/views.tcl \
 	  flow/common/pin_table.tcl -- $(HANDOFF_VIEWS),\
@@ -91,10 +106,8 @@ handoff-views: final-lane final-top
 	    grep -v -e '^set_driving_cell' -e '^set_case_analysis' \
 	      $(HANDOFF)/$(level)_func.sdc >$(HANDOFF_WORK)/$(level)_model.sdc && \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(level),$(corner)) &&)) \
-	  cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/sched_lane.gds && \
-	  cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/hailar_sched.gds && \
-	  cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/sched_lane.v && \
-	  cat $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v >$(HANDOFF)/hailar_sched.v && \
+	  $(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_GDS_$(level)) $(HANDOFF)/$(level).gds && \
+	    cat $(HANDOFF_NETLISTS_$(level)) >$(HANDOFF)/$(level).v &&) \
 	  $(foreach level,$(HANDOFF_LEVELS),PIN_DB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
 	    PIN_TABLE=$(HANDOFF)/$(level)_pins.tsv $(HANDOFF_RUN) flow/common/pin_table.tcl &&) true)
 
@@ -128,7 +141,7 @@ handoff_check_gds = $(KLAYOUT) -zz -rd block_gds=$(HANDOFF)/hailar_sched.gds -rd
 handoff_row = printf '%-24s %-8s %s  %s\n' $(1) $(2) $$(sha256sum $(HANDOFF)/$(1) | cut -c1-16) "$(3)" >>$(HANDOFF)/MANIFEST;
 
 handoff: handoff-views
-	$(call stage,$(STAMPS)/handoff,$(STAMPS)/handoff-views handoff.mk flow/handoff/flat_slacks.tcl \
+	$(call stage,$(STAMPS)/$(HANDOFF_NAME),$(STAMPS)/$(HANDOFF_NAME)-views $(HANDOFF_MAKEFILES) flow/handoff/flat_slacks.tcl \
 	  flow/handoff/view_timing.tcl flow/handoff/check_gds.py -- $(HANDOFF)/readback.rpt $(HANDOFF)/MANIFEST,\
 	  $(MAKE) --no-print-directory handoff-readback)
 
@@ -149,12 +162,16 @@ handoff-readback:
 	else \
 	  failed=1; echo "FAIL sched_lane LEF: differs from $(TOP_LANE_LEF), which the top was placed and routed with"; \
 	fi >$(HANDOFF_WORK)/partition_lef.rpt; \
-	{ echo "Hailar-SCHED hand-off read-back, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	{ echo "$(HANDOFF_TITLE) read-back, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Port slacks are in ps. The views' slacks must lie within $(HANDOFF_TOLERANCE_PS) ps of the flat netlist's with its SPEF,"; \
 	  echo "both timed against the hand-off constraints, whose budgets count from the clock at the pins. The runs"; \
 	  echo "marked reference time the flat netlist against the level's own functional constraints, with the budgets"; \
 	  echo "counted from the register that sign-off counts them from. Against those, the views' setup slacks at SS"; \
 	  echo "and hold slacks at FF must differ by that register's clock derate, as each line gives it, within $(HANDOFF_TOLERANCE_PS) ps."; \
+	  echo; \
+	  echo "The views were written from these sources:"; \
+	  $(foreach level,$(HANDOFF_LEVELS),printf '  %-13s %-9s %s\n' $(level) database $(HANDOFF_RESULTS_$(level))/6_final.odb \
+	    $(level) GDS $(HANDOFF_GDS_$(level)) $(level) netlist "$(subst $(space), and ,$(strip $(HANDOFF_NETLISTS_$(level))))";) \
 	  echo; \
 	  cat $(HANDOFF_WORK)/gds.rpt $(HANDOFF_WORK)/partition_lef.rpt; \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -164,15 +181,15 @@ handoff-readback:
 	  if [ $$failed = 0 ] && ! grep -q '^FAIL' $(HANDOFF_WORK)/*.rpt; then echo "handoff: PASS"; else echo "handoff: FAIL"; fi; \
 	} >$(HANDOFF)/readback.rpt 2>&1 || failed=1; \
 	grep -q '^handoff: PASS' $(HANDOFF)/readback.rpt || failed=1; \
-	{ echo "# Hailar-SCHED hand-off views, commit $$(git rev-parse --short HEAD)"; \
+	{ echo "# $(HANDOFF_TITLE) views, commit $$(git rev-parse --short HEAD)"; \
 	  printf '%-24s %-8s %-16s  %s\n' file view sha256 source; } >$(HANDOFF)/MANIFEST; \
 	$(foreach level,$(HANDOFF_LEVELS), \
-	  $(call handoff_row,$(level).gds,GDS,$(HANDOFF_RESULTS_$(level))/6_final.gds$(if $(filter hailar_sched,$(level)),$(comma) partitions merged$(comma) filler and decap cells,$(comma) filler and decap cells)) \
+	  $(call handoff_row,$(level).gds,GDS,$(HANDOFF_GDS_$(level))$(if $(filter hailar_sched,$(level)),$(comma) partitions merged$(comma) filler and decap cells,$(comma) filler and decap cells)) \
 	  $(call handoff_row,$(level).lef,LEF,$(HANDOFF_RESULTS_$(level))/6_final.odb) \
 	  $(foreach corner,$(HANDOFF_CORNERS), \
 	    $(call handoff_row,$(level)_$(corner).lib,Liberty,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted$(comma) at $(call handoff_corner_name,$(corner))$(if $(filter hailar_sched,$(level)),$(comma) partitions by sched_lane_$(corner).lib)) \
 	    $(call handoff_row,$(level)_$(corner).spef,SPEF,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted in the $(call handoff_corner_name,$(corner)) session)) \
-	  $(call handoff_row,$(level).v,netlist,$(if $(filter hailar_sched,$(level)),$(LANE_RESULTS)/6_final.v and )$(HANDOFF_RESULTS_$(level))/6_final.v) \
+	  $(call handoff_row,$(level).v,netlist,$(subst $(space), and ,$(strip $(HANDOFF_NETLISTS_$(level))))) \
 	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb)) \
 	  $(call handoff_row,$(level)_pins.tsv,pins,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) placed pins)) \
 	$(call handoff_row,readback.rpt,report,the read-back of the views above) \
