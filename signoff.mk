@@ -57,10 +57,7 @@ signoff:
 	$(call run_step,abstract-lane-eco,$(SIGNOFF_MAKE) abstract-lane-eco,eco-lane abstract-lane)
 	$(call run_step,final-top-eco,$(SIGNOFF_MAKE) final-top-eco,final-top abstract-lane-eco)
 
-	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
-	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
-	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
-	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
+	@$(MAKE) --no-print-directory -j2 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) signoff-release-1.0 signoff-release-1.1
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -88,6 +85,23 @@ signoff:
 	$(call run_step,cell-counts-eco,$(SIGNOFF_MAKE) cell-counts-eco,eco-lane)
 	$(call run_step,netlist-cone-lane-eco,$(SIGNOFF_MAKE) netlist-cone-lane-eco,final-lane eco-lane)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
+
+# The sign-off runs of release 1.0 and of the ECO go side by side, each
+# partition before its top, on CPUs of their own.
+SIGNOFF_CPUS_1.0 ?= 0-6
+SIGNOFF_CPUS_1.1 ?= 7-13
+SIGNOFF_THREADS_PAIR ?= 7
+.PHONY: signoff-release-1.0 signoff-release-1.1
+signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
+signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
+signoff-release-1.0 signoff-release-1.1: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+signoff-release-1.0:
+	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
+	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
+
+signoff-release-1.1:
+	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
+	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
 
 # routed netlists, parasitics and scan reports of both levels
 LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
