@@ -1,0 +1,462 @@
+--- a/tb/hailar_sched_tb.sv
++++ b/tb/hailar_sched_tb.sv
+@@ -1471,6 +1471,450 @@
+     set_mask(0, nobody);
+   endtask
+ 
++  // first instruction read behind straight code
++  localparam int READ_TO_OP = 7;
++  localparam int READ_WAIT_LIMIT = 31;
++  localparam int LAUNCH_TO_REQUEST = 3;
++  localparam int REDIRECT_TO_RUN = 2;
++  localparam int LINE_AHEAD = 840;
++  localparam int AHEAD_PARK = 17;
++  localparam int AHEAD_PARKS = 4;
++  localparam int AHEAD_STRIDE = 24;
++  localparam int AHEAD_WORDS = AHEAD_PARK + AHEAD_PARKS * AHEAD_STRIDE + 16;
++  localparam int LINE_FIRST = 912;
++  localparam int PARKS = 3;
++  localparam int PARK_STRIDE = 24;
++  localparam int READ_LOG = 1024;
++  localparam int READ_TAIL = 80;
++
++  // a thread that enters RUN at edge ready and waits for its first read
++  typedef struct {
++    int thread;
++    longint ready;
++    string what;
++    bit alone;
++  } first_read_t;
++
++  // operations of every lane by edge, while a first-read case runs
++  bit read_log_on = 1'b0;
++  longint read_log_edge[LANES][READ_LOG];
++  int read_log_thread[LANES][READ_LOG];
++  int read_log_gap[LANES][READ_LOG];
++  bit read_log_ahead[LANES][READ_LOG];
++  longint read_log_last[LANES*THREADS];
++  int first_read_worst = -1;
++  int first_read_count = 0;
++  int refill_worst = -1;
++  int refill_count = 0;
++
++  always @(negedge clk) begin
++    if (read_log_on && rst_n === 1'b1) begin
++      for (int l = 0; l < LANES; l++) begin
++        if (op_valid[l] === 1'b1) begin
++          int index;
++          int unsigned gid;
++          index = int'(cycle % READ_LOG);
++          gid = l * THREADS + op_thread[l];
++          read_log_edge[l][index] = cycle;
++          read_log_thread[l][index] = op_thread[l];
++          read_log_gap[l][index] = int'(cycle - read_log_last[gid]);
++          // the next word is in the same line, so the thread asked for a read-ahead in its I cycle
++          read_log_ahead[l][index] = op_pc[l][1:0] != 2'd3 && op_class[l] != CLASS_JAL && op_class[l] != CLASS_JALR
++                                     && op_class[l] != CLASS_BRANCH;
++          read_log_last[gid] = cycle;
++        end
++      end
++    end
++  end
++
++  function automatic int op_at(int l, longint at);
++    int index;
++    index = int'(at % READ_LOG);
++    return read_log_edge[l][index] == at ? read_log_thread[l][index] : -1;
++  endfunction
++
++  function automatic bit asked_ahead(int l, longint at);
++    return op_at(l, at) >= 0 && read_log_ahead[l][int'(at % READ_LOG)];
++  endfunction
++
++  // edge of a demand's fill, from the edge that loads it into the west port register and the bank rotation
++  function automatic longint demand_fill(int l, int unsigned line, longint request);
++    return next_phase(request + 1, (l - int'(line % 4) + 5) % 5) + 4;
++  endfunction
++
++  // the free bank that a demand loaded at 'request' reaches first
++  function automatic int earliest_bank(int l, longint request, bit taken[4]);
++    int best;
++    best = -1;
++    for (int b = 0; b < 4; b++) begin
++      if (!taken[b] && (best < 0 || demand_fill(l, b, request) < demand_fill(l, best, request))) best = b;
++    end
++    return best;
++  endfunction
++
++  // launches on consecutive edges from first_edge, which must be the next edge
++  task automatic launch_burst(int l, int threads[$], int unsigned pcs[$], longint first_edge);
++    foreach (threads[i]) begin
++      launch_valid = 1'b1;
++      launch_lane = l;
++      launch_thread = threads[i];
++      launch_pc = pcs[i];
++      if (launch_ready !== 1'b1 || cycle + 1 != first_edge + i)
++        fail($sformatf("lane %0d thread %0d: launch not taken at its planned edge %0d", l, threads[i], first_edge + i));
++      model.launch(l, threads[i], pcs[i], cycle + 1);
++      lane_idle[l] = 1'b0;
++      @(negedge clk);
++    end
++    launch_valid = 1'b0;
++  endtask
++
++  // The lane picks every thread in the cycle in which its ready bit is registered, because the one read port makes
++  // at most one thread ready a cycle, no thread has a busy register and credits are free. Every operation at edge e
++  // therefore had its read at edge e - 7. A thread that asked for a read-ahead and has no operation 4 edges later
++  // yielded to a refill and waits from the cycle after its I cycle. The check goes on for READ_TAIL cycles after the
++  // last first read could be due, so that the refills of the yielded threads are held to the bound as well.
++  task automatic check_first_reads(int l, first_read_t waits[$], longint from, string what, bit need_ahead,
++                                   output int worst);
++    int pending[$];
++    longint since[$];
++    int source[$];
++    bit served[$];
++    int count;
++    int met_ahead;
++    longint last;
++
++    worst = -1;
++    count = 0;
++    met_ahead = 0;
++    last = from;
++    foreach (waits[i]) begin
++      served.push_back(1'b0);
++      if (waits[i].ready + READ_WAIT_LIMIT + READ_TAIL > last) last = waits[i].ready + READ_WAIT_LIMIT + READ_TAIL;
++    end
++    while (cycle <= last + READ_TO_OP) @(negedge clk);
++    for (longint c = from; c <= last; c++) begin
++      int reader;
++      int yielded;
++      int found;
++
++      // threads that wait from this cycle on
++      foreach (waits[i]) begin
++        if (waits[i].ready == c && !served[i]) begin
++          pending.push_back(waits[i].thread);
++          since.push_back(c);
++          source.push_back(i);
++          if (asked_ahead(l, c + 3)) met_ahead++;
++        end
++      end
++      yielded = op_at(l, c + 2);
++      if (asked_ahead(l, c + 2) && op_at(l, c + 6) != yielded) begin
++        pending.push_back(yielded);
++        since.push_back(c);
++        source.push_back(-1);
++      end
++
++      // the read of this cycle
++      reader = op_at(l, c + READ_TO_OP);
++      foreach (waits[i]) begin
++        if (waits[i].alone && waits[i].ready == c) begin
++          if (pending.size() != 1)
++            fail($sformatf("%s, lane %0d thread %0d: meant to wait alone from edge %0d, but %0d threads waited",
++                           what, l, waits[i].thread, c, pending.size()));
++          if (reader != waits[i].thread)
++            fail($sformatf("%s, lane %0d thread %0d: the only thread waiting from edge %0d, so its first operation was due at edge %0d, but the read of that edge went to thread %0d",
++                           what, l, waits[i].thread, c, c + READ_TO_OP, reader));
++        end
++        if (waits[i].thread == reader && !served[i]) begin
++          if (c < waits[i].ready)
++            fail($sformatf("%s, lane %0d thread %0d: first operation at edge %0d, before a read at edge %0d could follow its entry into RUN",
++                           what, l, reader, c + READ_TO_OP, waits[i].ready));
++          $display("  lane %0d thread %0d, %s: enters RUN at edge %0d, read at +%0d, first operation at edge %0d", l,
++                   reader, waits[i].what, waits[i].ready, c - waits[i].ready, c + READ_TO_OP);
++          if (c - waits[i].ready > worst) worst = int'(c - waits[i].ready);
++          served[i] = 1'b1;
++          count++;
++        end
++      end
++      found = -1;
++      foreach (pending[k]) if (pending[k] == reader) found = k;
++      if (found >= 0) begin
++        if (source[found] < 0) begin
++          if (c - since[found] > refill_worst) refill_worst = int'(c - since[found]);
++          refill_count++;
++        end
++        pending.delete(found);
++        since.delete(found);
++        source.delete(found);
++      end else if (pending.size() > 0) begin
++        if (reader < 0)
++          fail($sformatf("%s, lane %0d: no read at edge %0d while thread %0d waited for one from edge %0d", what, l, c,
++                         pending[0], since[0]));
++        if (read_log_gap[l][int'((c + READ_TO_OP) % READ_LOG)] == model.ISSUE_INTERVAL)
++          fail($sformatf("%s, lane %0d: read-ahead of thread %0d at edge %0d while thread %0d waited for a refill from edge %0d",
++                         what, l, reader, c, pending[0], since[0]));
++      end
++
++      // the bound
++      foreach (pending[k]) begin
++        if (c - since[k] >= READ_WAIT_LIMIT)
++          fail($sformatf("%s, lane %0d thread %0d: no read within %0d cycles of edge %0d", what, l, pending[k],
++                         READ_WAIT_LIMIT, since[k]));
++      end
++    end
++    if (count != waits.size())
++      fail($sformatf("%s, lane %0d: %0d of %0d first reads seen", what, l, count, waits.size()));
++    if (need_ahead && met_ahead == 0)
++      fail($sformatf("%s, lane %0d: no thread entered RUN in a cycle with a read-ahead", what, l));
++    first_read_count += count;
++    if (worst > first_read_worst) first_read_worst = worst;
++  endtask
++
++  // Straight code that writes no register, so the lane returns no writeback. Jumps to the next word park the
++  // threads between the cases, with their lines in the buffer.
++  function automatic words_t kernel_ahead();
++    words_t p;
++    for (int i = 0; i < AHEAD_WORDS; i++) begin
++      if (i >= AHEAD_PARK && (i - AHEAD_PARK) % AHEAD_STRIDE == 0 && i <= AHEAD_PARK + AHEAD_PARKS * AHEAD_STRIDE)
++        p.push_back(asm_jal(0, 4));
++      else
++        p.push_back(asm_addi(0, 0, i + 1));
++    end
++    p.push_back(asm_exit());
++    return p;
++  endfunction
++
++  // four lines, one in each bank, that run three operations and park on a jump to an exit in the fifth
++  function automatic words_t kernel_first_group(int group);
++    words_t p;
++    for (int b = 0; b < 4; b++) begin
++      for (int i = 0; i < 3; i++) p.push_back(asm_addi(0, 0, group * 16 + b * 4 + i));
++      p.push_back(asm_jal(0, (4 - b) * 16 - 12));
++    end
++    p.push_back(asm_exit());
++    return p;
++  endfunction
++
++  function automatic int group_first(int group);
++    return LINE_FIRST + PARKS * PARK_STRIDE / 4 + 1 + 5 * group;
++  endfunction
++
++  function automatic int unsigned group_line(int group, int bank);
++    return group_first(group) + (bank - group_first(group) % 4 + 4) % 4;
++  endfunction
++
++  // Jumps to the next word park the thread, so that it comes back with its line in the buffer, and straight code
++  // follows each of them.
++  function automatic words_t kernel_first_park();
++    words_t p;
++    for (int i = 0; i < PARKS * PARK_STRIDE; i++)
++      p.push_back(i % PARK_STRIDE == 1 ? asm_jal(0, 4) : asm_addi(0, 0, i + 1));
++    p.push_back(asm_exit());
++    return p;
++  endfunction
++
++  // threads in straight code must outlast the case
++  task automatic check_ahead_running(int l, int threads[$], string what);
++    foreach (threads[i]) begin
++      thread_state th;
++      th = model.threads[l * THREADS + threads[i]];
++      if (!th.running || th.exiting)
++        fail($sformatf("%s, lane %0d: thread %0d left its straight code before the case ended", what, l, threads[i]));
++    end
++  endtask
++
++  function automatic first_read_t first_read(int thread, longint ready, string what, bit alone = 1'b0);
++    first_read_t one;
++    one.thread = thread;
++    one.ready = ready;
++    one.what = what;
++    one.alone = alone;
++    return one;
++  endfunction
++
++  // A launched thread's demand waits exactly 2, because nothing else of its partition is outstanding. It enters RUN
++  // one edge after its line is written.
++  function automatic longint launched_ready(int l, int unsigned line, longint launched);
++    return demand_fill(l, line, launched + LAUNCH_TO_REQUEST + LONE_WAIT) + 1;
++  endfunction
++
++  // Bring the straight-code threads back from a park so that they enter RUN on the edges before first_edge.
++  // Their next prefetch leaves after the demands of launches at first_edge and the three edges after it.
++  task automatic resume_ahead(int l, int ahead[$], int park, longint first_edge, inout first_read_t waits[$]);
++    foreach (ahead[i]) begin
++      hold_at(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + (park + 1) * AHEAD_STRIDE);
++      release_at(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + park * AHEAD_STRIDE, first_edge - 1 + i - REDIRECT_TO_RUN);
++      waits.push_back(first_read(ahead[i], first_edge - 1 + i, "redirect into straight code"));
++    end
++  endtask
++
++  task automatic first_reads_on_lane(int l);
++    int slots[16];
++    int ahead[$];
++    int parked[$];
++    int parks_done[$];
++    int solo[$];
++    int burst[$];
++    int unsigned pcs[$];
++    int unsigned lines[$];
++    int unsigned jumps[$];
++    int jumpers[$];
++    longint ready[$];
++    first_read_t waits[$];
++    bit taken[4];
++    longint first_edge;
++    longint from;
++    int worst;
++    int unsigned park_pc;
++    int bank;
++
++    for (int k = 0; k < 16; k++) slots[k] = (5 * l + 3 * k) % THREADS;
++    for (int k = 0; k < 4; k++) ahead.push_back(slots[k]);
++    for (int k = 4; k < 10; k++) parked.push_back(slots[k]);
++    for (int k = 10; k < 14; k++) burst.push_back(slots[k]);
++    for (int k = 14; k < 16; k++) solo.push_back(slots[k]);
++    park_pc = LINE_FIRST * 4;
++
++    // six threads parked on jumps within their lines
++    foreach (parked[i]) begin
++      for (int k = 0; k < PARKS; k++) hold_at(l, parked[i], park_pc + PARK_STRIDE * k + 1);
++      launch(l, parked[i], park_pc);
++      parks_done.push_back(0);
++    end
++    foreach (parked[i]) wait_held(l, parked[i], park_pc + 1);
++
++    // four threads in straight code, each starting in a bank of its own
++    read_log_on = 1'b1;
++    foreach (ahead[i]) begin
++      hold_at(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK);
++      launch(l, ahead[i], (LINE_AHEAD + i) * 4);
++    end
++
++    // one launch
++    foreach (ahead[i]) wait_held(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK);
++    @(negedge clk);
++    from = cycle;
++    first_edge = cycle + 5;
++    waits.delete();
++    resume_ahead(l, ahead, 0, first_edge, waits);
++    taken = '{0, 0, 0, 0};
++    bank = earliest_bank(l, first_edge + LAUNCH_TO_REQUEST + LONE_WAIT, taken);
++    lines.push_back(group_line(0, bank));
++    jumps.push_back(lines[0] * 4 + 3);
++    jumpers.push_back(solo[0]);
++    hold_at(l, solo[0], jumps[0]);
++    waits.push_back(first_read(solo[0], launched_ready(l, lines[0], first_edge), "launch", 1'b1));
++    while (cycle + 1 < first_edge) @(negedge clk);
++    launch_burst(l, solo[0:0], '{lines[0] * 4}, first_edge);
++    check_first_reads(l, waits, from, "one launch", 1'b0, worst);
++    check_ahead_running(l, ahead, "one launch");
++
++    // one redirect
++    foreach (ahead[i]) wait_held(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + AHEAD_STRIDE);
++    foreach (jumps[i]) wait_held(l, jumpers[i], jumps[i]);
++    @(negedge clk);
++    from = cycle;
++    first_edge = cycle + 5;
++    waits.delete();
++    resume_ahead(l, ahead, 1, first_edge, waits);
++    release_at(l, parked[0], park_pc + 1, first_edge + 12 - REDIRECT_TO_RUN);
++    parks_done[0]++;
++    waits.push_back(first_read(parked[0], first_edge + 12, "redirect", 1'b1));
++    check_first_reads(l, waits, from, "one redirect", 1'b0, worst);
++    check_ahead_running(l, ahead, "one redirect");
++
++    // Four launches in a burst, each to the bank that it reaches first, and two redirects that enter RUN in the
++    // cycles in which the first two launched threads do.
++    foreach (ahead[i]) wait_held(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + 2 * AHEAD_STRIDE);
++    foreach (parked[k]) wait_held(l, parked[k], park_pc + PARK_STRIDE * parks_done[k] + 1);
++    foreach (jumps[i]) wait_held(l, jumpers[i], jumps[i]);
++    @(negedge clk);
++    from = cycle;
++    first_edge = cycle + 5;
++    waits.delete();
++    ready.delete();
++    resume_ahead(l, ahead, 2, first_edge, waits);
++    taken = '{0, 0, 0, 0};
++    for (int i = 0; i < 4; i++) begin
++      bank = earliest_bank(l, first_edge + i + LAUNCH_TO_REQUEST + LONE_WAIT, taken);
++      taken[bank] = 1'b1;
++      lines.push_back(group_line(i + 1, bank));
++      jumps.push_back(lines[i + 1] * 4 + 3);
++      jumpers.push_back(burst[i]);
++      pcs.push_back(lines[i + 1] * 4);
++      hold_at(l, burst[i], jumps[i + 1]);
++      ready.push_back(launched_ready(l, lines[i + 1], first_edge + i));
++      waits.push_back(first_read(burst[i], ready[i], "launch in a burst"));
++    end
++    ready.sort();
++    for (int k = 0; k < 2; k++) begin
++      release_at(l, parked[k + 1], park_pc + 1, ready[k] - REDIRECT_TO_RUN);
++      parks_done[k + 1]++;
++      waits.push_back(first_read(parked[k + 1], ready[k], "redirect with a launch"));
++    end
++    while (cycle + 1 < first_edge) @(negedge clk);
++    launch_burst(l, burst, pcs, first_edge);
++    check_first_reads(l, waits, from, "burst", 1'b1, worst);
++    check_ahead_running(l, ahead, "burst");
++
++    // six redirects on consecutive edges, and a launch that enters RUN with the third of them
++    foreach (ahead[i]) wait_held(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + 3 * AHEAD_STRIDE);
++    foreach (parked[k]) wait_held(l, parked[k], park_pc + PARK_STRIDE * parks_done[k] + 1);
++    foreach (jumps[i]) wait_held(l, jumpers[i], jumps[i]);
++    @(negedge clk);
++    from = cycle;
++    first_edge = cycle + 5;
++    waits.delete();
++    resume_ahead(l, ahead, 3, first_edge, waits);
++    taken = '{0, 0, 0, 0};
++    bank = earliest_bank(l, first_edge + LAUNCH_TO_REQUEST + LONE_WAIT, taken);
++    lines.push_back(group_line(5, bank));
++    jumps.push_back(lines[5] * 4 + 3);
++    jumpers.push_back(solo[1]);
++    hold_at(l, solo[1], jumps[5]);
++    ready.delete();
++    ready.push_back(launched_ready(l, lines[5], first_edge));
++    waits.push_back(first_read(solo[1], ready[0], "launch among redirects"));
++    foreach (parked[k]) begin
++      release_at(l, parked[k], park_pc + PARK_STRIDE * parks_done[k] + 1, ready[0] - 2 + k - REDIRECT_TO_RUN);
++      parks_done[k]++;
++      waits.push_back(first_read(parked[k], ready[0] - 2 + k, "redirect in a row"));
++    end
++    while (cycle + 1 < first_edge) @(negedge clk);
++    launch_burst(l, solo[1:1], '{lines[5] * 4}, first_edge);
++    check_first_reads(l, waits, from, "redirects in a row", 1'b1, worst);
++    check_ahead_running(l, ahead, "redirects in a row");
++    read_log_on = 1'b0;
++
++    // let every thread finish
++    foreach (ahead[i]) begin
++      wait_held(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + AHEAD_PARKS * AHEAD_STRIDE);
++      release_hold(l, ahead[i], LINE_AHEAD * 4 + AHEAD_PARK + AHEAD_PARKS * AHEAD_STRIDE);
++    end
++    foreach (parked[i]) begin
++      for (int k = parks_done[i]; k < PARKS; k++) begin
++        wait_held(l, parked[i], park_pc + PARK_STRIDE * k + 1);
++        release_hold(l, parked[i], park_pc + PARK_STRIDE * k + 1);
++      end
++    end
++    foreach (jumps[i]) begin
++      wait_held(l, jumpers[i], jumps[i]);
++      release_hold(l, jumpers[i], jumps[i]);
++    end
++    wait_settled(3000, $sformatf("first reads on lane %0d", l));
++  endtask
++
++  task automatic run_first_reads();
++    load_program(LINE_CASE + 1, kernel_case_line(2));
++    load_program(LINE_AHEAD, kernel_ahead());
++    load_program(LINE_FIRST, kernel_first_park());
++    for (int group = 0; group < 6; group++) load_program(group_first(group), kernel_first_group(group));
++    calibrate_rotation();
++    for (int l = 0; l < LANES; l++) first_reads_on_lane(l);
++    $display("  %0d first reads checked, worst wait %0d cycles; %0d refills after a yielded read-ahead, worst wait %0d cycles",
++             first_read_count, first_read_worst, refill_count, refill_worst);
++    $display("FIGURE first_read_wait_cycles %0d", first_read_worst);
++  endtask
++
+   // every slot of every lane must be idle again and take a launch
+   task automatic launch_every_slot(int unsigned pc_word, string what);
+     for (int t = 0; t < THREADS; t++) begin
+@@ -1540,6 +1984,8 @@
+     run_lone_threads();
+     $display("single_thread: issue rate of one thread among five on each lane");
+     run_shared_lanes();
++    $display("single_thread: first instruction read behind four threads in straight code");
++    run_first_reads();
+     check_issue_counts("single_thread");
+     check_errors("single_thread");
+   endtask
