@@ -1,6 +1,6 @@
 # Release 1.1: the read port ECO on the released partition
 
-.PHONY: eco-sources synth-lane-eco eco-logic-lane eco-lane
+.PHONY: eco-sources synth-lane-eco eco-logic-lane eco-lane picture-lane-eco
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -72,3 +72,11 @@ eco-lane: final-lane eco-logic-lane
 	    $(LANE_ECO_ORFS) RUN_SCRIPT=$(abspath flow/sched_lane/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -f $(LANE_ECO_RESULTS)/6_1_fill.odb && \
 	  $(LANE_ECO_ORFS) do-6_final.sdc do-6_report do-gds)
+
+# picture of the ECO partition, the added cells in a color of their own
+picture-lane-eco: eco-lane
+	$(call stage,$(STAMPS)/picture-lane-eco,$(STAMPS)/eco-lane flow/common/picture.py flow/sched_lane/picture_eco.toml \
+	  +resolution=$(LANE_PICTURE_RESOLUTION) -- $(ECO_BUILD)/sched_lane/sched_lane_eco.png,\
+	  PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_ECO_RESULTS)/6_final.def PICTURE_RESOLUTION=$(LANE_PICTURE_RESOLUTION) \
+	  PICTURE_SETTINGS=flow/sched_lane/picture_eco.toml PICTURE_OUT=$(ECO_BUILD)/sched_lane/sched_lane_eco.png \
+	  taskset -c $(LANE_CPUS) $(PYTHON_EXE) flow/common/picture.py)

@@ -14,12 +14,22 @@ partition.
 Views
 =====
 
-``make handoff`` writes the views of both levels into ``build/handoff/`` from
-the routed databases, and reads each of them back. ``MANIFEST`` lists every
-file with the database or constraint file that it comes from and the start of
-its SHA-256 checksum. ``make release`` builds the same views from a clean
-clone after a sign-off run with the release bars, and writes a summary to
-``build/release/summary.txt``.
+``make handoff-eco`` writes the views of release 1.1 into
+``build/handoff_eco/``, and ``make handoff`` those of release 1.0 into
+``build/handoff/``. Each reads every view back. ``MANIFEST`` lists every file
+with the database or constraint file that it comes from and the start of its
+SHA-256 checksum. ``make release`` builds both sets from a clean clone after
+the sign-off runs of both releases with the release bars, and writes a
+summary to ``build/release/summary.txt``.
+
+Release 1.1 differs from 1.0 only inside the partition, by the read-port ECO
+(specification, section Fetch-buffer read port). Its partition views come
+from the ECO's routed database, and its block views from the released block
+database with the ECO partition: the block's GDS holds the ECO partition's
+cell, its netlist the ECO partition's module, and its timing model the ECO
+partition's models. The partition's pins, outline and LEF are those of
+release 1.0, so a floorplan made with 1.0 holds. The file names below are the
+same in both folders.
 
 =========================================  =========================================================
 File                                       Contents

@@ -114,10 +114,11 @@ for name, (master, x, y, orient) in components.items():
 # Registers of the level's own module have no hierarchy, only the suffix that
 # synthesis gives them ($_DFF_P_).
 def module_of(name):
-    if "." in name:
-        first = name.split(".")[0]
-        return next((prefix for prefix in modules if first.startswith(prefix)), "other")
-    if "$" in name:
+    first = name.split(".")[0]
+    prefix = next((prefix for prefix in modules if first.startswith(prefix)), None)
+    if prefix is not None:
+        return prefix
+    if "." in name or "$" in name:
         return "other"
     return None
 
