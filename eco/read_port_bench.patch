@@ -1,6 +1,52 @@
+--- a/tb/hailar_model_pkg.sv
++++ b/tb/hailar_model_pkg.sv
+@@ -123,6 +123,10 @@
+     int unsigned lane_op_thread[LANES][$];
+     int unsigned issue_checked;
+     int unsigned issue_shared;
++    int unsigned issue_yielded;
++
++    // lanes on which the bench has one thread waiting for a refill that takes a paced thread's read-ahead
++    bit refill_known[LANES];
+ 
+     // pick to port, and the earliest a returned writeback can matter
+     localparam int PICK_TO_PORT = 4;
+@@ -136,6 +140,8 @@
+       racing = 0;
+       issue_checked = 0;
+       issue_shared = 0;
++      issue_yielded = 0;
++      foreach (refill_known[l]) refill_known[l] = 0;
+       foreach (store_words[w]) begin
+         store_words[w] = 0;
+         store_old[w] = 0;
+@@ -452,8 +458,10 @@
+     endfunction
+ 
+     // At most one operation every four cycles. A paced thread's next instruction in its line follows exactly four
+-    // cycles later, or later only while the lane sends another thread's operation at every edge in between. Alone
+-    // on its lane, a thread that entered its line at the first word keeps that rate into the next line.
++    // cycles later, or later only while the lane sends another thread's operation at every edge in between. It
++    // follows five cycles later where the bench knows of another thread's refill in the paced thread's I cycle,
++    // because that read-ahead yields and the thread is refilled in the next cycle. Alone on its lane, a thread that
++    // entered its line at the first word keeps that rate into the next line.
+     function string check_issue(int unsigned lane, int unsigned thread, longint now);
+       thread_state th;
+       bit follows;
+@@ -467,6 +475,10 @@
+       in_time = th.pc/16 == th.last_op_pc/16 || (th.paced_alone && th.line_entry == 0);
+       if (!th.paced || !follows || !in_time) return "";
+       issue_checked++;
++      if (refill_known[lane] && now - th.last_op == ISSUE_INTERVAL + 1) begin
++        issue_yielded++;
++        return "";
++      end
+       if (now - th.last_op > ISSUE_INTERVAL) issue_shared++;
+       for (longint at = th.last_op + ISSUE_INTERVAL; at < now; at++) begin
+         bit taken;
 --- a/tb/hailar_sched_tb.sv
 +++ b/tb/hailar_sched_tb.sv
-@@ -1471,6 +1471,450 @@
+@@ -1471,6 +1471,646 @@
      set_mask(0, nobody);
    endtask
  
@@ -436,6 +482,190 @@
 +    wait_settled(3000, $sformatf("first reads on lane %0d", l));
 +  endtask
 +
++  // read port cases of the partition's release and of a running thread
++  localparam int LINE_WAITER = 976;
++  localparam int LINE_SIDE = 978;
++  localparam int LINE_RUNNER = 980;
++  localparam int LINE_BLOCKED = 1000;
++  localparam int RUNNER_WORDS = 64;
++  localparam int RUNNER_SETTLE = 8;
++  localparam int PORT_GROUP = 1;
++  localparam int REDIRECT_TO_PICK = 5;
++  localparam int PICK_TO_RELEASE = 7;
++  localparam int RELEASE_TO_PICK = 3;
++  localparam int RELEASE_TO_RUN = 2;
++  localparam int YIELD_GAP = 5;
++  localparam int RATE_CHECKS = 3;
++
++  function automatic words_t kernel_waiter();
++    return '{asm_jal(0, 4), asm_arrive(PORT_GROUP), asm_wait(), asm_addi(0, 0, 1), asm_exit()};
++  endfunction
++
++  function automatic words_t kernel_side();
++    return '{asm_jal(0, 4), asm_addi(0, 0, 2), asm_exit()};
++  endfunction
++
++  function automatic words_t kernel_runner();
++    words_t p;
++    for (int i = 0; i < RUNNER_WORDS; i++) p.push_back(asm_addi(0, 0, i + 1));
++    p.push_back(asm_exit());
++    return p;
++  endfunction
++
++  // x5 stays busy while its writeback is held, so the thread comes back from the jump not ready
++  function automatic words_t kernel_blocked();
++    return '{asm_addi(5, 0, 1), asm_jal(0, 4), asm_addi(6, 5, 1), asm_exit()};
++  endfunction
++
++  task automatic expect_edge(string what, int l, int t, string step, longint seen, longint expected, string reason);
++    if (seen < 0) fail($sformatf("%s, lane %0d thread %0d: no %s", what, l, t, step));
++    $display("  lane %0d thread %0d, %s: %s at edge %0d, expected %0d", l, t, what, step, seen, expected);
++    if (seen != expected)
++      fail($sformatf("%s, lane %0d thread %0d: %s at edge %0d, expected edge %0d (%s)", what, l, t, step, seen,
++                     expected, reason));
++  endtask
++
++  // Two threads wait in one group. The waiter's bar.wait is picked while the side thread's refill takes the read
++  // port in its I cycle, so the waiter is refilled only after the release and is picked 5 cycles after the
++  // partition's release register instead of 3. The last member has its instruction and is picked 3 cycles after
++  // that register, so its operation confirms the release edge.
++  task automatic yield_before_wait(int l);
++    int waiter;
++    int last;
++    int side;
++    int unsigned wait_pc;
++    int unsigned side_pc;
++    longint first_release;
++    longint wait_read;
++    longint last_release;
++    longint release_edge;
++    string what;
++
++    what = "bar.wait behind a refill";
++    waiter = (7 * l + 2) % THREADS;
++    last = (7 * l + 9) % THREADS;
++    side = (7 * l + 16) % THREADS;
++    wait_pc = LINE_WAITER * 4;
++    side_pc = LINE_SIDE * 4;
++    set_mask(PORT_GROUP, '{l * THREADS + waiter, l * THREADS + last});
++
++    // park all three on their first jump
++    hold_at(l, waiter, wait_pc);
++    hold_at(l, last, wait_pc);
++    hold_at(l, side, side_pc);
++    launch(l, waiter, wait_pc);
++    launch(l, last, wait_pc);
++    launch(l, side, side_pc);
++    wait_held(l, waiter, wait_pc);
++    wait_held(l, last, wait_pc);
++    wait_held(l, side, side_pc);
++    repeat (20) @(negedge clk);
++
++    // Release the waiter so that its bar.arrive is picked at first_release + 5 and its bar.wait 4 cycles later, and
++    // let the side thread enter RUN with an empty register in the I cycle of that bar.wait.
++    watch(l, waiter, wait_pc + 3);
++    watch(l, last, wait_pc + 3);
++    watch(l, side, side_pc + 1);
++    first_release = cycle + 5;
++    wait_read = first_release + REDIRECT_TO_PICK + model.ISSUE_INTERVAL + 1;
++    release_at(l, waiter, wait_pc, first_release);
++    release_at(l, side, side_pc, wait_read - REDIRECT_TO_RUN);
++    repeat (40) @(negedge clk);
++    if (watch_edge[l * THREADS + waiter] >= 0)
++      fail($sformatf("%s, lane %0d thread %0d: left bar.wait before the last member arrived", what, l, waiter));
++
++    // complete the group
++    last_release = cycle + 5;
++    release_edge = last_release + REDIRECT_TO_PICK + PICK_TO_RELEASE;
++    release_at(l, last, wait_pc, last_release);
++    repeat (40) @(negedge clk);
++    expect_edge(what, l, waiter, "first operation after the release", watch_edge[l * THREADS + waiter],
++                release_edge + RELEASE_TO_RUN + RELEASE_TO_PICK + PICK_TO_OP,
++                $sformatf("release register at edge %0d, refilled after the release, so picked 5 + w later with w = 0",
++                          release_edge));
++    expect_edge(what, l, last, "first operation after the release", watch_edge[l * THREADS + last],
++                release_edge + RELEASE_TO_PICK + PICK_TO_OP,
++                $sformatf("release register at edge %0d, picked 3 later", release_edge));
++    expect_edge(what, l, side, "first operation after its redirect", watch_edge[l * THREADS + side],
++                wait_read + READ_TO_OP, "refill read in the I cycle of the bar.wait");
++    $display("  lane %0d: last bar.arrive picked at edge %0d, release register at %0d, waiter's operation %0d cycles after that pick",
++             l, last_release + REDIRECT_TO_PICK, release_edge,
++             watch_edge[l * THREADS + waiter] - last_release - REDIRECT_TO_PICK);
++    wait_settled(500, $sformatf("%s on lane %0d", what, l));
++    set_mask(PORT_GROUP, nobody);
++  endtask
++
++  // A paced thread runs alone in straight code while another thread of its lane comes back from a jump with an
++  // instruction whose source stays busy. Its refill enters the runner's I cycle, so the runner's next operation
++  // comes 5 cycles after its previous one with no operation between, and the rate of 4 then resumes.
++  task automatic yield_to_blocked(int l);
++    int runner;
++    int blocked;
++    int unsigned run_pc;
++    int unsigned block_pc;
++    longint previous;
++    longint planned;
++    string what;
++
++    what = "read-ahead behind a thread that is not ready";
++    runner = (7 * l + 23) % THREADS;
++    blocked = (7 * l + 30) % THREADS;
++    run_pc = LINE_RUNNER * 4;
++    block_pc = LINE_BLOCKED * 4;
++
++    // park the blocked thread with x5 busy
++    hold_at(l, blocked, block_pc);
++    hold_at(l, blocked, block_pc + 1);
++    launch(l, blocked, block_pc);
++    wait_held(l, blocked, block_pc + 1);
++    repeat (20) @(negedge clk);
++
++    // let the runner settle to its rate
++    launch(l, runner, run_pc);
++    model.pace(l, runner, 1'b0);
++    wait_op(l, runner, run_pc + RUNNER_SETTLE, 200, what);
++    previous = thread_op_cycle[l * THREADS + runner];
++
++    // The runner's operation at edge planned had its I cycle at planned - 3, and the blocked thread enters RUN then.
++    // The operation after it must be in the same line, where the model holds the runner to its rate.
++    planned = previous + model.ISSUE_INTERVAL;
++    while (planned - PICK_TO_OP + 1 - REDIRECT_TO_RUN - 1 <= cycle + 1
++           || (RUNNER_SETTLE + (planned - previous) / model.ISSUE_INTERVAL) % 4 == 3)
++      planned += model.ISSUE_INTERVAL;
++    model.refill_known[l] = 1'b1;
++    release_at(l, blocked, block_pc + 1, planned - PICK_TO_OP + 1 - REDIRECT_TO_RUN);
++    while (cycle < planned + YIELD_GAP + RATE_CHECKS * model.ISSUE_INTERVAL + 1) @(negedge clk);
++    model.refill_known[l] = 1'b0;
++
++    // one gap of 5, then 4 again
++    previous = -1;
++    for (longint at = planned - model.ISSUE_INTERVAL; at <= planned + YIELD_GAP + RATE_CHECKS * model.ISSUE_INTERVAL;
++         at++) begin
++      int thread;
++      thread = op_at(l, at);
++      if (thread >= 0 && thread != runner)
++        fail($sformatf("%s, lane %0d: operation of thread %0d at edge %0d, only thread %0d was ready", what, l,
++                       thread, at, runner));
++      if (thread == runner && previous == planned) begin
++        expect_edge(what, l, runner, "operation after the yielded read-ahead", at, planned + YIELD_GAP,
++                    $sformatf("thread %0d entered RUN at edge %0d, in the I cycle of the operation at edge %0d",
++                              blocked, planned - PICK_TO_OP + 1, planned));
++      end else if (thread == runner) begin
++        expect_edge(what, l, runner, "operation", at,
++                    previous < 0 ? planned - model.ISSUE_INTERVAL : previous + model.ISSUE_INTERVAL,
++                    "one operation every 4 cycles");
++      end
++      if (thread == runner) previous = at;
++    end
++    if (previous != planned + YIELD_GAP + RATE_CHECKS * model.ISSUE_INTERVAL)
++      fail($sformatf("%s, lane %0d thread %0d: last operation of the case at edge %0d, expected edge %0d", what, l,
++                     runner, previous, planned + YIELD_GAP + RATE_CHECKS * model.ISSUE_INTERVAL));
++
++    // release the busy register
++    release_hold(l, blocked, block_pc);
++    wait_settled(500, $sformatf("%s on lane %0d", what, l));
++  endtask
++
 +  task automatic run_first_reads();
 +    load_program(LINE_CASE + 1, kernel_case_line(2));
 +    load_program(LINE_AHEAD, kernel_ahead());
@@ -443,6 +673,18 @@
 +    for (int group = 0; group < 6; group++) load_program(group_first(group), kernel_first_group(group));
 +    calibrate_rotation();
 +    for (int l = 0; l < LANES; l++) first_reads_on_lane(l);
++    $display("  refill after a bar.wait whose read-ahead yielded, and a read-ahead that yields to a thread that is not ready");
++    load_program(LINE_WAITER, kernel_waiter());
++    load_program(LINE_SIDE, kernel_side());
++    load_program(LINE_RUNNER, kernel_runner());
++    load_program(LINE_BLOCKED, kernel_blocked());
++    for (int l = 0; l < LANES; l++) yield_before_wait(l);
++    model.issue_yielded = 0;
++    read_log_on = 1'b1;
++    for (int l = 0; l < LANES; l++) yield_to_blocked(l);
++    read_log_on = 1'b0;
++    if (model.issue_yielded != LANES)
++      fail($sformatf("%0d issue intervals of 5 behind a refill checked, expected %0d", model.issue_yielded, LANES));
 +    $display("  %0d first reads checked, worst wait %0d cycles; %0d refills after a yielded read-ahead, worst wait %0d cycles",
 +             first_read_count, first_read_worst, refill_count, refill_worst);
 +    $display("FIGURE first_read_wait_cycles %0d", first_read_worst);
@@ -451,7 +693,7 @@
    // every slot of every lane must be idle again and take a launch
    task automatic launch_every_slot(int unsigned pc_word, string what);
      for (int t = 0; t < THREADS; t++) begin
-@@ -1540,6 +1984,8 @@
+@@ -1540,6 +2180,8 @@
      run_lone_threads();
      $display("single_thread: issue rate of one thread among five on each lane");
      run_shared_lanes();
