@@ -210,3 +210,94 @@ Finding of the protocol models
      - crossbar pipeline model, the crossbar's assertion of one return per
        partition per cycle in every testbench run, and the directed case in
        ``kernel_load``
+
+Review of the read-port change
+==============================
+
+Release 1.1 changes the fetch buffer's read port so that a refill goes before
+the picked thread's read-ahead (specification, section Fetch-buffer read
+port). The change was reviewed by a reviewer who had no part in it and got
+the statement of work, the specification, the interface and the change (the
+RTL patch and the logic that the layout ECO adds). Concrete cases were worked
+through it cycle by cycle: four and eight threads in straight code, a launch and a redirect in
+the cycle of a read-ahead, several threads waiting at once, a refill of the
+thread that is picked, yields at a line crossing, ``bar.wait``, exits and
+jumps in I, the first cycle after reset and a reset during a yield. The RTL
+change and the ECO's added logic held in every case. The faults were in the
+documents, which were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A thread picks ``bar.wait`` and its read-ahead yields to another
+       thread's refill in its I cycle. It enters BAR_WAIT with an empty
+       instruction register and is refilled only after its release, so its
+       first pick after the release register comes at 5 + *w* cycles, not 3,
+       and the last member's ``bar.arrive`` to its next operation takes
+       16 + *w*, not 14. The specification said that a yielded thread is a
+       candidate in the next cycle.
+     - medium
+     - The specification and the interface state the case and both
+       latencies.
+     - case ``bar.wait`` behind a refill in the first-read phase of
+       ``single_thread``, on every lane, with *w* = 0
+   * - A thread runs alone, picked every 4 cycles, while another thread of
+       its lane waits for a refill but is not ready (its source register
+       busy). The waiting thread's refill makes the running thread's
+       read-ahead yield, and its next operation leaves 5 cycles after the
+       previous one, with none in between. The latency table assumed only
+       that no other thread is ready.
+     - medium
+     - The interface conditions its latencies on no other thread being ready
+       or waiting for a refill, states the 5 + *w* interval, and adds *w* to
+       every latency that ends with a refill.
+     - case read-ahead behind a thread that is not ready in the first-read
+       phase of ``single_thread``, on every lane, with *w* = 0
+   * - The specification's throughput argument covered only a yield served
+       at once (*w* = 0). With eight threads released together with empty
+       registers, four wait at a time, *w* = 3, and each thread is picked
+       exactly every 8 cycles, which is full rate with no margin.
+     - low
+     - The argument bounds the waiting threads by *N* - 4 while the lane
+       picks in every cycle, so *w* is at most 3 with eight threads.
+     - ``workload``, 3.991 operations per cycle against 3.5
+   * - The specification said that every pick is followed by exactly one read
+       for its thread, which is false for jumps and exits, and for
+       ``bar.wait``, whose read can come after the release. Its edge table
+       did not say that a thread entering RUN with its register loaded is no
+       candidate.
+     - low
+     - The argument no longer needs the claim, and the table's first row
+       says that the thread enters RUN with its register empty.
+     - the first-read phase of ``single_thread``
+
+The cases without a fault, and what covers them in the project:
+
+* A fifth thread launched among four in straight code is read in the cycle in
+  which it enters RUN, and each yield hands the port to the next thread in
+  turn, so the lane keeps picking. The first-read phase of ``single_thread``
+  checks the launched thread's first operation to the edge.
+* The bound of 31 cycles holds because each cycle with a waiting thread
+  serves one, a waiting thread stays one until served, and the rotation
+  serves at most 31 others first. A trial outside the project reached 31,
+  with 32 threads released from ``bar.wait`` together. The
+  project's bench holds every cycle of its first-read phase to the bound, with
+  a worst wait of 12, and does not reach 31.
+* A thread in P always holds its instruction and the thread in I is masked,
+  so neither is ever refilled. After a yield at a line crossing the PC, the
+  current slot and the next-line flag have already moved, so the refill reads
+  the new line, and a prefetch writes only the other slot. Jumps and exits
+  issue no read-ahead. The twelve runs of the bench on the release 1.1 RTL
+  and netlists cover these, without a check of their own.
+* Reset clears every state that the port reads, and the unreset
+  ``read_thread_q`` is masked by ``read_valid_q``. The ``reset_core`` run
+  covers it.
+* The logic that the layout ECO adds makes the released netlist equal to the
+  patched RTL. A proof outside the project showed it for the released
+  instruction buffer, and the sign-off equivalence check proves the ECO's
+  routed netlist equal to the patched RTL's synthesis.
