@@ -19,6 +19,9 @@ partition, hold by class    GDS         +0.057    0         +0.010     0        
 top, hold and drop          GDS         +0.042    0         +0.010     0         0      54,550      ``hailar_sched_drop.rst``
 release 1.0, both levels    GDS         +0.057    0         +0.010     0         0      6,853       ``release_1.0.rst``
                                         +0.042    0         +0.010     0         0      54,550
+read-port ECO, partition    ECO route   -0.296    n/a       +0.011     0         0      6,853       ``eco_read_port.rst``
+read-port ECO, repaired     GDS         +0.028    0         +0.010     0         0      6,853       ``eco_read_port.rst``
+ECO at the top              GDS         +0.042    0         +0.010     0         0      54,550      ``eco_read_port.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD

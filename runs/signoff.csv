@@ -17,6 +17,25 @@ hailar_sched,setup_slack_ns,0.042457
 hailar_sched,synth_cells,15102
 hailar_sched,timed_endpoints,16826
 hailar_sched,wire_length_um,331825
+hailar_sched_eco,bench_array_ops_per_cycle,3.991
+hailar_sched_eco,bench_fetch_latency_cycles,9
+hailar_sched_eco,bench_fetch_wait_cycles,14
+hailar_sched_eco,bench_first_read_wait_cycles,12
+hailar_sched_eco,bench_pick_to_op_cycles,4
+hailar_sched_eco,bench_ring_response_cycles,5
+hailar_sched_eco,cell_area_um2,2909.86
+hailar_sched_eco,core_area_um2,46035.5
+hailar_sched_eco,die_area_um2,54550.2
+hailar_sched_eco,excepted_endpoints,2828
+hailar_sched_eco,exceptions,18
+hailar_sched_eco,hold_slack_ns,0.009967
+hailar_sched_eco,max_delays_ns,3.528
+hailar_sched_eco,period_ns,1.176
+hailar_sched_eco,power_mw,132.779
+hailar_sched_eco,setup_slack_ns,0.042457
+hailar_sched_eco,synth_cells,15102
+hailar_sched_eco,timed_endpoints,16826
+hailar_sched_eco,wire_length_um,331825
 sched_lane,bench_array_ops_per_cycle,3.987
 sched_lane,bench_fetch_latency_cycles,9
 sched_lane,bench_fetch_wait_cycles,26
@@ -34,3 +53,21 @@ sched_lane,setup_slack_ns,0.05689
 sched_lane,synth_cells,18015
 sched_lane,timed_endpoints,22928
 sched_lane,wire_length_um,149521
+sched_lane_eco,bench_array_ops_per_cycle,3.991
+sched_lane_eco,bench_fetch_latency_cycles,9
+sched_lane_eco,bench_fetch_wait_cycles,14
+sched_lane_eco,bench_first_read_wait_cycles,12
+sched_lane_eco,bench_pick_to_op_cycles,4
+sched_lane_eco,bench_ring_response_cycles,5
+sched_lane_eco,cell_area_um2,3727.97
+sched_lane_eco,core_area_um2,6492.18
+sched_lane_eco,die_area_um2,6852.6
+sched_lane_eco,excepted_endpoints,0
+sched_lane_eco,exceptions,2
+sched_lane_eco,hold_slack_ns,0.010332
+sched_lane_eco,period_ns,1.176
+sched_lane_eco,power_mw,19.3706
+sched_lane_eco,setup_slack_ns,0.028011
+sched_lane_eco,synth_cells,18031
+sched_lane_eco,timed_endpoints,22928
+sched_lane_eco,wire_length_um,159078
