@@ -1,7 +1,7 @@
 # Scan chains of the routed levels, and the project's checks on release 1.1
 
 .PHONY: final-chains-lane final-chains-top final-chains-lane-eco scan-lane-eco scan-top-eco reset-x-eco \
-	slvt-final-lane-eco check-floorplan-partition-eco clocks-lane-eco fault-database netlist-cone-lane-eco
+	slvt-final-lane-eco check-floorplan-partition-eco clocks-lane-eco fault-database fault-gds netlist-cone-lane-eco
 
 # Trace every chain of a routed database against the flow's chain table:
 # $(1) results folder, $(2) chain table, $(3) config.mk, $(4) output folder
@@ -98,6 +98,11 @@ clocks-lane-eco:
 fault-database:
 	@test -f "$(FAULT_SCRIPT)" && test -f "$(FAULT_DB)" || { echo "fault-database: no FAULT_SCRIPT or FAULT_DB"; exit 1; }
 	FAULT_DB=$(FAULT_DB) FAULT_FLOP="$(FAULT_FLOP)" taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) $(FAULT_SCRIPT)
+
+# move one cell of the top in a GDS, for the fault of the GDS comparison
+fault-gds:
+	@test -f "$(FAULT_GDS)" || { echo "fault-gds: no FAULT_GDS"; exit 1; }
+	$(PYTHON_EXE) tests/faults/move_gds_instance.py $(FAULT_GDS) hailar_sched sched_lane
 
 # The ECO netlist may differ from the release's only in the cone of the
 # moved pins, besides the added and repair cells.

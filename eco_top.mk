@@ -1,6 +1,6 @@
 # Release 1.1 at the top: the released top with the ECO's partition
 
-.PHONY: abstract-lane-eco final-top-eco flat-timing-top-eco clocks-top-eco top-eco
+.PHONY: abstract-lane-eco final-top-eco compare-gds-top-eco flat-timing-top-eco clocks-top-eco top-eco
 
 # Partition database of the ECO. Set it to $(LANE_RESULTS) to run these
 # targets on the release 1.0 partition, whose views they must then reproduce.
@@ -54,7 +54,13 @@ final-top-eco: final-top abstract-lane-eco
 	  $(TOP_ECO_ORFS) do-gds && \
 	  cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_GDS))
 
-	@# compare with the released GDS, in which only the partition's cell may change
+	@$(MAKE) --no-print-directory compare-gds-top-eco
+
+# Compare the merged GDS with the released one, in which only the
+# partition's cell may change. This stands in for the frozen placement,
+# pins and outline of the top, which sign-off refuses to judge against
+# itself.
+compare-gds-top-eco:
 	$(PYTHON_EXE) flow/common/compare_gds_eco.py hailar_sched sched_lane $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_ECO_GDS) $(TOP_ECO_LANE_GDS) $(TOP_ECO_BUILD)/compare_gds.rpt
 

@@ -302,13 +302,12 @@ sources.VSS = [
 ]
 
 # the released routed top is the start
-# Sign-off refuses a start DEF equal to the final one, so the start is the
-# released netlist. The placement, pins and outline are held by the GDS
-# comparison of make final-top-eco, which finds the top cell's shapes and
-# instances equal to the release's.
+# The top keeps its released layout, so its final DEF is the start itself,
+# which sign-off refuses (signoff/pending). The comparison of the merged GDS
+# with the released one in make final-top-eco stands in.
 [frozen]
-start = "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.1 changes only the inside of the partitions, so the top keeps its released layout and netlist"
 
 # target of the ECO
@@ -340,4 +339,17 @@ needs = [
   "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.odb",
   "build/flow/hailar_sched/reports/asap7/hailar_sched/base/scan_chains.tsv",
   "flow/sched_lane/config.mk"
+]
+
+# fault for the comparison of the merged GDS, which stands in for the frozen
+# placement of the top
+[[fault]]
+name = "top_cell_moved"
+build = "tests/faults/run_check.sh fault-gds FAULT_GDS=build/eco/hailar_sched/6_final.gds"
+command = "tests/faults/run_check.sh compare-gds-top-eco"
+says = "FAIL top contents"
+needs = [
+  "build/eco/hailar_sched/6_final.gds",
+  "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.gds",
+  "build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.gds"
 ]
