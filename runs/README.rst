@@ -22,6 +22,8 @@ release 1.0, both levels    GDS         +0.057    0         +0.010     0        
 read-port ECO, partition    ECO route   -0.296    n/a       +0.011     0         0      6,853       ``eco_read_port.rst``
 read-port ECO, repaired     GDS         +0.028    0         +0.010     0         0      6,853       ``eco_read_port.rst``
 ECO at the top              GDS         +0.042    0         +0.010     0         0      54,550      ``eco_read_port.rst``
+release 1.1, ECO levels     GDS         +0.028    0         +0.010     0         0      6,853       ``release_1.1.rst``
+                                        +0.042    0         +0.010     0         0      54,550
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -30,7 +32,9 @@ state before reset. The top's first whole run failed its drop (4.46% on VDD
 against 2%) with 25 um straps on M8 and M9.
 
 The project's own checks are shown to fail on bad inputs by the fault
-entries of both sign-off configurations. The flat timing of the top was
+entries of the sign-off configurations. The comparison of the merged GDS
+that stands in for the frozen layout of the top of release 1.1 has the
+fault ``top_cell_moved`` (``release_1.1.rst``). The flat timing of the top was
 first shown so by a recorded run on tightened constraints
 (``hailar_sched_flat_timing_fault.rst``), while it still failed on the good
 layouts too. Once it passed, the same patch became the fault entry
