@@ -1,6 +1,6 @@
-================================
-Hailar-SCHED 1.0 release notes
-================================
+==========================
+Hailar-SCHED release notes
+==========================
 
 Hailar-SCHED is the microthread scheduler and shared instruction store of one
 throughput lane array, built on ASAP7 for 850 MHz at the SS corner. It holds
@@ -12,6 +12,133 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 1.1
+===========
+
+Release 1.1 changes one thing: the fetch buffer's read port serves a refill
+before the picked thread's read-ahead, so a thread whose instruction
+register is empty gets its read within 31 cycles whatever the other threads
+of its lane do (specification, section Fetch-buffer read port). In release
+1.0 a thread launched among four threads in straight code could wait for its
+first read without bound. The change is an ECO on the released partition
+database, and the block's own layout is that of release 1.0.
+
+Release 1.1 is commit 37702de. ``make release`` on a clean clone built release
+1.0 and the ECO at both levels from the committed files, ran the sign-off
+command with its release bars on all four configurations, ran every project
+check on both releases and built and read back the hand-off views of both,
+in 3,055 s. The partition of release 1.1 is signed off. Its top is not,
+because the sign-off command refuses to judge the top's frozen layout
+against the released one, which is the same layout (see the open items
+below).
+
+The change
+----------
+
+The RTL and testbench change is ``eco/read_port_rtl.patch`` and
+``eco/read_port_bench.patch``, which make applies to a copy of the sources in
+``build/eco/src``. The released RTL, testbench and scripts are unchanged, so
+``make`` still builds the release 1.0 databases. The ECO script
+``flow/sched_lane/eco.tcl`` (``make eco-lane``) works on the released routed
+partition. It adds the refill path again from the registers that it reads,
+found by name, with one tap buffer beside each of them, puts a select in
+front of the read port's address and word pins and the refill pointer's D
+pins, removes the 74 released cells that then drive nothing, places the
+added cells around the released ones held in place, repairs timing with
+extracted parasitics on the added cells only, routes the touched nets again
+and fills. No released cell is moved or resized, and no flop is added, so the
+clock tree and the scan chains are those of release 1.0. The top keeps its
+released netlist, placement and routing, with the ECO partition's views and
+its GDS merged. The run record is ``runs/eco_read_port.rst``.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.0          Release 1.1
+=====================================  ===================  ===================
+first read of a thread behind four     no bound (about 200  at most 31 cycles,
+threads in straight code               in a trial)          12 in the bench
+array throughput, eight threads a      3.987                3.991
+lane (ops/cycle, at least 3.5)
+pick to decoded operation (at most 5)  4                    4
+fetch request to line (at most 9)      9                    9
+partition setup at SS (sign-off)       +0.057 ns            +0.028 ns
+partition hold at FF (sign-off)        +0.010 ns            +0.010 ns
+top setup at SS, hold at FF            +0.042, +0.010 ns    +0.042, +0.010 ns
+top flat setup at SS, hold at FF       +0.034, +0.010 ns    +0.016, +0.010 ns
+partition static drop (share 1%)       0.49%                0.49%
+top static drop (share 2%)             1.63%                1.65%
+partition power on the workload        19.21 mW             19.37 mW
+array power on the workload            132.1 mW             132.8 mW
+partition placed cells (sign-off)      21,468               22,515
+partition SLVT share                   0.79%                2.58%
+mutants caught, all and control        28/30, 20/20         28/30, 20/20
+coverage, partition lines, branches    100%, 98.9%          100%, 99.4%
+coverage, top lines, branches          99.8%, 99.0%         99.8%, 99.3%
+=====================================  ===================  ===================
+
+The ECO added 1,121 cells (561 of the refill path, 294 tap buffers, 266
+repair cells), removed 74 and rerouted 2,840 nets, by the sign-off command's
+frozen check. ``make netlist-cone-lane-eco`` shows that the ECO netlist
+differs from the release 1.0 netlist only in the cone of the moved pins.
+
+Verdicts of release 1.1
+-----------------------
+
+===================================  ========================================
+Check                                Result
+===================================  ========================================
+sign-off of ``sched_lane``           SIGNOFF PASS, 30 checks, release bars
+sign-off of ``hailar_sched``         SIGNOFF PASS, 31 checks, release bars
+sign-off of ``sched_lane_eco``       SIGNOFF PASS, 31 checks, release bars
+sign-off of ``hailar_sched_eco``     SIGNOFF FAIL, 31 checks passed, frozen
+                                     open on a ``tool:`` row, release bars
+project checks of release 1.0        PASS, as in the release 1.0 notes
+scan shift on the ECO, partition     PASS, 4 and 21 chains
+and block
+final scan chains, both levels,      PASS
+both releases
+four-state reset on the patched RTL  PASS
+flat timing of the block with four   PASS, setup +0.016 ns at SS, hold
+ECO partitions                       +0.010 ns at FF
+SLVT share of the ECO partition      PASS, 2.58%
+floorplan and scan targets           PASS
+clock insertion and skew             PASS
+netlist cone of the ECO              PASS
+merged GDS of the top against the    PASS, the top cell's shapes and
+released one                         instances equal
+read-back of both sets of views      PASS
+===================================  ========================================
+
+Hand-off views of release 1.1
+-----------------------------
+
+``make handoff-eco`` builds them into ``build/handoff_eco`` with the same
+file names as release 1.0's in ``build/handoff``. The partition's pins,
+outline and LEF are unchanged, so a floorplan made with release 1.0 holds.
+The integration notes, section Views, describe both sets.
+
+Open and estimated items of release 1.1
+---------------------------------------
+
+* The open and estimated items of release 1.0 below still hold, but for the
+  read-port weakness, which release 1.1 removes.
+* The top of release 1.1 is not signed off. Its frozen table holds its
+  placement, pins, pin order, outline, ports, netlist and clock tree against
+  the released top, whose layout it keeps as its own. The sign-off command
+  refuses that start because it equals the final layout, so the frozen
+  check stays open on a ``tool:`` row, and every other check passes. The
+  project's comparison of the merged GDS with the released one (``make
+  compare-gds-top-eco``) stands in, and found the top cell's shapes and
+  instances equal to the release's.
+* The ECO's repair met setup with 11 ps to spare in the flow (28 ps in
+  sign-off) against a margin of 20 ps asked for, because the worst path runs
+  through the released refill logic, which the ECO keeps untouched.
+* The bench checks the two cases in which a yield delays a released or paced
+  thread only with *w* = 0, and no run reaches the bound of 31
+  (``tb/README.rst``).
+
+Release 1.0
+===========
+
 Release 1.0 is commit 442af72. It was built from a clean clone by
 ``make release``, which runs ``make signoff`` with the sign-off command's
 release bars on both levels and then ``make handoff``. The summary of that
@@ -21,7 +148,7 @@ both levels' layouts were byte for byte those of the incremental build whose
 sign-off runs were recorded in ``runs/signoff.csv``.
 
 Verdicts
-========
+--------
 
 ===================================  ========================================
 Check                                Result
@@ -41,7 +168,7 @@ The targets and the measured figures of the release are in the README's
 table, which is refreshed from the same run.
 
 Hand-off views
-==============
+--------------
 
 The views of both levels are GDS, LEF, Liberty at SS and FF, the final
 netlist, SPEF at SS and FF and the integration constraints of ``func`` and
@@ -52,7 +179,7 @@ block's pins, moved by the mean clock arrival that the hand-off build
 measures on the routed databases.
 
 Open and estimated items
-========================
+------------------------
 
 * The store and fetch-buffer macros have only typical abstract views and no
   layout. Their power (4 mW per store macro, 2.5 mW per fetch-buffer macro),
