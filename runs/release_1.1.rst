@@ -134,6 +134,12 @@ partition power, workload       19.21 mW                 19.37 mW
 array power, workload           132.1 mW                 132.8 mW
 ==============================  =======================  =======================
 
+The first-read figures are the bench's on the patched RTL. The sign-off
+command's gate-level runs of ``single_thread`` on the routed netlists of both
+ECO configurations, each with three seeds and with all ones, checked
+the same 124 first reads to the cycle and printed the same worst wait of 12
+cycles (``build/signoff/sched_lane_eco/gatesim/final``).
+
 The cell and net figures are those of the sign-off command's frozen check
 of ``sched_lane_eco``. ``make netlist-cone-lane-eco`` found that the ECO
 netlist differs from the release's only in the fan-in cone of the 50 moved
