@@ -245,7 +245,9 @@ documents, which were corrected.
      - The specification and the interface state the case and both
        latencies.
      - case ``bar.wait`` behind a refill in the first-read phase of
-       ``single_thread``, on every lane, with *w* = 0
+       ``single_thread``, on every lane, with *w* = 0; the 5 + *w* of a
+       released thread with an empty register, for *w* from 0 to 31, by
+       the bound case of that phase, whose threads' read-aheads missed
    * - A thread runs alone, picked every 4 cycles, while another thread of
        its lane waits for a refill but is not ready (its source register
        busy). The waiting thread's refill makes the running thread's
@@ -284,10 +286,15 @@ The cases without a fault, and what covers them in the project:
   checks the launched thread's first operation to the edge.
 * The bound of 31 cycles holds because each cycle with a waiting thread
   serves one, a waiting thread stays one until served, and the rotation
-  serves at most 31 others first. A trial outside the project reached 31,
-  with 32 threads released from ``bar.wait`` together. The
-  project's bench holds every cycle of its first-read phase to the bound, with
-  a worst wait of 12, and does not reach 31.
+  serves at most 31 others first. The project's bench holds every cycle of
+  the first-read phase's other cases to the bound, with a worst wait of 12.
+  Its bound case releases all 32 threads of a lane from ``bar.wait`` with
+  empty instruction registers in one cycle and checks every first read to
+  the cycle against the rotation: the last thread is read 31 cycles after
+  the release takes it to RUN, and each thread's next read, after its
+  read-ahead yielded with the others queued, waits 27 cycles. No wait above
+  31 was seen, on the release 1.1 RTL or on the netlists of either ECO
+  configuration.
 * A thread in P always holds its instruction and the thread in I is masked,
   so neither is ever refilled. After a yield at a line crossing the PC, the
   current slot and the next-line flag have already moved, so the refill reads

@@ -46,7 +46,7 @@
          bit taken;
 --- a/tb/hailar_sched_tb.sv
 +++ b/tb/hailar_sched_tb.sv
-@@ -1471,6 +1471,646 @@
+@@ -1471,6 +1471,806 @@
      set_mask(0, nobody);
    endtask
  
@@ -666,6 +666,161 @@
 +    wait_settled(500, $sformatf("%s on lane %0d", what, l));
 +  endtask
 +
++  // The bound: all 32 threads of a lane wait for a refill at once. Each thread arrives in a group that holds the
++  // whole lane and one thread of the next lane, and jumps to a bar.wait in the last word of a line that is not in its
++  // buffer. Alone in RUN, it is refilled at once and picked 3 edges later, so its bar.wait's I cycle comes 4 edges
++  // after it enters RUN, before a prefetch of the next line can have been written (at least 1 + 5 edges). The
++  // read-ahead misses, and the thread waits in bar.wait with an empty instruction register. The member on the next
++  // lane then arrives while other lanes run straight code, and the release takes all 32 back to RUN at one edge r.
++  // The specification serves them one a cycle in rotating order after the thread served last, which is the last one
++  // brought to its bar.wait: the thread at position j after it is read at r + j and its first operation leaves the
++  // port at r + j + 7. Each one's next read-ahead yields, because candidates are still queued in its I cycle, so it
++  // waits from r + j + 5 and is read again at r + 32 + j, in the same order: w = 27, and its second operation leaves
++  // 5 + w = 32 edges after its first.
++  localparam int LINE_BOUND_ENTRY = 1004;
++  localparam int LINE_BOUND_WAIT = 1008;
++  localparam int LINE_BOUND_LAST = 1012;
++  localparam int BOUND_GROUP = 2;
++  localparam int BOUND_SPACING = 40;
++  localparam int BOUND_RUNNERS = 2;
++  localparam int BOUND_RUNNER_LEAD = 30;
++
++  // bar.arrive, then a jump to the bar.wait
++  function automatic words_t kernel_bound_entry();
++    return '{asm_arrive(BOUND_GROUP), asm_jal(0, (LINE_BOUND_WAIT * 4 + 3 - (LINE_BOUND_ENTRY * 4 + 1)) * 4),
++             asm_exit(), asm_exit()};
++  endfunction
++
++  // bar.wait in the last word of its line, then two operations and an exit in the next
++  function automatic words_t kernel_bound_wait();
++    return '{asm_exit(), asm_exit(), asm_exit(), asm_wait(), asm_addi(0, 0, 1), asm_addi(0, 0, 2), asm_exit(),
++             asm_nop()};
++  endfunction
++
++  // the member on the next lane, parked on a jump ahead of its bar.arrive
++  function automatic words_t kernel_bound_last();
++    return '{asm_jal(0, 4), asm_arrive(BOUND_GROUP), asm_wait(), asm_addi(0, 0, 3), asm_exit()};
++  endfunction
++
++  task automatic bound_on_lane(int l);
++    int order[THREADS];
++    int members[$];
++    int last_lane;
++    int last;
++    int served_last;
++    int ops;
++    int unsigned entry_jump;
++    longint first_op[THREADS];
++    longint second_op[THREADS];
++    longint last_release;
++    longint release_edge;
++    longint r;
++    longint window_end;
++    string what;
++
++    what = "32 threads released from bar.wait at once";
++    for (int k = 0; k < THREADS; k++) order[k] = (11 * k + 5 * l + 7) % THREADS;
++    last_lane = (l + 1) % LANES;
++    last = (3 * l + 1) % THREADS;
++    entry_jump = LINE_BOUND_ENTRY * 4 + 1;
++    for (int t = 0; t < THREADS; t++) members.push_back(l * THREADS + t);
++    members.push_back(last_lane * THREADS + last);
++    set_mask(BOUND_GROUP, members);
++
++    // every thread of the lane arrives and parks on its jump, and the last member parks ahead of its bar.arrive
++    for (int k = 0; k < THREADS; k++) begin
++      hold_at(l, order[k], entry_jump);
++      launch(l, order[k], LINE_BOUND_ENTRY * 4);
++    end
++    hold_at(last_lane, last, LINE_BOUND_LAST * 4);
++    launch(last_lane, last, LINE_BOUND_LAST * 4);
++    for (int k = 0; k < THREADS; k++) wait_held(l, order[k], entry_jump);
++    wait_held(last_lane, last, LINE_BOUND_LAST * 4);
++    repeat (20) @(negedge clk);
++
++    // one thread at a time into bar.wait, so that each is the lane's only refill candidate
++    for (int k = 0; k < THREADS; k++) begin
++      release_hold(l, order[k], entry_jump);
++      repeat (BOUND_SPACING) @(negedge clk);
++    end
++    served_last = order[THREADS - 1];
++
++    // straight code on the other lanes through the case
++    for (int k = 1; k < LANES; k++) begin
++      for (int i = 0; i < BOUND_RUNNERS; i++) launch((l + k) % LANES, (3 * l + 10 + i) % THREADS, LINE_RUNNER * 4);
++    end
++    repeat (BOUND_RUNNER_LEAD) @(negedge clk);
++
++    // the last bar.arrive, and the release register 7 edges after its pick
++    last_release = cycle + 5;
++    release_edge = last_release + REDIRECT_TO_PICK + PICK_TO_RELEASE;
++    r = release_edge + RELEASE_TO_RUN;
++    window_end = r + 2 * THREADS + READ_TO_OP + READ_TAIL;
++    read_log_on = 1'b1;
++    release_at(last_lane, last, LINE_BOUND_LAST * 4, last_release);
++    while (cycle <= window_end) @(negedge clk);
++    read_log_on = 1'b0;
++
++    // the lane's operations from the release on
++    foreach (first_op[t]) begin
++      first_op[t] = -1;
++      second_op[t] = -1;
++    end
++    ops = 0;
++    for (longint at = release_edge; at <= window_end; at++) begin
++      int t;
++      t = op_at(l, at);
++      if (t < 0) continue;
++      ops++;
++      if (at < r + READ_TO_OP)
++        fail($sformatf("%s, lane %0d: operation of thread %0d at edge %0d, before a read at edge %0d could reach the port",
++                       what, l, t, at, r));
++      if (first_op[t] < 0) first_op[t] = at;
++      else if (second_op[t] < 0) second_op[t] = at;
++      else fail($sformatf("%s, lane %0d: a third operation of thread %0d at edge %0d, where only an exit follows", what,
++                          l, t, at));
++    end
++    $display("  lane %0d: release register at edge %0d, 32 threads enter RUN at edge %0d, thread %0d served last before",
++             l, release_edge, r, served_last);
++
++    // the rotation, read by read
++    for (int j = 0; j < THREADS; j++) begin
++      int t;
++      int w;
++      t = (served_last + 1 + j) % THREADS;
++      expect_edge(what, l, t, "first operation after the release", first_op[t], r + j + READ_TO_OP,
++                  $sformatf("position %0d of the rotation after thread %0d, so read at r + %0d with r = %0d", j,
++                            served_last, j, r));
++      expect_edge(what, l, t, "second operation", second_op[t], first_op[t] + YIELD_GAP + THREADS - 5,
++                  $sformatf("its read-ahead yielded with candidates queued, so it waits from edge %0d and is read after the other 31, w = %0d",
++                            first_op[t] - READ_TO_OP + 5, THREADS - 5));
++      w = int'(first_op[t] - READ_TO_OP - r);
++      if (w > READ_WAIT_LIMIT)
++        fail($sformatf("%s, lane %0d thread %0d: first read %0d cycles after entering RUN, above %0d", what, l, t, w,
++                       READ_WAIT_LIMIT));
++      if (w > first_read_worst) first_read_worst = w;
++      first_read_count++;
++      w = int'(second_op[t] - first_op[t] - YIELD_GAP);
++      if (w > refill_worst) refill_worst = w;
++      refill_count++;
++    end
++    if (ops != 2 * THREADS)
++      fail($sformatf("%s, lane %0d: %0d operations from the release to edge %0d, expected %0d", what, l, ops, window_end,
++                     2 * THREADS));
++
++    // the other lanes kept running
++    for (int k = 1; k < LANES; k++) begin
++      for (int i = 0; i < BOUND_RUNNERS; i++) begin
++        int t;
++        t = (3 * l + 10 + i) % THREADS;
++        if (!model.threads[((l + k) % LANES) * THREADS + t].running)
++          fail($sformatf("%s: straight code of lane %0d thread %0d ended before the case did", what, (l + k) % LANES, t));
++      end
++    end
++    wait_settled(1000, $sformatf("%s on lane %0d", what, l));
++    set_mask(BOUND_GROUP, nobody);
++  endtask
++
 +  task automatic run_first_reads();
 +    load_program(LINE_CASE + 1, kernel_case_line(2));
 +    load_program(LINE_AHEAD, kernel_ahead());
@@ -685,6 +840,11 @@
 +    read_log_on = 1'b0;
 +    if (model.issue_yielded != LANES)
 +      fail($sformatf("%0d issue intervals of 5 behind a refill checked, expected %0d", model.issue_yielded, LANES));
++    $display("  the bound: every thread of a lane released from bar.wait at once, while the other lanes run");
++    load_program(LINE_BOUND_ENTRY, kernel_bound_entry());
++    load_program(LINE_BOUND_WAIT, kernel_bound_wait());
++    load_program(LINE_BOUND_LAST, kernel_bound_last());
++    for (int l = 0; l < LANES; l++) bound_on_lane(l);
 +    $display("  %0d first reads checked, worst wait %0d cycles; %0d refills after a yielded read-ahead, worst wait %0d cycles",
 +             first_read_count, first_read_worst, refill_count, refill_worst);
 +    $display("FIGURE first_read_wait_cycles %0d", first_read_worst);
@@ -693,7 +853,7 @@
    // every slot of every lane must be idle again and take a launch
    task automatic launch_every_slot(int unsigned pc_word, string what);
      for (int t = 0; t < THREADS; t++) begin
-@@ -1540,6 +2180,8 @@
+@@ -1540,6 +2340,8 @@
      run_lone_threads();
      $display("single_thread: issue rate of one thread among five on each lane");
      run_shared_lanes();
