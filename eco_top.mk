@@ -57,9 +57,10 @@ final-top-eco: final-top abstract-lane-eco
 	@$(MAKE) --no-print-directory compare-gds-top-eco
 
 # Compare the merged GDS with the released one, in which only the
-# partition's cell may change. This stands in for the frozen placement,
-# pins and outline of the top, which sign-off refuses to judge against
-# itself.
+# partition's cell may change. The top's DEF is the release's own file, so
+# its placement, pins and outline are the release's by construction; this
+# holds the merged GDS's top cell, its shapes and instances, to the
+# release's as well.
 compare-gds-top-eco:
 	$(PYTHON_EXE) flow/common/compare_gds_eco.py hailar_sched sched_lane $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_ECO_GDS) $(TOP_ECO_LANE_GDS) $(TOP_ECO_BUILD)/compare_gds.rpt

@@ -33,8 +33,8 @@ against 2%) with 25 um straps on M8 and M9.
 
 The project's own checks are shown to fail on bad inputs by the fault
 entries of the sign-off configurations. The comparison of the merged GDS
-that stands in for the frozen layout of the top of release 1.1 has the
-fault ``top_cell_moved`` (``release_1.1.rst``). The flat timing of the top was
+of the top of release 1.1 with the released one has the fault
+``top_cell_moved`` (``release_1.1.rst``). The flat timing of the top was
 first shown so by a recorded run on tightened constraints
 (``hailar_sched_flat_timing_fault.rst``), while it still failed on the good
 layouts too. Once it passed, the same patch became the fault entry

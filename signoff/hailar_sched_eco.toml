@@ -302,12 +302,16 @@ sources.VSS = [
 ]
 
 # the released routed top is the start
-# The top keeps its released layout, so its final DEF is the start itself,
-# which sign-off refuses (signoff/pending). The comparison of the merged GDS
-# with the released one in make final-top-eco stands in.
+# The top's DEF (files.def) is the release's own file: the ECO changes only
+# the inside of the partitions, so the top's placement, pins, pin order and
+# outline are the release's by construction, and a frozen comparison of that
+# file with itself could find nothing. The start is therefore the released
+# top's routed netlist, against which the ports, the netlist and the clock
+# tree are kept. The project's make compare-gds-top-eco (fault
+# top_cell_moved below) holds the merged GDS's top cell to the release's.
 [frozen]
-start = "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start = "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "release 1.1 changes only the inside of the partitions, so the top keeps its released layout and netlist"
 
 # target of the ECO
@@ -341,8 +345,8 @@ needs = [
   "flow/sched_lane/config.mk"
 ]
 
-# fault for the comparison of the merged GDS, which stands in for the frozen
-# placement of the top
+# fault for the comparison of the merged GDS with the released one, which
+# holds the top cell's own shapes and instances
 [[fault]]
 name = "top_cell_moved"
 build = "tests/faults/run_check.sh fault-gds FAULT_GDS=build/eco/hailar_sched/6_final.gds"
