@@ -20,7 +20,7 @@ hailar_sched,wire_length_um,331825
 hailar_sched_eco,bench_array_ops_per_cycle,3.991
 hailar_sched_eco,bench_fetch_latency_cycles,9
 hailar_sched_eco,bench_fetch_wait_cycles,14
-hailar_sched_eco,bench_first_read_wait_cycles,12
+hailar_sched_eco,bench_first_read_wait_cycles,31
 hailar_sched_eco,bench_pick_to_op_cycles,4
 hailar_sched_eco,bench_ring_response_cycles,5
 hailar_sched_eco,cell_area_um2,2909.86
@@ -56,7 +56,7 @@ sched_lane,wire_length_um,149521
 sched_lane_eco,bench_array_ops_per_cycle,3.991
 sched_lane_eco,bench_fetch_latency_cycles,9
 sched_lane_eco,bench_fetch_wait_cycles,14
-sched_lane_eco,bench_first_read_wait_cycles,12
+sched_lane_eco,bench_first_read_wait_cycles,31
 sched_lane_eco,bench_pick_to_op_cycles,4
 sched_lane_eco,bench_ring_response_cycles,5
 sched_lane_eco,cell_area_um2,3727.97
