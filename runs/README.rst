@@ -24,6 +24,8 @@ read-port ECO, repaired     GDS         +0.028    0         +0.010     0        
 ECO at the top              GDS         +0.042    0         +0.010     0         0      54,550      ``eco_read_port.rst``
 release 1.1, ECO levels     GDS         +0.028    0         +0.010     0         0      6,853       ``release_1.1.rst``
                                         +0.042    0         +0.010     0         0      54,550
+release 1.1.1, ECO levels   GDS         +0.028    0         +0.010     0         0      6,853       ``release_1.1.1.rst``
+                                        +0.042    0         +0.010     0         0      54,550
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD

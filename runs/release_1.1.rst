@@ -1,6 +1,13 @@
 Release 1.1
 ===========
 
+Release 1.1.1 (``release_1.1.1.rst``) re-released the same layouts with two
+corrections: the top's frozen table, which at 37702de named the top's own DEF
+as its start (a comparison of a layout with itself, which the sign-off
+command refuses by design, so the ``tool:`` row below was not true), now
+starts from the released top's routed netlist; and the ECO's bench reaches
+the first-read bound of 31. The record below is kept as it was.
+
 ``make release`` ran on a fresh clone of commit 37702de with an empty
 ``build/`` (a link to an empty cache folder). It rebuilt release 1.0 at both
 levels from synthesis to GDS, applied the patches of release 1.1 to a copy
