@@ -12,6 +12,70 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 1.1.1
+=============
+
+Release 1.1.1 re-releases the layouts of release 1.1 unchanged, with two
+corrections. It changes no RTL, no netlist and no layout: ``make`` rebuilds
+the databases of 1.1 as they were.
+
+* The top's frozen table. In release 1.1 the top's configuration
+  (``signoff/hailar_sched_eco.toml``) named the released top DEF both as its
+  layout and as its frozen start, because the top keeps that layout as its
+  own. A frozen comparison of a layout with itself can find nothing, and the
+  sign-off command refuses it by design; the table was ill-posed, not the
+  command. The start is now the released top's routed netlist, and the table
+  keeps ports, netlist and clock tree. The top's DEF is the release's own
+  file, so its placement, pins, pin order and outline are the release's by
+  construction, and the project's ``make compare-gds-top-eco`` (with its
+  fault ``top_cell_moved``) holds the merged GDS's top cell to the release's.
+  ``signoff/pending`` is empty again.
+* The first-read bound in the bench. The ECO's bench patch adds a case that
+  reaches the specification's bound of 31 cycles (section Fetch-buffer read
+  port): on each lane, all 32 threads are released from ``bar.wait`` in one
+  cycle with empty instruction registers while the other lanes run straight
+  code. Every thread's first read is checked to the cycle against the
+  specification's rotation, and its first operation at the east port by the
+  edge table, so the waits run from 0 to 31. Each thread's next read-ahead
+  then yields with the others queued, and its next operation is checked at
+  5 + *w* edges with *w* = 27. The phase checks 252 first reads, worst wait 31,
+  on the patched RTL and in the gate-level runs of both ECO configurations;
+  the case fails on the release 1.0 port (``tb/README.rst``).
+
+Release 1.1.1 is commit cadbf6a. ``make release`` on a clean clone built
+release 1.0 and the ECO at both levels from the committed files, ran the
+sign-off command with its release bars on all four configurations, ran every
+project check on both releases and built and read back the hand-off views of
+both, in 2,894 s (``runs/release_1.1.1.rst``). The routed netlists and DEF
+files are byte for byte those of release 1.1, and the GDS files equal them
+in a layout comparison.
+
+Verdicts of release 1.1.1
+-------------------------
+
+===================================  ========================================
+Check                                Result
+===================================  ========================================
+sign-off of ``sched_lane``           SIGNOFF PASS, 30 checks, release bars
+sign-off of ``hailar_sched``         SIGNOFF PASS, 31 checks, release bars
+sign-off of ``sched_lane_eco``       SIGNOFF PASS, 31 checks, release bars;
+                                     frozen: 1,121 cells added, 74 removed,
+                                     none resized or moved
+sign-off of ``hailar_sched_eco``     SIGNOFF PASS, 32 checks, release bars;
+                                     frozen: ports, netlist and clock tree
+                                     unchanged
+project checks of both releases      PASS, as for release 1.1 (41 of 41
+                                     steps of ``make signoff``)
+first reads in the bench, patched    252 checked, worst wait 31 (goal at
+RTL and both ECO netlists            most 31); yields after a queued wait 27
+read-back of both sets of views      PASS
+===================================  ========================================
+
+The figures of release 1.1 below hold for 1.1.1 unchanged, but for the
+bench's worst first-read wait (31 in place of 12). ``signoff/pending`` is
+empty at the release commit. The open and estimated items are those of
+release 1.1 below, less the two that 1.1.1 corrects.
+
 Release 1.1
 ===========
 
@@ -27,10 +91,11 @@ Release 1.1 is commit 37702de. ``make release`` on a clean clone built release
 1.0 and the ECO at both levels from the committed files, ran the sign-off
 command with its release bars on all four configurations, ran every project
 check on both releases and built and read back the hand-off views of both,
-in 3,055 s. The partition of release 1.1 is signed off. Its top is not,
-because the sign-off command refuses to judge the top's frozen layout
-against the released one, which is the same layout (see the open items
-below).
+in 3,055 s. The partition of release 1.1 was signed off. Its top failed
+the release bars on its frozen check alone: the top's frozen table named the
+top's own DEF as its start, and the sign-off command refuses to compare a
+layout with itself. Release 1.1.1 corrects the table and signs the top off,
+with the same layouts.
 
 The change
 ----------
@@ -90,7 +155,8 @@ sign-off of ``sched_lane``           SIGNOFF PASS, 30 checks, release bars
 sign-off of ``hailar_sched``         SIGNOFF PASS, 31 checks, release bars
 sign-off of ``sched_lane_eco``       SIGNOFF PASS, 31 checks, release bars
 sign-off of ``hailar_sched_eco``     SIGNOFF FAIL, 31 checks passed, frozen
-                                     open on a ``tool:`` row, release bars
+                                     start equal to the final layout
+                                     (corrected in release 1.1.1)
 project checks of release 1.0        PASS, as in the release 1.0 notes
 scan shift on the ECO, partition     PASS, 4 and 21 chains
 and block
@@ -121,20 +187,18 @@ Open and estimated items of release 1.1
 
 * The open and estimated items of release 1.0 below still hold, but for the
   read-port weakness, which release 1.1 removes.
-* The top of release 1.1 is not signed off. Its frozen table holds its
-  placement, pins, pin order, outline, ports, netlist and clock tree against
-  the released top, whose layout it keeps as its own. The sign-off command
-  refuses that start because it equals the final layout, so the frozen
-  check stays open on a ``tool:`` row, and every other check passes. The
-  project's comparison of the merged GDS with the released one (``make
-  compare-gds-top-eco``) stands in, and found the top cell's shapes and
-  instances equal to the release's.
+* At commit 37702de the top's frozen table named the top's own DEF as its
+  start, which the sign-off command refuses, and the frozen check was listed
+  on a ``tool:`` row as if the command were at fault. Release 1.1.1 corrects
+  the table; the project's comparison of the merged GDS with the released
+  one (``make compare-gds-top-eco``) found the top cell's shapes and
+  instances equal to the release's in both releases.
 * The ECO's repair met setup with 11 ps to spare in the flow (28 ps in
   sign-off) against a margin of 20 ps asked for, because the worst path runs
   through the released refill logic, which the ECO keeps untouched.
-* The bench checks the two cases in which a yield delays a released or paced
-  thread only with *w* = 0, and no run reaches the bound of 31
-  (``tb/README.rst``).
+* In release 1.1 the bench checked the two cases in which a yield delays a
+  released or paced thread only with *w* = 0, and no run reached the bound
+  of 31 (worst wait 12). Release 1.1.1 adds the bound case.
 
 Release 1.0
 ===========

@@ -39,7 +39,9 @@ Release run
 ended at 19:43:33 UTC, 2,894 s in all (2,812 s for ``make signoff``, 31 s for
 ``make handoff`` and 51 s for ``make handoff-eco``), and ended with ``3
 passed, 0 failed``. The sign-off runs of the two releases went side by side
-on seven CPUs each, each partition before its top.
+on seven CPUs each, each partition before its top. CI (``.ci/run``, empty
+``HOME``) ran after it on another fresh clone of the same commit and passed,
+18 of 18 steps, in 753 s.
 
 From ``build/release/summary.txt``::
 
