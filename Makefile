@@ -189,7 +189,10 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include release.mk
+include release_1_2.mk
 include eco.mk
 -include eco_top.mk
 -include eco_checks.mk
 include handoff_eco.mk
+include handoff_1_2.mk
+-include release_1_2_checks.mk

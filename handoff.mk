@@ -10,7 +10,8 @@ HANDOFF_TITLE ?= Hailar-SCHED hand-off
 HANDOFF_AFTER ?= final-lane final-top
 HANDOFF_MAKEFILES ?= handoff.mk
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
-HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 
 HANDOFF := $(BUILD)/$(HANDOFF_NAME)
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
@@ -39,11 +40,11 @@ HANDOFF_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 
 # what each level's views hold
 HANDOFF_RESULTS_sched_lane = $(HANDOFF_LANE_RESULTS)
-HANDOFF_RESULTS_hailar_sched = $(TOP_RESULTS)
+HANDOFF_RESULTS_hailar_sched = $(HANDOFF_TOP_RESULTS)
 HANDOFF_GDS_sched_lane = $(HANDOFF_LANE_RESULTS)/6_final.gds
 HANDOFF_GDS_hailar_sched = $(HANDOFF_TOP_GDS)
 HANDOFF_NETLISTS_sched_lane = $(HANDOFF_LANE_RESULTS)/6_final.v
-HANDOFF_NETLISTS_hailar_sched = $(HANDOFF_LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+HANDOFF_NETLISTS_hailar_sched = $(HANDOFF_LANE_RESULTS)/6_final.v $(HANDOFF_TOP_RESULTS)/6_final.v
 handoff_view_libs_sched_lane = $(call handoff_cells,$(1)) $(call handoff_macro,fakeregfile_64x64,$(1))
 handoff_view_libs_hailar_sched = $(call handoff_cells,$(1)) $(call handoff_macro,fakeram_256x64,$(1)) \
 	$(HANDOFF)/sched_lane_$(1).lib
