@@ -62,7 +62,8 @@ ci-function ci-function-eco ci-lane ci-top: STEP_TAG = ci
 CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
 	eco-sources $(foreach level,$(CI_LEVELS),function-$(level)_eco) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
-	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane
+	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane \
+	synth-lane-eco place-lane-1.2 timing-lane-1.2 equiv-lane-1.2 early-sched_lane_1_2 check-floorplan-placed-1.2
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -87,7 +88,7 @@ ci-function-eco:
 	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane),eco-sources)
 	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched),eco-sources)
 
-# partition through global placement, its checks, equivalence and early sign-off
+# partition of releases 1.0 and 1.2 through global placement, its checks, equivalence and early sign-off
 # Each step makes its targets with -j1, because the flow's stage goals must
 # run in order and would otherwise take the streams' job slots.
 CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
@@ -102,6 +103,15 @@ ci-lane:
 	  --early $(LANE_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane-early -j $(CI_LANE_THREADS),timing-lane)
 	$(call run_step,check-floorplan-partition,$(CI_LANE_MAKE) check-floorplan-partition,place-lane)
 	$(call run_step,slvt-lane,$(CI_LANE_MAKE) slvt-lane,timing-lane)
+
+	@# the release 1.2 partition through global placement, on the patched sources
+	$(call run_step,synth-lane-eco,$(CI_LANE_MAKE) synth-lane-eco,eco-sources)
+	$(call run_step,place-lane-1.2,$(CI_LANE_MAKE) place-lane-1.2,synth-lane-eco)
+	$(call run_step,timing-lane-1.2,$(CI_LANE_MAKE) timing-lane-1.2,place-lane-1.2)
+	$(call run_step,equiv-lane-1.2,$(CI_LANE_MAKE) equiv-lane-1.2,timing-lane-1.2)
+	$(call run_step,early-sched_lane_1_2,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_1_2.toml \
+	  --early $(LANE_1_2_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_2-early -j $(CI_LANE_THREADS),timing-lane-1.2)
+	$(call run_step,check-floorplan-placed-1.2,$(CI_LANE_MAKE) check-floorplan-placed-1.2,place-lane-1.2)
 
 # The top is not placed in CI, so its early sign-off reads the synthesized netlist.
 ci-top:

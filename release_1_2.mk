@@ -91,43 +91,6 @@ lane_1_2_abstract = ABSTRACT_TOP=sched_lane ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="
 	taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/common/abstract.tcl 2>&1 | tee $(LANE_1_2_ABSTRACT)/$(1).log
 
 abstract-lane-1.2: final-lane-1.2
-
-# placed timing and equivalence of the placed netlist to the release 1.1 RTL
-.PHONY: timing-lane-1.2 equiv-lane-1.2 check-floorplan-placed-1.2
-LANE_1_2_TIMING := $(LANE_BUILD)/timing_1_2
-timing-lane-1.2: place-lane-1.2
-	@mkdir -p $(LANE_1_2_TIMING)
-	$(call stage,$(STAMPS)/timing-lane-1.2,$(STAMPS)/place-lane-1.2 flow/common/report_timing.tcl \
-	  constraints/sched_lane_func.sdc -- $(LANE_1_2_TIMING)/placed_func.summary,\
-	  REPORT_LIBS="$(LANE_SLOW_LIBS)" REPORT_DB=$(LANE_1_2_RESULTS)/3_place.odb REPORT_SDC=constraints/sched_lane_func.sdc \
-	  REPORT_OUT=$(LANE_1_2_TIMING) REPORT_NAME=placed_func REPORT_PROPAGATED=0 PLATFORM_DIR=$(PLATFORM_COPY) \
-	  taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/common/report_timing.tcl 2>&1 | tee $(LANE_1_2_TIMING)/placed_func.log)
-
-equiv-lane-1.2: timing-lane-1.2 synth-lane-eco
-	$(call stage,$(STAMPS)/equiv-lane-1.2,$(LANE_1_2_TIMING)/placed_func.v $(LANE_ECO_SOURCES) $(EQUIV_SCRIPT) \
-	  -- $(LANE_BUILD)/equivalence_1_2/$(EQUIV_REPORT),\
-	  EQ_TOP=sched_lane EQ_SOURCES="$(LANE_ECO_SOURCES)" EQ_NETLIST=$(LANE_1_2_TIMING)/placed_func.v \
-	  EQ_LIBS="$(ASAP7_SLOW_CELL_LIBS)" EQ_MACRO_LIBS="$(call asap7_macro_lib,fakeregfile_64x64,slow)" \
-	  EQ_STAGES=$(LANE_ECO_SYNTH)/stages EQ_CLOCKS=clk EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS=scan_out \
-	  EQ_IGNORED_CELLS="TAPCELL*" \
-	  taskset -c $(LANE_CPUS) $(EQUIV_CMD) $(LANE_BUILD)/equivalence_1_2 2>&1 | tee $(LANE_BUILD)/equivalence_1_2.log)
-
-# floorplan and scan targets of the placed partition; the floorplan settings
-# are release 1.0's, which the release 1.2 settings keep
-check-floorplan-placed-1.2:
-	@test -f $(LANE_1_2_RESULTS)/3_place.odb || \
-	  { echo "check_floorplan: FAIL, no placed database $(LANE_1_2_RESULTS)/3_place.odb"; exit 1; }
-	CHECK_LEVEL=partition CHECK_DB=$(LANE_1_2_RESULTS)/3_place.odb CHECK_CONFIG=$(LANE_CONFIG) \
-	  taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/check_floorplan.tcl
-
-# Table of the released partition's pins, which release 1.2 places its pins
-# by. Run it only to renew the committed table from release 1.1.1's layout.
-.PHONY: pin-table-released
-pin-table-released: eco-lane
-	PIN_DB=$(LANE_ECO_RESULTS)/6_final.odb PIN_TABLE=$(LANE_BUILD)/pins_released.tsv \
-	  taskset -c $(LANE_CPUS) $(PNR_TCL_CMD) flow/common/pin_table.tcl
-	{ echo "# Signal pins of the release 1.1.1 partition, written by flow/common/pin_table.tcl from its routed database (make pin-table-released)"; \
-	  cat $(LANE_BUILD)/pins_released.tsv; } > flow/sched_lane/pins_released.tsv
 	@mkdir -p $(LANE_1_2_ABSTRACT)
 	$(call stage,$(STAMPS)/abstract-lane-1.2,$(STAMPS)/final-lane-1.2 constraints/sched_lane_func.sdc \
 	  flow/common/abstract.tcl -- $(LANE_1_2_VIEWS),\

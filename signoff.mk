@@ -13,13 +13,18 @@ signoff: STEP_DIR = $(CHECKS_DIR)/signoff
 signoff: STEP_TAG = signoff
 
 SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top \
-	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco
-SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco
+	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco \
+	final-lane-1.2 abstract-lane-1.2 synth-top-1.2 final-top-1.2
+SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco \
+	signoff-sched_lane_1_2 signoff-hailar_sched_1_2
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
 	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
 	final-chains-lane final-chains-top \
 	final-chains-lane-eco scan-lane-eco scan-top-eco reset-x-eco flat-timing-top-eco slvt-final-lane-eco \
-	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco
+	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco \
+	final-chains-lane-1.2 final-chains-top-1.2 scan-lane-1.2 scan-top-1.2 flat-timing-top-1.2 \
+	slvt-final-lane-1.2 slvt-final-top-1.2 check-floorplan-partition-1.2 check-floorplan-top-1.2 \
+	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -31,7 +36,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CP
 # SIGNOFF_RECORD_LEVELS to runs/signoff.csv
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
-SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco
+SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
@@ -40,7 +45,7 @@ signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SI
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels and the ECO to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
+	@echo "signoff: building both levels of releases 1.0, 1.1 and 1.2 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
@@ -57,7 +62,13 @@ signoff:
 	$(call run_step,abstract-lane-eco,$(SIGNOFF_MAKE) abstract-lane-eco,eco-lane abstract-lane)
 	$(call run_step,final-top-eco,$(SIGNOFF_MAKE) final-top-eco,final-top abstract-lane-eco)
 
-	@$(MAKE) --no-print-directory -j2 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) signoff-release-1.0 signoff-release-1.1
+	$(call run_step,final-lane-1.2,$(SIGNOFF_MAKE) final-lane-1.2,eco-lane synth-lane-eco)
+	$(call run_step,abstract-lane-1.2,$(SIGNOFF_MAKE) abstract-lane-1.2,final-lane-1.2)
+	$(call run_step,synth-top-1.2,$(SIGNOFF_MAKE) synth-top-1.2,abstract-lane-1.2)
+	$(call run_step,final-top-1.2,$(SIGNOFF_MAKE) final-top-1.2,synth-top-1.2 final-top)
+
+	@$(MAKE) --no-print-directory -j3 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
+	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -84,17 +95,34 @@ signoff:
 	$(call run_step,clocks-top-eco,$(SIGNOFF_MAKE) clocks-top-eco,eco-lane final-top)
 	$(call run_step,cell-counts-eco,$(SIGNOFF_MAKE) cell-counts-eco,eco-lane)
 	$(call run_step,netlist-cone-lane-eco,$(SIGNOFF_MAKE) netlist-cone-lane-eco,final-lane eco-lane)
+
+	$(call run_step,final-chains-lane-1.2,$(SIGNOFF_MAKE) final-chains-lane-1.2,final-lane-1.2)
+	$(call run_step,final-chains-top-1.2,$(SIGNOFF_MAKE) final-chains-top-1.2,final-top-1.2)
+	$(call run_step,scan-lane-1.2,$(SIGNOFF_MAKE) scan-lane-1.2,final-lane-1.2)
+	$(call run_step,scan-top-1.2,$(SIGNOFF_MAKE) scan-top-1.2,final-lane-1.2 final-top-1.2)
+	$(call run_step,flat-timing-top-1.2,$(SIGNOFF_MAKE) flat-timing-top-1.2,final-lane-1.2 final-top-1.2)
+	$(call run_step,slvt-final-lane-1.2,$(SIGNOFF_MAKE) slvt-final-lane-1.2,final-lane-1.2)
+	$(call run_step,slvt-final-top-1.2,$(SIGNOFF_MAKE) slvt-final-top-1.2,final-top-1.2)
+	$(call run_step,check-floorplan-partition-1.2,$(SIGNOFF_MAKE) check-floorplan-partition-1.2,final-lane-1.2)
+	$(call run_step,check-floorplan-top-1.2,$(SIGNOFF_MAKE) check-floorplan-top-1.2,final-top-1.2)
+	$(call run_step,clocks-lane-1.2,$(SIGNOFF_MAKE) clocks-lane-1.2,final-lane-1.2)
+	$(call run_step,clocks-top-1.2,$(SIGNOFF_MAKE) clocks-top-1.2,final-lane-1.2 final-top-1.2)
+	$(call run_step,cell-counts-1.2,$(SIGNOFF_MAKE) cell-counts-1.2,final-lane-1.2 final-top-1.2 eco-lane final-top)
+	$(call run_step,leakage-1.2,$(SIGNOFF_MAKE) leakage-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
+	$(call run_step,power-groups-1.2,$(SIGNOFF_MAKE) power-groups-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
-# The sign-off runs of release 1.0 and of the ECO go side by side, each
-# partition before its top, on CPUs of their own.
-SIGNOFF_CPUS_1.0 ?= 0-6
-SIGNOFF_CPUS_1.1 ?= 7-13
-SIGNOFF_THREADS_PAIR ?= 7
-.PHONY: signoff-release-1.0 signoff-release-1.1
+# The sign-off runs of the three releases go side by side, each partition
+# before its top, on CPUs of their own.
+SIGNOFF_CPUS_1.0 ?= 0-4
+SIGNOFF_CPUS_1.1 ?= 5-9
+SIGNOFF_CPUS_1.2 ?= 10-14
+SIGNOFF_THREADS_PAIR ?= 5
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
 signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
 signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
-signoff-release-1.0 signoff-release-1.1: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+signoff-release-1.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.2)
+signoff-release-1.0 signoff-release-1.1 signoff-release-1.2: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
 signoff-release-1.0:
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
 	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
@@ -102,6 +130,10 @@ signoff-release-1.0:
 signoff-release-1.1:
 	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
 	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
+
+signoff-release-1.2:
+	$(call run_step,signoff-sched_lane_1_2,$(call signoff_level,sched_lane_1_2),final-lane-1.2 synth-lane-eco)
+	$(call run_step,signoff-hailar_sched_1_2,$(call signoff_level,hailar_sched_1_2),final-top-1.2 signoff-sched_lane_1_2)
 
 # routed netlists, parasitics and scan reports of both levels
 LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v

@@ -305,15 +305,10 @@ start = "build/flow/hailar_sched/results/asap7/hailar_sched/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 lays the top out again inside the released outline, pins and pin order, so that chip integration sees the same block"
 
-# targets of release 1.2, against release 1.1.1's figures
-[[goal]]
-figure = "power_mw"
-max = 126.1
-
-[[goal]]
-figure = "cell_area_um2"
-max = 2852
-
+# margins of release 1.2
+# Its power, area, leakage and hold-buffer targets are the project's own
+# checks in make signoff (release_1_2_checks.mk), where a target that stays
+# open is listed in signoff/pending.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020

@@ -61,15 +61,10 @@ start = "build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 lays the partition out again from the release 1.1 RTL inside the released outline, pins and pin order, so that it drops into the top as release 1.1.1's did"
 
-# targets of release 1.2, against release 1.1.1's figures
-[[goal]]
-figure = "power_mw"
-max = 18.40
-
-[[goal]]
-figure = "cell_area_um2"
-max = 3653
-
+# margins of release 1.2
+# Its power, area, leakage and hold-buffer targets are the project's own
+# checks in make signoff (release_1_2_checks.mk), where a target that stays
+# open is listed in signoff/pending.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
