@@ -2,7 +2,8 @@
 #
 # Run as: gatesyn tools/synth_top.tcl
 # It takes the settings of tools/synth.tcl from the environment, and also
-# SYNTH_BLACKBOXES: modules that are hardened apart and have no Liberty yet.
+# SYNTH_BLACKBOXES: modules that are hardened apart and have no Liberty yet,
+# and SYNTH_EFFORT, gatesyn's mapping effort, left at its default when unset.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -45,7 +46,12 @@ if {[llength $gates]} { set_dont_touch $gates }
 puts "synth_top: [llength $gates] clock gates kept"
 
 puts "synth_top: building"
-synthesize -stages $out_dir/stages
+# map at the effort asked, else at the default
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.rpt
