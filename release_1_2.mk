@@ -101,6 +101,9 @@ abstract-lane-1.2: final-lane-1.2
 
 # the top in the flow variant 1_2 of its build folder, synthesized with the
 # release 1.2 partition's views
+# The top maps at high effort, which took 1,167 cells and 30 um2 out of its
+# placed logic for the same timing (run record of release 1.2).
+TOP_1_2_SYNTH_EFFORT := high
 TOP_1_2_CONFIG := $(TOP_FLOW)/config_1_2.mk
 TOP_1_2_SYNTH := $(TOP_BUILD)/synth_1_2
 TOP_1_2_NETLIST := $(TOP_1_2_SYNTH)/hailar_sched.v
@@ -113,8 +116,9 @@ TOP_1_2_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOM
 synth-top-1.2: platform abstract-lane-1.2
 	@mkdir -p $(TOP_1_2_SYNTH)
 	$(call stage,$(STAMPS)/synth-top-1.2,$(TOP_SOURCES) constraints/hailar_sched_func.sdc $(TOP_SYNTH_SCRIPT) \
-	  flow/common/asap7.mk $(PLATFORM_STAMP) $(LANE_1_2_ABSTRACT)/sched_lane_slow.lib -- $(TOP_1_2_NETLIST),\
-	  SYNTH_TOP=hailar_sched SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/hailar_sched_func.sdc \
+	  flow/common/asap7.mk $(PLATFORM_STAMP) $(LANE_1_2_ABSTRACT)/sched_lane_slow.lib +effort=$(TOP_1_2_SYNTH_EFFORT) \
+	  -- $(TOP_1_2_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_EFFORT=$(TOP_1_2_SYNTH_EFFORT) SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/hailar_sched_func.sdc \
 	  SYNTH_LIBS="$(TOP_SLOW_CELL_LIBS)" \
 	  SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call asap7_macro_lib,$(m),slow)) $(LANE_1_2_ABSTRACT)/sched_lane_slow.lib" \
 	  SYNTH_BLACKBOXES= SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_1_2_SYNTH) \
@@ -154,3 +158,20 @@ final-top-1.2: route-top-1.2
 	  $(TOP_1_2_ORFS) do-finish do-gds)
 
 top-1.2: final-top-1.2
+
+# pictures of the routed release 1.2 levels
+.PHONY: picture-lane-1.2 picture-top-1.2
+TOP_1_2_LEFS = $(filter-out $(TOP_LANE_LEF),$(TOP_LEFS)) $(LANE_1_2_ABSTRACT)/sched_lane.lef
+picture-lane-1.2: final-lane-1.2
+	$(call stage,$(STAMPS)/picture-lane-1.2,$(STAMPS)/final-lane-1.2 flow/common/picture.py flow/sched_lane/picture.toml \
+	  +resolution=$(LANE_PICTURE_RESOLUTION) -- $(LANE_BUILD)/sched_lane_1_2.png,\
+	  PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_1_2_RESULTS)/6_final.def PICTURE_RESOLUTION=$(LANE_PICTURE_RESOLUTION) \
+	  PICTURE_SETTINGS=flow/sched_lane/picture.toml PICTURE_OUT=$(LANE_BUILD)/sched_lane_1_2.png \
+	  taskset -c $(LANE_CPUS) $(PYTHON_EXE) flow/common/picture.py)
+
+picture-top-1.2: final-top-1.2
+	$(call stage,$(STAMPS)/picture-top-1.2,$(STAMPS)/final-top-1.2 flow/common/picture.py $(TOP_FLOW)/picture.toml \
+	  +resolution=$(TOP_PICTURE_RESOLUTION) -- $(TOP_BUILD)/hailar_sched_1_2.png,\
+	  PICTURE_LEFS="$(TOP_1_2_LEFS)" PICTURE_DEF=$(TOP_1_2_RESULTS)/6_final.def PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) \
+	  PICTURE_SETTINGS=$(TOP_FLOW)/picture.toml PICTURE_OUT=$(TOP_BUILD)/hailar_sched_1_2.png \
+	  taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py)

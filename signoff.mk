@@ -24,7 +24,7 @@ SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-la
 	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco \
 	final-chains-lane-1.2 final-chains-top-1.2 scan-lane-1.2 scan-top-1.2 flat-timing-top-1.2 \
 	slvt-final-lane-1.2 slvt-final-top-1.2 check-floorplan-partition-1.2 check-floorplan-top-1.2 \
-	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2
+	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2 release-targets-1.2
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -110,6 +110,7 @@ signoff:
 	$(call run_step,cell-counts-1.2,$(SIGNOFF_MAKE) cell-counts-1.2,final-lane-1.2 final-top-1.2 eco-lane final-top)
 	$(call run_step,leakage-1.2,$(SIGNOFF_MAKE) leakage-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
 	$(call run_step,power-groups-1.2,$(SIGNOFF_MAKE) power-groups-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
+	$(call run_step,release-targets-1.2,$(SIGNOFF_MAKE) release-targets-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # The sign-off runs of the three releases go side by side, each partition
@@ -131,8 +132,12 @@ signoff-release-1.1:
 	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
 	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
 
+# The 1.2 top's fault slvt_leakage reads the workload activity of release
+# 1.1.1's partition, which that partition's own run writes, so the top waits
+# for that run to end.
 signoff-release-1.2:
 	$(call run_step,signoff-sched_lane_1_2,$(call signoff_level,sched_lane_1_2),final-lane-1.2 synth-lane-eco)
+	@until grep -q '^signoff-sched_lane_eco ' $(STEP_DIR)/results; do sleep 20; done
 	$(call run_step,signoff-hailar_sched_1_2,$(call signoff_level,hailar_sched_1_2),final-top-1.2 signoff-sched_lane_1_2)
 
 # routed netlists, parasitics and scan reports of both levels
