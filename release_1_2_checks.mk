@@ -209,12 +209,12 @@ cell-counts-1.2:
 	echo
 
 # Leakage of both levels of releases 1.1.1 and 1.2 at SS and TT, each with
-# its own sign-off workload activity
+# its own sign-off workload activity, as make signoff keeps it
 LEAKAGE_1_2 = $(CHECKS_DIR)/leakage_1_2
-ACTIVITY_sched_lane_eco ?= $(BUILD)/signoff/sched_lane_eco/activity/activity.tcl
-ACTIVITY_hailar_sched_eco ?= $(BUILD)/signoff/hailar_sched_eco/activity/activity.tcl
-ACTIVITY_sched_lane_1_2 ?= $(BUILD)/signoff/sched_lane_1_2/activity/activity.tcl
-ACTIVITY_hailar_sched_1_2 ?= $(BUILD)/signoff/hailar_sched_1_2/activity/activity.tcl
+ACTIVITY_sched_lane_eco ?= $(CHECKS_DIR)/activity/sched_lane_eco.tcl
+ACTIVITY_hailar_sched_eco ?= $(CHECKS_DIR)/activity/hailar_sched_eco.tcl
+ACTIVITY_sched_lane_1_2 ?= $(CHECKS_DIR)/activity/sched_lane_1_2.tcl
+ACTIVITY_hailar_sched_1_2 ?= $(CHECKS_DIR)/activity/hailar_sched_1_2.tcl
 
 # Release 1.2 asks 30% less leakage at SS than release 1.1.1 at each level.
 # The bound holds for the whole level, cells and macros. The standard cells

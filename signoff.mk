@@ -40,8 +40,13 @@ SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
+# The run's workload activity is kept beside the project's checks, which the
+# leakage check and its fault read; a fault's copy of the project leaves out
+# the sign-off command's own folders.
 signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(call signoff_run_flags,$(1)) \
-	| tee $(STEP_DIR)/$(1).verdict && tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
+	| tee $(STEP_DIR)/$(1).verdict && mkdir -p $(CHECKS_DIR)/activity && \
+	cp $(BUILD)/signoff/$(1)/activity/activity.tcl $(CHECKS_DIR)/activity/$(1).tcl && \
+	tail -n 1 $(STEP_DIR)/$(1).verdict | grep -q '^SIGNOFF PASS'
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
@@ -133,8 +138,8 @@ signoff-release-1.1:
 	$(call run_step,signoff-hailar_sched_eco,$(call signoff_level,hailar_sched_eco),final-top-eco signoff-sched_lane_eco)
 
 # The 1.2 top's fault slvt_leakage reads the workload activity of release
-# 1.1.1's partition, which that partition's own run writes, so the top waits
-# for that run to end.
+# 1.1.1's partition, which that partition's run keeps, so the top waits for
+# that run to end.
 signoff-release-1.2:
 	$(call run_step,signoff-sched_lane_1_2,$(call signoff_level,sched_lane_1_2),final-lane-1.2 synth-lane-eco)
 	@until grep -q '^signoff-sched_lane_eco ' $(STEP_DIR)/results; do sleep 20; done

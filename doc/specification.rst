@@ -476,7 +476,9 @@ so the outline was redone from it and fixed at RTL freeze:
    \text{core } 99.36 \times 65.34\ \mu m, \qquad
    \text{die } 101.52 \times 67.50\ \mu m \ (1.504:1)
 
-The core is snapped to whole rows and sites, which gives 52.0%. The two
+The core is snapped to whole rows and sites, which gives 52.0%. Release 1.2
+keeps this outline and the released pin places (``flow/sched_lane/pins_released.tsv``)
+for the release 1.1 netlist, whose 16 more cells give 52.0% as well. The two
 fetch-buffer macros stand one above the other 16.2 um inside the west edge of
 the core, with equal channels of 3.1 um above, between and below them and a
 1.08 um halo. They are mirrored so that their pins (all on one edge, on M4)
@@ -644,6 +646,17 @@ timing and the sign-off and flat timing of the same layouts, 7.2 ps on the
 partition's register paths. Boundary paths differed by less (5.5 ps at most),
 so they get the same margin and no more. The figures are in the run record
 on hold by path class.
+
+Release 1.2 repairs hold once, on the routed database with extracted
+parasitics, to the same 8 ps, and leaves the repairs after the clock tree and
+at global route to setup. Those earlier repairs worked on estimates that
+asked 20 to 40 ps more than the extracted timing on input-port and macro-pin
+paths, where most hold buffers sit. The delay cells ``HB1xp67`` to
+``HB4xp67`` may serve that repair alone. A recovery stage after it removes
+every hold buffer whose removal keeps 8 ps (3 ps more on the old wires) at
+both corners, and swaps LVT and SLVT cells to RVT by setup slack, keeping
+20 ps of setup in the partition's layout timing and 30 ps in the top's. The
+run records of the release 1.2 baseline and layouts give the figures.
 
 Power grid
 ==========

@@ -339,7 +339,8 @@ needs = [
 
 # The whole level misses the leakage target by design of the macro views, so
 # the fault runs the partition's cells-only bound, which passes without it.
-# The partition's 1.2 activity is the one its own sign-off run wrote.
+# The activities are those that the partitions' own sign-off runs wrote,
+# kept by make signoff beside the project's checks.
 [[fault]]
 name = "slvt_leakage"
 build = "tests/faults/run_check.sh fault-database FAULT_SCRIPT=tests/faults/slvt_leakage_1_2.tcl FAULT_DB=build/flow/sched_lane/results/asap7/sched_lane/1_2/6_final.odb"
@@ -350,7 +351,7 @@ needs = [
   "build/flow/sched_lane/results/asap7/sched_lane/1_2/6_final.spef",
   "build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.odb",
   "build/flow/sched_lane/results/asap7/sched_lane/eco/6_final.spef",
-  "build/signoff/sched_lane_eco/activity/activity.tcl",
-  "build/signoff/sched_lane_1_2/activity/activity.tcl",
+  "build/checks/activity/sched_lane_eco.tcl",
+  "build/checks/activity/sched_lane_1_2.tcl",
   "build/platform/asap7/lib/NLDM/*"
 ]
