@@ -17,6 +17,25 @@ hailar_sched,setup_slack_ns,0.042457
 hailar_sched,synth_cells,15102
 hailar_sched,timed_endpoints,16826
 hailar_sched,wire_length_um,331825
+hailar_sched_1_2,bench_array_ops_per_cycle,3.991
+hailar_sched_1_2,bench_fetch_latency_cycles,9
+hailar_sched_1_2,bench_fetch_wait_cycles,14
+hailar_sched_1_2,bench_first_read_wait_cycles,31
+hailar_sched_1_2,bench_pick_to_op_cycles,4
+hailar_sched_1_2,bench_ring_response_cycles,5
+hailar_sched_1_2,cell_area_um2,2811.07
+hailar_sched_1_2,core_area_um2,46035.5
+hailar_sched_1_2,die_area_um2,54550.2
+hailar_sched_1_2,excepted_endpoints,2828
+hailar_sched_1_2,exceptions,18
+hailar_sched_1_2,hold_slack_ns,0.005964
+hailar_sched_1_2,max_delays_ns,3.528
+hailar_sched_1_2,period_ns,1.176
+hailar_sched_1_2,power_mw,131.27
+hailar_sched_1_2,setup_slack_ns,0.032726
+hailar_sched_1_2,synth_cells,13951
+hailar_sched_1_2,timed_endpoints,16826
+hailar_sched_1_2,wire_length_um,331387
 hailar_sched_eco,bench_array_ops_per_cycle,3.991
 hailar_sched_eco,bench_fetch_latency_cycles,9
 hailar_sched_eco,bench_fetch_wait_cycles,14
@@ -53,6 +72,24 @@ sched_lane,setup_slack_ns,0.05689
 sched_lane,synth_cells,18015
 sched_lane,timed_endpoints,22928
 sched_lane,wire_length_um,149521
+sched_lane_1_2,bench_array_ops_per_cycle,3.991
+sched_lane_1_2,bench_fetch_latency_cycles,9
+sched_lane_1_2,bench_fetch_wait_cycles,14
+sched_lane_1_2,bench_first_read_wait_cycles,31
+sched_lane_1_2,bench_pick_to_op_cycles,4
+sched_lane_1_2,bench_ring_response_cycles,5
+sched_lane_1_2,cell_area_um2,3564.47
+sched_lane_1_2,core_area_um2,6492.18
+sched_lane_1_2,die_area_um2,6852.6
+sched_lane_1_2,excepted_endpoints,0
+sched_lane_1_2,exceptions,2
+sched_lane_1_2,hold_slack_ns,0.008555
+sched_lane_1_2,period_ns,1.176
+sched_lane_1_2,power_mw,19.0038
+sched_lane_1_2,setup_slack_ns,0.033271
+sched_lane_1_2,synth_cells,18031
+sched_lane_1_2,timed_endpoints,22928
+sched_lane_1_2,wire_length_um,148841
 sched_lane_eco,bench_array_ops_per_cycle,3.991
 sched_lane_eco,bench_fetch_latency_cycles,9
 sched_lane_eco,bench_fetch_wait_cycles,14
