@@ -22,6 +22,14 @@ SHA-256 checksum. ``make release`` builds both sets from a clean clone after
 the sign-off runs of both releases with the release bars, and writes a
 summary to ``build/release/summary.txt``.
 
+``make handoff-1.2`` writes the views of release 1.2 into
+``build/handoff_1_2`` with the same file names. Release 1.2 lays out both
+levels again from the release 1.1 RTL inside the released outlines, macro
+places, pins and pin order, so its LEF abstracts, pins and pin order are
+those of releases 1.0 and 1.1, while its netlists, timing models, SPEF and
+GDS are new. A floorplan made with an earlier release holds; the timing and
+power figures below change.
+
 Release 1.1 differs from 1.0 only inside the partition, by the read-port ECO
 (specification, section Fetch-buffer read port). Its partition views come
 from the ECO's routed database, and its block views from the released block
@@ -184,6 +192,21 @@ each partition in the block      ``clk``       5,532      378.4 to 424.2,       
                                                           393.9 to 409.3                  214.9 to 230.3
 ``hailar_sched``, all registers  ``clk``       25,320     378.4 to 424.2         45.8     207.6 to 239.5         31.9
 ``hailar_sched``                 ``ring_clk``  119        99.4 to 102.1, 100.9   2.7      52.8 to 55.1, 54.0     2.2
+===============================  ============  =========  =====================  =======  =====================  =======
+
+The same check on the layouts of release 1.2 (``make clocks-lane-1.2
+clocks-top-1.2``, release run on commit ccac8c2) gave a shorter tree at the
+block:
+
+===============================  ============  =========  =====================  =======  =====================  =======
+Registers, release 1.2           Clock         Registers  Insertion at SS (ps),  Skew at  Insertion at FF (ps),  Skew at
+                                                          min to max, mean       SS (ps)  min to max, mean       FF (ps)
+===============================  ============  =========  =====================  =======  =====================  =======
+``sched_lane`` alone             ``clk``       5,532      227.8 to 264.3, 247.7  36.5     118.8 to 140.8, 130.5  22.0
+``hailar_sched``, own registers  ``clk``       3,192      324.6 to 364.6, 341.8  40.0     196.5 to 217.0, 206.1  20.5
+each partition in the block      ``clk``       5,532      340.7 to 383.5,        36.5     192.9 to 221.8,        22.0
+                                                          360.5 to 366.9                  204.6 to 211.4
+``hailar_sched``                 ``ring_clk``  119        83.3 to 86.0, 85.0     2.7      45.3 to 48.0, 47.0     2.7
 ===============================  ============  =========  =====================  =======  =====================  =======
 
 The timing models carry this insertion delay in their arcs, so you balance
@@ -392,7 +415,13 @@ Level             Limit  Drop, worst rail  Sign-off run
 ================  =====  ================  ============
 ``sched_lane``    1%     0.49%             442af72
 ``hailar_sched``  2%     1.63%             442af72
+``sched_lane``    1%     0.49%             ccac8c2 (1.2)
+``hailar_sched``  2%     1.62%             ccac8c2 (1.2)
 ================  =====  ================  ============
+
+On the sign-off workload at TT, release 1.2 draws 19.00 mW per partition and
+131.27 mW for the block with its partitions, against 19.37 and 132.78 mW in
+release 1.1.1; the macros' fixed estimates below are included.
 
 Estimates
 =========

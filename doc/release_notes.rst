@@ -12,6 +12,99 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 1.2
+===========
+
+Release 1.2 lays out both levels again from the release 1.1 RTL, with no
+RTL change, to recover the power, area and leakage that release 1.1.1
+carries without function. The function, the outlines, the macro places and
+the pins and pin order of both levels are those of release 1.1.1, so the 1.2
+partition drops into the top as release 1.1's did and chip integration sees
+the same block.
+
+What changed
+------------
+
+* Hold is repaired once, on the routed layout with extracted parasitics. In
+  release 1.1.1 the repairs after the clock tree and at global route worked
+  on estimates that asked 20 to 40 ps more than the extracted timing on the
+  input-port and macro-pin paths that hold most buffers (the baseline record,
+  ``runs/release_1.2_baseline.rst``). The delay cells may serve that repair.
+* A recovery stage after the routing repair removes hold buffers that the
+  extracted timing no longer needs and swaps LVT and SLVT cells to RVT by
+  setup slack (``flow/common/recover.tcl``).
+* The partition's clock tree is built of clusters of up to 64 sinks within
+  60 um from three buffer sizes, which cut its clock network's power by 15%.
+* The top is synthesized at high effort, placed without timing, and repaired
+  with setup margins that keep 16 ps of flat setup with its partitions.
+* Partition pins are placed from the released pin table
+  (``flow/sched_lane/pins_released.tsv``), since the pin placer put a free
+  pin elsewhere in the first layout.
+
+The settings live in the flow variant ``1_2`` (``flow/sched_lane/config_1_2.mk``,
+``flow/hailar_sched/config_1_2.mk``, ``release_1_2.mk``), so no change reaches
+the databases of releases 1.0 and 1.1.1, which ``make`` rebuilds as
+released. The runs that decided each setting, and those that were dropped,
+are in ``runs/release_1.2_layout.rst``.
+
+Release 1.2 is commit ccac8c2. ``make release`` on a clean clone built the
+three releases at both levels, ran the sign-off command with its release
+bars on all six configurations, ran every project check and built and read
+back the hand-off views of all three (``runs/release_1.2.rst``).
+
+Before and after
+----------------
+
+=====================================  ===================  ===================
+Figure                                 Release 1.1.1        Release 1.2
+=====================================  ===================  ===================
+partition hold buffers                 909                  349
+top hold buffers                       862                  302
+partition cell area                    3,727.97 um2         3,564.47 um2
+top cell area                          2,909.86 um2         2,811.07 um2
+partition power on the workload        19.37 mW             19.00 mW
+array power on the workload            132.78 mW            131.27 mW
+partition clock network power          1.510 mW             1.280 mW
+partition leakage at SS, cells         101.31 uW            65.79 uW
+partition leakage at SS, whole         359.11 uW            323.59 uW
+top leakage at SS, cells               65.78 uW             53.32 uW
+partition setup at SS, hold at FF      +0.028, +0.010 ns    +0.033, +0.009 ns
+top setup at SS, hold at FF            +0.042, +0.010 ns    +0.033, +0.006 ns
+top flat setup at SS, hold at FF       +0.016, +0.010 ns    +0.016, +0.008 ns
+partition SLVT share                   2.58%                0.91%
+static drop, partition and top         0.49%, 1.65%         0.49%, 1.62%
+=====================================  ===================  ===================
+
+The run record of the release 1.2 layouts gives the full table, with hold
+buffers by class, Vt mix, insertion delay and skew.
+
+What integration must know
+--------------------------
+
+The views of release 1.2 are built by ``make handoff-1.2`` into
+``build/handoff_1_2`` with the same file names as before. The block's and
+the partition's outlines, pins, pin order and LEF abstracts are release
+1.1.1's, so a floorplan made with release 1.0 or 1.1 holds. The timing
+models and the power figures change with the new layouts, and the block's
+mean clock arrival is earlier (integration notes, sections Clocks and Power).
+
+Open items of release 1.2
+-------------------------
+
+``signoff/pending`` lists the targets that three attempts left open, each
+with its best figure and cause:
+
+* workload power, 19.00 mW per partition against 18.40 and 131.27 mW for
+  the array against 126.1. The macros and registers, set by the function,
+  take 17.1 mW of the partition's figure, and at the array the partitions and
+  store macros alone come to 127.4 mW;
+* leakage at SS of the whole levels (-9.9% and -1.1% against -30%), which
+  the macros' typical-only views hold at the same figure at every corner,
+  and of the top's standard cells (-18.9%).
+
+The open and estimated items of release 1.1.1 still hold, but for the ECO's
+setup margin, which release 1.2 does not inherit.
+
 Release 1.1.1
 =============
 

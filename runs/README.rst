@@ -26,6 +26,22 @@ release 1.1, ECO levels     GDS         +0.028    0         +0.010     0        
                                         +0.042    0         +0.010     0         0      54,550
 release 1.1.1, ECO levels   GDS         +0.028    0         +0.010     0         0      6,853       ``release_1.1.1.rst``
                                         +0.042    0         +0.010     0         0      54,550
+1.2 baseline of 1.1.1       GDS         +0.028    0         +0.010     0         0      6,853       ``release_1.2_baseline.rst``
+                                        +0.042    0         +0.010     0         0      54,550
+1.2 partition a1, hold      GDS         +0.060    0         +0.011     0         0      6,853       ``release_1.2_layout.rst``
+once
+1.2 partition a2, clusters  GDS         +0.033    0         +0.009     0         0      6,853       ``release_1.2_layout.rst``
+and recovery
+1.2 partition a3, power     GDS         +0.023    0         +0.011     0         0      6,853       ``release_1.2_layout.rst``
+recovery after the tree
+1.2 top t1, hold once and   GDS         +0.021    0         +0.007     0         0      54,550      ``release_1.2_layout.rst``
+recovery
+1.2 top t4, placement       GDS         +0.023    0         +0.011     0         0      54,550      ``release_1.2_layout.rst``
+without timing
+1.2 top t7, high effort     GDS         +0.033    0         +0.006     0         0      54,550      ``release_1.2_layout.rst``
+and margins
+release 1.2, both levels    GDS         +0.033    0         +0.009     0         0      6,853       ``release_1.2.rst``
+                                        +0.033    0         +0.006     0         0      54,550
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -42,3 +58,11 @@ first shown so by a recorded run on tightened constraints
 layouts too. Once it passed, the same patch became the fault entry
 ``flat_hold_tightened``: on the layouts of 442af72 the clean copy passed in
 both modes at both corners and the patched one failed ``func`` at SS and FF.
+
+The release 1.2 runs a3 and t4 were judged on the flow's own extracted
+timing (the flow's slack after recovery is shown), and a1 and t1 by partial
+or whole sign-off runs; the runs t2, t3 and t5 are described in their
+record only. The project's new checks of release 1.2 (hold
+targets, leakage targets and the flat-timing bounds) are shown to fail by
+the faults ``hold_buffers_renamed``, ``slvt_leakage`` and
+``flat_setup_uncertainty`` of the 1.2 configurations.

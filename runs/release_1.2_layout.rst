@@ -162,3 +162,52 @@ flat timing differ on these paths was not read). Keeping 30 ps through the recov
 the routes (t7) gave +16 ps flat at the same area. The partition was mapped
 at high effort too: its workload power moved by 0.02 mW (estimate) and its
 area by 10 um2, so it keeps the release 1.1 netlist.
+
+Before and after
+----------------
+
+Release 1.1.1's figures come from its release run on commit cadbf6a (the
+baseline record), and release 1.2's from the whole sign-off runs recorded at
+commit ccac8c2 and the project's checks of ``make signoff`` on the same
+layouts (``release_1_2_checks.mk``). Power is the sign-off workload power at
+TT, leakage the project's leakage check with each run's own workload
+activity, and hold buffers are counted by the worst FF path through each.
+
+==========================================  ============  ============  ============  ============
+Figure                                      Partition     Partition     Top 1.1.1     Top 1.2
+                                            1.1.1         1.2
+==========================================  ============  ============  ============  ============
+hold buffers, all                           909           349           862           302
+hold buffers from input ports               540           193           635           267
+hold buffers into macro pins                283           130           188           33
+hold buffers on shift paths                 73            20            6             1
+hold buffers, register to register          1             0             1             0
+hold buffers, class functional of the       792           200           607           265
+release 1.0 table (make cell-counts)
+clock buffers                               493           337           169           159
+placed cells (sign-off)                     22,515        20,694        21,328        19,648
+cell area (um2)                             3,727.97      3,564.47      2,909.86      2,811.07
+power on the workload (mW)                  19.37         19.00         132.78        131.27
+clock network (mW)                          1.510         1.280         1.205         1.161
+registers (mW)                              2.707         2.696         2.155         2.157
+logic, hold and repair buffers (mW)         0.735         0.610         0.589         0.588
+macros, fixed part included (mW)            14.418        14.418        51.348        51.348
+partitions (mW)                             n/a           n/a           77.483        76.015
+leakage at SS, whole level (uW)             359.11        323.59        1,096.98      1,084.52
+leakage at SS, standard cells (uW)          101.31        65.79         65.78         53.32
+leakage at TT, whole level (uW)             269.86        264.58        1,036.73      1,035.48
+RVT, LVT, SLVT cells                        21,030, 904,  20,171, 335,  19,968,       18,993, 655,
+                                            581           188           1,360, 0      0
+setup slack at SS, sign-off (ns)            +0.028        +0.033        +0.042        +0.033
+hold slack at FF, sign-off (ns)             +0.010        +0.009        +0.010        +0.006
+flat setup at SS, hold at FF (ns)           n/a           n/a           +0.016,       +0.016,
+                                                                        +0.010        +0.008
+mean insertion and skew at SS (ps)          253.6, 30.9   247.7, 36.5   400.7, 32.9   341.8, 40.0
+mean insertion and skew at FF (ps)          133.1, 16.9   130.5, 22.0   216.7, 23.4   206.1, 20.5
+static drop (share 1% and 2%)               0.49%         0.49%         1.65%         1.62%
+wire length (um)                            159,078       148,841       331,825       331,387
+==========================================  ============  ============  ============  ============
+
+The top's insertion and skew are those of its own registers. Its
+partitions' registers arrive 25.1 ps after the top's mean at SS at most (5%
+of the period is 58.8 ps), against 9.8 ps in release 1.1.1.
