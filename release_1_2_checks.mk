@@ -114,28 +114,8 @@ check-floorplan-top-1.2:
 	CHECK_LEVEL=top CHECK_DB=$(TOP_1_2_RESULTS)/3_place.odb CHECK_CONFIG=$(SETTINGS_1_2)/hailar_sched.mk \
 	  taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/check_floorplan.tcl
 
-# libraries of each level at each corner, the top with its own partition views
-LANE_SS_LIBS_1_2 = $(LANE_SLOW_LIBS)
-LANE_FF_LIBS_1_2 = $(LANE_FAST_LIBS)
-LANE_TT_LIBS_1_2 = $(call asap7_cell_libs,TT) $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
-top_libs_1_2 = $(if $(filter TT,$(1)),$(call asap7_cell_libs,TT) $(ASAP7_LIB_DIR)/fakeram_256x64.lib,\
-	$(call asap7_cell_libs,$(1)) $(call asap7_macro_lib,fakeram_256x64,$(if $(filter SS,$(1)),slow,fast))) \
-	$(2)/sched_lane_$(if $(filter TT,$(1)),typical,$(if $(filter SS,$(1)),slow,fast)).lib
-
-# the four routed levels: results folder, constraints and libraries at $(1)
+# the four routed levels of releases 1.1.1 and 1.2
 LEVELS_1_2 := sched_lane_eco sched_lane_1_2 hailar_sched_eco hailar_sched_1_2
-results_sched_lane_eco = $(LANE_ECO_RESULTS)
-results_hailar_sched_eco = $(TOP_RESULTS)
-results_sched_lane_1_2 = $(LANE_1_2_RESULTS)
-results_hailar_sched_1_2 = $(TOP_1_2_RESULTS)
-sdc_sched_lane_eco = constraints/sched_lane_func.sdc
-sdc_sched_lane_1_2 = constraints/sched_lane_func.sdc
-sdc_hailar_sched_eco = constraints/hailar_sched_func.sdc
-sdc_hailar_sched_1_2 = constraints/hailar_sched_func.sdc
-libs_sched_lane_eco = $(LANE_$(1)_LIBS_1_2)
-libs_sched_lane_1_2 = $(LANE_$(1)_LIBS_1_2)
-libs_hailar_sched_eco = $(call top_libs_1_2,$(1),$(LANE_ECO_ABSTRACT))
-libs_hailar_sched_1_2 = $(call top_libs_1_2,$(1),$(LANE_1_2_ABSTRACT))
 
 # Cells by kind and class of both 1.2 levels, and hold buffers by the worst
 # hold path through them on both levels of releases 1.1.1 and 1.2
@@ -145,19 +125,12 @@ cell_counts_1_2 = COUNT_LEVEL=$(1) COUNT_DB=$(results_$(1))/6_final.odb COUNT_OU
 cell_classes_1_2 = CLASS_DB=$(results_$(1))/6_final.odb CLASS_PARTITIONS=sched_lane \
 	CLASS_OUT=$(2)/$(1)_classes.tsv CLASS_SUMMARY=$(2)/$(1)_classes_summary.tsv \
 	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/cell_classes.tcl 2>&1 | tee $(2)/$(1)_classes.log
-hold_paths_1_2 = HOLD_PATHS_DB=$(results_$(1))/6_final.odb HOLD_PATHS_SPEF=$(results_$(1))/6_final.spef \
-	HOLD_PATHS_SDC=$(sdc_$(1)) HOLD_PATHS_FAST_LIBS="$(call libs_$(1),FF)" \
-	HOLD_PATHS_SLOW_LIBS="$(call libs_$(1),SS)" HOLD_PATHS_PARTITIONS=sched_lane \
-	HOLD_PATHS_OUT=$(COUNTS_1_2)/$(1)_hold_paths.tsv HOLD_PATHS_SUMMARY=$(COUNTS_1_2)/$(1)_hold_summary.tsv \
-	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_paths.tcl 2>&1 | tee $(COUNTS_1_2)/$(1)_hold_paths.log
 
 # Targets of release 1.2 for the hold buffers whose worst FF path runs from
 # register to register, and for the hold buffers of every class against
 # release 1.1.1's
 HOLD_REGISTER_MAX_sched_lane := 190
 HOLD_REGISTER_MAX_hailar_sched := 150
-HOLD_CLASSES := input_port scan_port into_macro from_macro into_partition from_partition scan_shift register \
-	output_port no_path total
 
 hold_count = awk -F'\t' -v class=$(2) 'NR > 1 && $$1 == class { count = $$2 } END { print count + 0 }' \
 	$(COUNTS_1_2)/$(1)_hold_summary.tsv
@@ -170,43 +143,20 @@ hold_target = before=$$($(call hold_count,$(1)_eco,total)); after=$$($(call hold
 
 cell-counts-1.2:
 	@rm -rf $(COUNTS_1_2) && mkdir -p $(COUNTS_1_2)
-	@for file in $(foreach level,$(LEVELS_1_2),$(results_$(level))/6_final.odb $(results_$(level))/6_final.spef); do \
-	  test -f $$file || { echo "FAIL cell_counts: no $$file"; exit 1; }; \
-	done
+	@$(call routed_inputs,$(LEVELS_1_2),cell_counts)
 	@$(call cell_counts_1_2,sched_lane_1_2) && $(call cell_counts_1_2,hailar_sched_1_2)
 	@$(call cell_classes_1_2,sched_lane_1_2,$(COUNTS_1_2)) && $(call cell_classes_1_2,hailar_sched_1_2,$(COUNTS_1_2))
-	@$(foreach level,$(LEVELS_1_2),$(call hold_paths_1_2,$(level)) && ) true
+	@$(foreach level,$(LEVELS_1_2),$(call hold_paths,$(level),$(COUNTS_1_2)) && ) true
 
 	@# buffers by class before and after, then the targets
-	@for level in $(LEVELS_1_2); do \
-	  test -s $(COUNTS_1_2)/$${level}_hold_summary.tsv || \
-	    { echo "FAIL hold_targets: no hold path summary of $$level"; exit 1; }; \
-	done; \
-	printf '%-16s %12s %12s %12s %12s\n' "hold buffers" "lane 1.1.1" "lane 1.2" "top 1.1.1" "top 1.2"; \
-	for class in $(HOLD_CLASSES); do \
-	  printf '%-16s' $$class; \
-	  for level in $(LEVELS_1_2); do \
-	    printf ' %12s' $$(awk -F'\t' -v class=$$class 'NR > 1 && $$1 == class { count = $$2 } END { print count + 0 }' \
-	      $(COUNTS_1_2)/$${level}_hold_summary.tsv); \
-	  done; \
-	  echo; \
-	done; \
+	@$(call hold_table,$(LEVELS_1_2),$(COUNTS_1_2)); \
 	failed=0; \
 	$(call hold_target,sched_lane) \
 	$(call hold_target,hailar_sched) \
 	exit $$failed
 
-	@# The release 1.0 class table, whose class functional holds the paths that
-	@# leave an input buffer or enter a macro through logic, is printed beside
-	@# the hold path classes for comparison and judges nothing.
-	@$(foreach level,$(LEVELS_1_2),HOLD_DB=$(results_$(level))/6_final.odb HOLD_OUT=$(COUNTS_1_2)/$(level)_hold_classes.tsv \
-	  taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_classes.tcl >$(COUNTS_1_2)/$(level)_hold_classes.log 2>&1 && ) true
-	@printf '%-16s' "functional (1.0 classes)"; \
-	for level in $(LEVELS_1_2); do \
-	  printf ' %12s' $$(awk -F'\t' '$$1 == "functional" { count = $$2 } END { print count + 0 }' \
-	    $(COUNTS_1_2)/$${level}_hold_classes.tsv); \
-	done; \
-	echo
+	@# the old classes beside them, for comparison
+	@$(call hold_classes_row,$(LEVELS_1_2),$(COUNTS_1_2))
 
 # Leakage of both levels of releases 1.1.1 and 1.2 at SS and TT, each with
 # its own sign-off workload activity, as make signoff keeps it

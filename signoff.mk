@@ -85,7 +85,7 @@ signoff:
 	$(call run_step,check-floorplan-top,$(SIGNOFF_MAKE) check-floorplan-top,final-top)
 	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
 	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
-	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top)
+	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top eco-lane abstract-lane-eco final-lane-1.2 final-top-1.2)
 	$(call run_step,final-chains-lane,$(SIGNOFF_MAKE) final-chains-lane,final-lane)
 	$(call run_step,final-chains-top,$(SIGNOFF_MAKE) final-chains-top,final-top)
 
@@ -221,20 +221,120 @@ clocks-top:
 	$(call flat_top,func,FF,$(FLAT_FAST_LIBS)) $(call flat_script,clock_tree) \
 	exit $$failed
 
-# Cells of each routed level by kind, and its hold buffers by path class,
-# for the README and the run records
-cell_report = COUNT_LEVEL=$(1) COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(CHECKS_DIR)/counts/$(1).tsv \
-	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/cell_counts.tcl && \
-	HOLD_DB=$(2)/6_final.odb HOLD_OUT=$(CHECKS_DIR)/counts/$(1)_hold.tsv \
-	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_classes.tcl
-cell-counts:
-	@mkdir -p $(CHECKS_DIR)/counts
-	$(call cell_report,sched_lane,$(LANE_RESULTS)) && $(call cell_report,hailar_sched,$(TOP_RESULTS))
+# Routed levels of every release, in the order of the hold buffer table:
+# release, results folder, constraints and libraries at corner $(1). The top
+# of release 1.1.1 is the release 1.0 top, timed with the 1.1.1 partition's
+# views.
+ROUTED_LEVELS := sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2
+release_sched_lane := 1.0
+release_hailar_sched := 1.0
+release_sched_lane_eco := 1.1.1
+release_hailar_sched_eco := 1.1.1
+release_sched_lane_1_2 := 1.2
+release_hailar_sched_1_2 := 1.2
+results_sched_lane = $(LANE_RESULTS)
+results_hailar_sched = $(TOP_RESULTS)
+results_sched_lane_eco = $(LANE_ECO_RESULTS)
+results_hailar_sched_eco = $(TOP_RESULTS)
+results_sched_lane_1_2 = $(LANE_1_2_RESULTS)
+results_hailar_sched_1_2 = $(TOP_1_2_RESULTS)
+sdc_sched_lane = constraints/sched_lane_func.sdc
+sdc_hailar_sched = constraints/hailar_sched_func.sdc
+sdc_sched_lane_eco = constraints/sched_lane_func.sdc
+sdc_hailar_sched_eco = constraints/hailar_sched_func.sdc
+sdc_sched_lane_1_2 = constraints/sched_lane_func.sdc
+sdc_hailar_sched_1_2 = constraints/hailar_sched_func.sdc
+libs_sched_lane = $(LANE_$(1)_LIBS)
+libs_hailar_sched = $(call top_libs,$(1),$(LANE_ABSTRACT))
+libs_sched_lane_eco = $(LANE_$(1)_LIBS)
+libs_hailar_sched_eco = $(call top_libs,$(1),$(LANE_ECO_ABSTRACT))
+libs_sched_lane_1_2 = $(LANE_$(1)_LIBS)
+libs_hailar_sched_1_2 = $(call top_libs,$(1),$(LANE_1_2_ABSTRACT))
+level_name = $(if $(filter sched_lane%,$(1)),lane,top) $(release_$(1))
 
-# the ECO partition's counts, the top's being those of the release
+# libraries of each level at each corner, the top with the views of its partition
+LANE_SS_LIBS = $(LANE_SLOW_LIBS)
+LANE_FF_LIBS = $(LANE_FAST_LIBS)
+LANE_TT_LIBS = $(call asap7_cell_libs,TT) $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+top_libs = $(if $(filter TT,$(1)),$(call asap7_cell_libs,TT) $(ASAP7_LIB_DIR)/fakeram_256x64.lib,\
+	$(call asap7_cell_libs,$(1)) $(call asap7_macro_lib,fakeram_256x64,$(if $(filter SS,$(1)),slow,fast))) \
+	$(2)/sched_lane_$(if $(filter TT,$(1)),typical,$(if $(filter SS,$(1)),slow,fast)).lib
+
+# databases and parasitics of the levels $(1), for the check named $(2)
+routed_inputs = for file in $(foreach level,$(1),$(results_$(level))/6_final.odb $(results_$(level))/6_final.spef); do \
+	  test -f $$file || { echo "FAIL $(2): no $$file"; exit 1; }; \
+	done
+
+# hold buffers of level $(1) by the worst FF hold path through each, into folder $(2)
+hold_paths = HOLD_PATHS_DB=$(results_$(1))/6_final.odb HOLD_PATHS_SPEF=$(results_$(1))/6_final.spef \
+	HOLD_PATHS_SDC=$(sdc_$(1)) HOLD_PATHS_FAST_LIBS="$(call libs_$(1),FF)" \
+	HOLD_PATHS_SLOW_LIBS="$(call libs_$(1),SS)" HOLD_PATHS_PARTITIONS=sched_lane \
+	HOLD_PATHS_OUT=$(2)/$(1)_hold_paths.tsv HOLD_PATHS_SUMMARY=$(2)/$(1)_hold_summary.tsv \
+	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_paths.tcl 2>&1 | tee $(2)/$(1)_hold_paths.log
+
+# Table of hold buffers by path class, a column for each level of $(1), from
+# the summaries in $(2). A summary with a class that the table leaves out
+# fails, so that no buffer drops out of its column.
+HOLD_CLASSES := input_port scan_port into_macro from_macro into_partition from_partition scan_shift register \
+	output_port no_path total
+hold_table = \
+	for level in $(1); do \
+	  test -s $(2)/$${level}_hold_summary.tsv || { echo "FAIL hold_paths: no summary of $$level in $(2)"; exit 1; }; \
+	  awk -F'\t' -v classes="$(HOLD_CLASSES)" ' \
+	    BEGIN { split(classes, names, " "); for (i in names) known[names[i]] = 1 } \
+	    NR > 1 && !($$1 in known) { print "FAIL hold_paths: class " $$1 " of " FILENAME " is not in the table"; bad = 1 } \
+	    $$1 == "total" { total = 1 } \
+	    END { if (!total) { print "FAIL hold_paths: no total in " FILENAME; bad = 1 } exit bad }' \
+	    $(2)/$${level}_hold_summary.tsv || exit 1; \
+	done; \
+	printf '%-24s' "hold buffers"; \
+	printf ' %12s' $(foreach level,$(1),"$(call level_name,$(level))"); \
+	echo; \
+	for class in $(HOLD_CLASSES); do \
+	  printf '%-24s' $$class; \
+	  for level in $(1); do \
+	    printf ' %12s' $$(awk -F'\t' -v class=$$class 'NR > 1 && $$1 == class { count = $$2 } END { print count + 0 }' \
+	      $(2)/$${level}_hold_summary.tsv); \
+	  done; \
+	  echo; \
+	done
+
+# The neighbour classes of the release 1.0 table, printed beside the path
+# classes for comparison only. Their class functional also holds the paths
+# that leave an input buffer or enter a macro through logic.
+hold_classes_row = \
+	$(foreach level,$(1),HOLD_DB=$(results_$(level))/6_final.odb HOLD_OUT=$(2)/$(level)_hold_classes.tsv \
+	  taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/hold_classes.tcl >$(2)/$(level)_hold_classes.log 2>&1 && ) true || \
+	  { echo "FAIL hold_classes: a run failed, logs in $(2)"; exit 1; }; \
+	printf '%-24s' "functional (1.0 classes)"; \
+	for level in $(1); do \
+	  printf ' %12s' $$(awk -F'\t' '$$1 == "functional" { count = $$2 } END { print count + 0 }' \
+	    $(2)/$${level}_hold_classes.tsv); \
+	done; \
+	echo
+
+# Cells of the release 1.0 levels by kind, and the hold buffers of every
+# release's levels by path class, for the README and the run records
+HOLD_PATHS_DIR = $(CHECKS_DIR)/hold_paths
+cell_report = COUNT_LEVEL=$(1) COUNT_DB=$(results_$(1))/6_final.odb COUNT_OUT=$(CHECKS_DIR)/counts/$(1).tsv \
+	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/cell_counts.tcl
+
+cell-counts:
+	@rm -rf $(HOLD_PATHS_DIR) && mkdir -p $(CHECKS_DIR)/counts $(HOLD_PATHS_DIR)
+	@$(call routed_inputs,$(ROUTED_LEVELS),cell_counts)
+	@$(call cell_report,sched_lane) && $(call cell_report,hailar_sched)
+	@$(foreach level,$(ROUTED_LEVELS),$(call hold_paths,$(level),$(HOLD_PATHS_DIR)) && ) true
+
+	@# buffers by path class, then the old classes beside them
+	@$(call hold_table,$(ROUTED_LEVELS),$(HOLD_PATHS_DIR))
+	@$(call hold_classes_row,$(ROUTED_LEVELS),$(HOLD_PATHS_DIR))
+
+# The ECO partition's cells by kind, the top's being those of the release.
+# Its hold buffers are in the table of cell-counts.
 cell-counts-eco:
 	@mkdir -p $(CHECKS_DIR)/counts
-	$(call cell_report,sched_lane_eco,$(LANE_ECO_RESULTS))
+	@$(call routed_inputs,sched_lane_eco,cell_counts)
+	@$(call cell_report,sched_lane_eco)
 
 # SLVT share of each level's routed netlist
 slvt-final-lane:
