@@ -34,3 +34,13 @@ if {$::env(ABSTRACT_LEF)} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
   puts "abstract: wrote $out/$top.lef"
 }
+
+# Record the registers' clock latency for the top's port budgets
+# A view hides the partition's registers from the top's mean clock arrival,
+# which the flat timing counts, so the top's flow reads their count and mean
+# latency from this file. Each is kept at several slews of the clock port,
+# because the top's tree sets that slew.
+if {[info exists ::env(ABSTRACT_SINKS)] && $::env(ABSTRACT_SINKS)} {
+  source [file join [file dirname [info script]] view_arrival.tcl]
+  write_clock_sinks $out/${top}_$corner.sinks $top $corner
+}
