@@ -196,3 +196,5 @@ include eco.mk
 include handoff_eco.mk
 include handoff_1_2.mk
 -include release_1_2_checks.mk
+include release_950.mk
+-include release_950_checks.mk

@@ -14,9 +14,10 @@ signoff: STEP_TAG = signoff
 
 SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top \
 	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco \
-	final-lane-1.2 abstract-lane-1.2 synth-top-1.2 final-top-1.2
+	final-lane-1.2 abstract-lane-1.2 synth-top-1.2 final-top-1.2 \
+	final-lane-950 abstract-lane-950 synth-top-950 final-top-950
 SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco \
-	signoff-sched_lane_1_2 signoff-hailar_sched_1_2
+	signoff-sched_lane_1_2 signoff-hailar_sched_1_2 signoff-sched_lane_950 signoff-hailar_sched_950
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
 	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
 	final-chains-lane final-chains-top \
@@ -24,7 +25,10 @@ SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-la
 	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco \
 	final-chains-lane-1.2 final-chains-top-1.2 scan-lane-1.2 scan-top-1.2 flat-timing-top-1.2 \
 	slvt-final-lane-1.2 slvt-final-top-1.2 check-floorplan-partition-1.2 check-floorplan-top-1.2 \
-	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2 release-targets-1.2
+	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2 release-targets-1.2 \
+	final-chains-lane-950 final-chains-top-950 scan-lane-950 scan-top-950 flat-timing-top-950 \
+	slvt-final-lane-950 slvt-final-top-950 check-floorplan-partition-950 check-floorplan-top-950 \
+	clocks-lane-950 clocks-top-950 equiv-lane-950 leakage-950 power-groups-950 clock-limit-950
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -36,7 +40,8 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CP
 # SIGNOFF_RECORD_LEVELS to runs/signoff.csv
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
-SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2
+SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
+	sched_lane_950 hailar_sched_950
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
@@ -50,7 +55,7 @@ signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SI
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels of releases 1.0, 1.1 and 1.2 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
+	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2 and 1.3 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
@@ -72,8 +77,13 @@ signoff:
 	$(call run_step,synth-top-1.2,$(SIGNOFF_MAKE) synth-top-1.2,abstract-lane-1.2)
 	$(call run_step,final-top-1.2,$(SIGNOFF_MAKE) final-top-1.2,synth-top-1.2 final-top)
 
+	$(call run_step,final-lane-950,$(SIGNOFF_MAKE) final-lane-950,eco-sources)
+	$(call run_step,abstract-lane-950,$(SIGNOFF_MAKE) abstract-lane-950,final-lane-950)
+	$(call run_step,synth-top-950,$(SIGNOFF_MAKE) synth-top-950,abstract-lane-950)
+	$(call run_step,final-top-950,$(SIGNOFF_MAKE) final-top-950,synth-top-950)
+
 	@$(MAKE) --no-print-directory -j3 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
-	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -85,7 +95,8 @@ signoff:
 	$(call run_step,check-floorplan-top,$(SIGNOFF_MAKE) check-floorplan-top,final-top)
 	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
 	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
-	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top eco-lane abstract-lane-eco final-lane-1.2 final-top-1.2)
+	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top eco-lane abstract-lane-eco final-lane-1.2 final-top-1.2 \
+	  final-lane-950 final-top-950)
 	$(call run_step,final-chains-lane,$(SIGNOFF_MAKE) final-chains-lane,final-lane)
 	$(call run_step,final-chains-top,$(SIGNOFF_MAKE) final-chains-top,final-top)
 
@@ -116,6 +127,22 @@ signoff:
 	$(call run_step,leakage-1.2,$(SIGNOFF_MAKE) leakage-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
 	$(call run_step,power-groups-1.2,$(SIGNOFF_MAKE) power-groups-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
 	$(call run_step,release-targets-1.2,$(SIGNOFF_MAKE) release-targets-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
+
+	$(call run_step,final-chains-lane-950,$(SIGNOFF_MAKE) final-chains-lane-950,final-lane-950)
+	$(call run_step,final-chains-top-950,$(SIGNOFF_MAKE) final-chains-top-950,final-top-950)
+	$(call run_step,scan-lane-950,$(SIGNOFF_MAKE) scan-lane-950,final-lane-950)
+	$(call run_step,scan-top-950,$(SIGNOFF_MAKE) scan-top-950,final-lane-950 final-top-950)
+	$(call run_step,flat-timing-top-950,$(SIGNOFF_MAKE) flat-timing-top-950,final-lane-950 final-top-950)
+	$(call run_step,slvt-final-lane-950,$(SIGNOFF_MAKE) slvt-final-lane-950,final-lane-950)
+	$(call run_step,slvt-final-top-950,$(SIGNOFF_MAKE) slvt-final-top-950,final-top-950)
+	$(call run_step,check-floorplan-partition-950,$(SIGNOFF_MAKE) check-floorplan-partition-950,final-lane-950)
+	$(call run_step,check-floorplan-top-950,$(SIGNOFF_MAKE) check-floorplan-top-950,final-top-950)
+	$(call run_step,clocks-lane-950,$(SIGNOFF_MAKE) clocks-lane-950,final-lane-950)
+	$(call run_step,clocks-top-950,$(SIGNOFF_MAKE) clocks-top-950,final-lane-950 final-top-950)
+	$(call run_step,equiv-lane-950,$(SIGNOFF_MAKE) equiv-lane-950,final-lane-950)
+	$(call run_step,leakage-950,$(SIGNOFF_MAKE) leakage-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
+	$(call run_step,power-groups-950,$(SIGNOFF_MAKE) power-groups-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
+	$(call run_step,clock-limit-950,$(SIGNOFF_MAKE) clock-limit-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # The sign-off runs of the three releases go side by side, each partition
@@ -123,12 +150,14 @@ signoff:
 SIGNOFF_CPUS_1.0 ?= 0-4
 SIGNOFF_CPUS_1.1 ?= 5-9
 SIGNOFF_CPUS_1.2 ?= 10-14
+SIGNOFF_CPUS_1.3 ?= $(SIGNOFF_CPUS_1.0)
 SIGNOFF_THREADS_PAIR ?= 5
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
 signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
 signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
 signoff-release-1.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.2)
-signoff-release-1.0 signoff-release-1.1 signoff-release-1.2: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+signoff-release-1.3: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.3)
+signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
 signoff-release-1.0:
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
 	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
@@ -144,6 +173,14 @@ signoff-release-1.2:
 	$(call run_step,signoff-sched_lane_1_2,$(call signoff_level,sched_lane_1_2),final-lane-1.2 synth-lane-eco)
 	@until grep -q '^signoff-sched_lane_eco ' $(STEP_DIR)/results; do sleep 20; done
 	$(call run_step,signoff-hailar_sched_1_2,$(call signoff_level,hailar_sched_1_2),final-top-1.2 signoff-sched_lane_1_2)
+
+# The grade's pair runs on the CPUs of release 1.0 once that release's top
+# has ended, since a fourth top beside three would not fit in memory.
+SIGNOFF_1_3_AFTER ?= signoff-hailar_sched
+signoff-release-1.3:
+	@$(if $(SIGNOFF_1_3_AFTER),until grep -q '^$(SIGNOFF_1_3_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
+	$(call run_step,signoff-sched_lane_950,$(call signoff_level,sched_lane_950),final-lane-950)
+	$(call run_step,signoff-hailar_sched_950,$(call signoff_level,hailar_sched_950),final-top-950 signoff-sched_lane_950)
 
 # routed netlists, parasitics and scan reports of both levels
 LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
@@ -225,31 +262,40 @@ clocks-top:
 # release, results folder, constraints and libraries at corner $(1). The top
 # of release 1.1.1 is the release 1.0 top, timed with the 1.1.1 partition's
 # views.
-ROUTED_LEVELS := sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2
+ROUTED_LEVELS := sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
+	sched_lane_950 hailar_sched_950
 release_sched_lane := 1.0
 release_hailar_sched := 1.0
 release_sched_lane_eco := 1.1.1
 release_hailar_sched_eco := 1.1.1
 release_sched_lane_1_2 := 1.2
 release_hailar_sched_1_2 := 1.2
+release_sched_lane_950 := 1.3
+release_hailar_sched_950 := 1.3
 results_sched_lane = $(LANE_RESULTS)
 results_hailar_sched = $(TOP_RESULTS)
 results_sched_lane_eco = $(LANE_ECO_RESULTS)
 results_hailar_sched_eco = $(TOP_RESULTS)
 results_sched_lane_1_2 = $(LANE_1_2_RESULTS)
 results_hailar_sched_1_2 = $(TOP_1_2_RESULTS)
+results_sched_lane_950 = $(LANE_950_RESULTS)
+results_hailar_sched_950 = $(TOP_950_RESULTS)
 sdc_sched_lane = constraints/sched_lane_func.sdc
 sdc_hailar_sched = constraints/hailar_sched_func.sdc
 sdc_sched_lane_eco = constraints/sched_lane_func.sdc
 sdc_hailar_sched_eco = constraints/hailar_sched_func.sdc
 sdc_sched_lane_1_2 = constraints/sched_lane_func.sdc
 sdc_hailar_sched_1_2 = constraints/hailar_sched_func.sdc
+sdc_sched_lane_950 = constraints/sched_lane_950_func.sdc
+sdc_hailar_sched_950 = constraints/hailar_sched_950_func.sdc
 libs_sched_lane = $(LANE_$(1)_LIBS)
 libs_hailar_sched = $(call top_libs,$(1),$(LANE_ABSTRACT))
 libs_sched_lane_eco = $(LANE_$(1)_LIBS)
 libs_hailar_sched_eco = $(call top_libs,$(1),$(LANE_ECO_ABSTRACT))
 libs_sched_lane_1_2 = $(LANE_$(1)_LIBS)
 libs_hailar_sched_1_2 = $(call top_libs,$(1),$(LANE_1_2_ABSTRACT))
+libs_sched_lane_950 = $(LANE_$(1)_LIBS)
+libs_hailar_sched_950 = $(call top_libs,$(1),$(LANE_950_ABSTRACT))
 level_name = $(if $(filter sched_lane%,$(1)),lane,top) $(release_$(1))
 
 # libraries of each level at each corner, the top with the views of its partition

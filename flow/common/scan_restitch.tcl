@@ -79,6 +79,58 @@ proc ::restitch_source {net} {
   return [list none ""]
 }
 
+# Return the flop of a list nearest a port, and its distance in um
+proc ::restitch_nearest {block port flops} {
+  set term [$block findBTerm $port]
+  if {$term eq "NULL"} {
+    utl::error FLW 955 "restitch: no port $port to end a chain at"
+  }
+  set box [$term getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  list $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+}
+
+# Return a chain's order with the leaf of the flop nearest its scan output
+# last, that flop last, and the leaf of the flop nearest its scan input
+# first, that flop first
+proc ::restitch_ends_at_ports {block chain order} {
+  lassign [::restitch_nearest $block "scan_out\[$chain\]" $order] last last_distance
+  set last_leaf [lindex [::restitch_branch $last] 0]
+  set rest {}
+  set tail {}
+  foreach flop $order {
+    if {$flop eq $last} continue
+    if {[lindex [::restitch_branch $flop] 0] eq $last_leaf} { lappend tail $flop } else { lappend rest $flop }
+  }
+  puts [format "restitch: chain %d ends at %s, %.1f um from scan_out, with %d flops of its leaf" \
+    $chain [$last getName] $last_distance [expr {[llength $tail] + 1}]]
+  lassign [::restitch_nearest $block "scan_in\[$chain\]" $rest] first first_distance
+  if {$first eq ""} {
+    return [concat $tail [list $last]]
+  }
+  set first_leaf [lindex [::restitch_branch $first] 0]
+  set head {}
+  set middle {}
+  foreach flop $rest {
+    if {$flop eq $first} continue
+    if {[lindex [::restitch_branch $flop] 0] eq $first_leaf} { lappend head $flop } else { lappend middle $flop }
+  }
+  puts [format "restitch: chain %d starts at %s, %.1f um from scan_in, with %d flops of its leaf" \
+    $chain [$first getName] $first_distance [expr {[llength $head] + 1}]]
+  return [concat [list $first] $head $middle $tail [list $last]]
+}
+
 # Follow each chain in the database from its scan input
 set heads [dict create]
 set next [dict create]
@@ -168,6 +220,12 @@ dict for {chain flops} $chains {
   }
   set order [lsort -real -index 1 [lsort -real -index 2 [lsort -integer -index 3 $ranked]]]
   set order [lmap entry $order { lindex $entry 0 }]
+
+  # With SCAN_ENDS_AT_PORTS, start and end the chain beside its ports, where
+  # the scan ports have a tight functional budget.
+  if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
+    set order [::restitch_ends_at_ports $block $chain $order]
+  }
 
   # Keep a synchronizer's first stage off the end of the chain, because the
   # crossing check takes it for a path out of the synchronizer.
