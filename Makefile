@@ -197,4 +197,5 @@ include handoff_eco.mk
 include handoff_1_2.mk
 -include release_1_2_checks.mk
 include release_950.mk
+include handoff_950.mk
 -include release_950_checks.mk

@@ -9,6 +9,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # function checks of release 1.1's ECO configurations
 CI_ECO_CHECKS ?= lock,design,bench,mutants
 
+# function checks of the 950 MHz grade, whose RTL is release 1.1's
+CI_950_CHECKS ?= lock,design,bench
+
 # The four streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-4
 CI_FUNCTION_THREADS ?= 5
@@ -63,7 +66,9 @@ CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
 	eco-sources $(foreach level,$(CI_LEVELS),function-$(level)_eco) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
 	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane \
-	synth-lane-eco place-lane-1.2 timing-lane-1.2 equiv-lane-1.2 early-sched_lane_1_2 check-floorplan-placed-1.2
+	synth-lane-eco place-lane-1.2 timing-lane-1.2 equiv-lane-1.2 early-sched_lane_1_2 check-floorplan-placed-1.2 \
+	$(foreach level,$(CI_LEVELS),function-$(level)_950) \
+	place-lane-950 timing-lane-950 equiv-lane-950 early-sched_lane_950 check-floorplan-partition-950
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -83,12 +88,16 @@ ci-function:
 # the same for the ECO configurations, on the patched copy of the sources
 CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_eco.toml --only $(CI_ECO_CHECKS) \
 	--out $(BUILD)/signoff/ci-$(1)_eco -j $(CI_ECO_THREADS)
+CI_950_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_950.toml --only $(CI_950_CHECKS) \
+	--out $(BUILD)/signoff/ci-$(1)_950 -j $(CI_ECO_THREADS)
 ci-function-eco:
 	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
 	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane),eco-sources)
 	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched),eco-sources)
+	$(call run_step,function-sched_lane_950,$(call CI_950_RUN,sched_lane),eco-sources)
+	$(call run_step,function-hailar_sched_950,$(call CI_950_RUN,hailar_sched),eco-sources)
 
-# partition of releases 1.0 and 1.2 through global placement, its checks, equivalence and early sign-off
+# partition of releases 1.0, 1.2 and 1.3 through global placement, its checks, equivalence and early sign-off
 # Each step makes its targets with -j1, because the flow's stage goals must
 # run in order and would otherwise take the streams' job slots.
 CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
@@ -112,6 +121,14 @@ ci-lane:
 	$(call run_step,early-sched_lane_1_2,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_1_2.toml \
 	  --early $(LANE_1_2_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_2-early -j $(CI_LANE_THREADS),timing-lane-1.2)
 	$(call run_step,check-floorplan-placed-1.2,$(CI_LANE_MAKE) check-floorplan-placed-1.2,place-lane-1.2)
+
+	@# the 950 MHz grade's partition through global placement, on the patched sources
+	$(call run_step,place-lane-950,$(CI_LANE_MAKE) place-lane-950,eco-sources)
+	$(call run_step,timing-lane-950,$(CI_LANE_MAKE) timing-lane-950,place-lane-950)
+	$(call run_step,equiv-lane-950,$(CI_LANE_MAKE) equiv-lane-950,timing-lane-950)
+	$(call run_step,early-sched_lane_950,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_950.toml \
+	  --early $(LANE_950_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_950-early -j $(CI_LANE_THREADS),timing-lane-950)
+	$(call run_step,check-floorplan-partition-950,$(CI_LANE_MAKE) SIGNOFF_CPUS=$(CI_LANE_CPUS) check-floorplan-partition-950,place-lane-950)
 
 # The top is not placed in CI, so its early sign-off reads the synthesized netlist.
 ci-top:

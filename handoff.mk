@@ -13,6 +13,10 @@ HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 
+# constraints of a level $(1) in mode $(2), by the grade's tag, such as _950
+HANDOFF_SDC_TAG ?=
+handoff_source_sdc = constraints/$(1)$(HANDOFF_SDC_TAG)_$(2).sdc
+
 HANDOFF := $(BUILD)/$(HANDOFF_NAME)
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
 HANDOFF_CPUS ?= $(TOP_CPUS)
@@ -69,7 +73,7 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HAN
 
 # mean clock arrival at a level's registers: $(1) level, $(2) corner
 handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call handoff_view_libs_$(1),$(2))" \
-	ARRIVAL_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb ARRIVAL_SDC=constraints/$(1)_func.sdc \
+	ARRIVAL_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb ARRIVAL_SDC=$(call handoff_source_sdc,$(1),func) \
 	ARRIVAL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" ARRIVAL_OUT=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(HANDOFF_RUN) flow/handoff/clock_arrivals.tcl 2>&1 | tee $(HANDOFF_WORK)/arrivals_$(1)_$(2).log
 
@@ -78,10 +82,10 @@ handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call h
 handoff_sdc_env = INTEGRATION_SDC_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner).arrivals)" \
 	INTEGRATION_SDC_ARRIVAL_SOURCE="6_final.odb, read by the hand-off of commit $$(git rev-parse --short HEAD)"
 handoff_sdc = $(call handoff_sdc_env,$(1)) \
-	INTEGRATION_SDC_SOURCE=constraints/$(1)_$(2).sdc INTEGRATION_SDC_TARGET=$(HANDOFF)/$(1)_$(2).sdc \
+	INTEGRATION_SDC_SOURCE=$(call handoff_source_sdc,$(1),$(2)) INTEGRATION_SDC_TARGET=$(HANDOFF)/$(1)_$(2).sdc \
 	$(HANDOFF_RUN) flow/handoff/integration_sdc.tcl 2>&1 | tee -a $(HANDOFF_WORK)/integration_sdc.log
 handoff_reference_sdc = $(call handoff_sdc_env,$(1)) INTEGRATION_SDC_REFERENCE_CORNER=$(2) \
-	INTEGRATION_SDC_SOURCE=constraints/$(1)_func.sdc INTEGRATION_SDC_TARGET=$(HANDOFF_WORK)/$(1)_$(2)_reference.sdc \
+	INTEGRATION_SDC_SOURCE=$(call handoff_source_sdc,$(1),func) INTEGRATION_SDC_TARGET=$(HANDOFF_WORK)/$(1)_$(2)_reference.sdc \
 	$(HANDOFF_RUN) flow/handoff/integration_sdc.tcl 2>&1 | tee -a $(HANDOFF_WORK)/integration_sdc.log
 
 # Liberty and SPEF of a level at a corner, and its LEF at the slow one
@@ -96,7 +100,7 @@ handoff_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call handoff_vi
 
 handoff-views: $(HANDOFF_AFTER)
 	$(call stage,$(STAMPS)/$(HANDOFF_NAME)-views,$(addprefix $(STAMPS)/,$(HANDOFF_AFTER)) $(HANDOFF_MAKEFILES) \
-	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_source_sdc,$(level),$(mode)))) \
 	  flow/handoff/clock_arrivals.tcl flow/handoff/integration_sdc.tcl flow/handoff/views.tcl \
 	  flow/common/pin_table.tcl -- $(HANDOFF_VIEWS),\
 	  rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
@@ -191,7 +195,7 @@ handoff-readback:
 	    $(call handoff_row,$(level)_$(corner).lib,Liberty,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted$(comma) at $(call handoff_corner_name,$(corner))$(if $(filter hailar_sched,$(level)),$(comma) partitions by sched_lane_$(corner).lib)) \
 	    $(call handoff_row,$(level)_$(corner).spef,SPEF,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) extracted in the $(call handoff_corner_name,$(corner)) session)) \
 	  $(call handoff_row,$(level).v,netlist,$(subst $(space), and ,$(strip $(HANDOFF_NETLISTS_$(level))))) \
-	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,constraints/$(level)_$(mode).sdc$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(level)_$(mode).sdc,SDC,$(call handoff_source_sdc,$(level),$(mode))$(comma) budgets moved to the pins by the mean clock arrivals of 6_final.odb)) \
 	  $(call handoff_row,$(level)_pins.tsv,pins,$(HANDOFF_RESULTS_$(level))/6_final.odb$(comma) placed pins)) \
 	$(call handoff_row,readback.rpt,report,the read-back of the views above) \
 	cat $(HANDOFF)/readback.rpt; \

@@ -15,8 +15,11 @@ lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # port budgets: every port is registered on both sides of the partition edge
+# The scan inputs have an entry of their own below, because their earliest
+# arrival comes from the top's wires, so this entry names every other port.
 [[timing.port]]
-name = "*"
+name = ["clk", "rst_n", "scan_en", "scan_out*", "cfg_*", "launch_*", "fetch_*", "bar_*", "op_*", "credit",
+        "wb_*", "stat_*"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
@@ -37,6 +40,11 @@ output_ns = [0.0, 0.6]
 # mean clock arrival at the earliest (the specification's budget section).
 [[timing.port]]
 name = ["scan_in*"]
+input_ns = [0.02, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.02, 0.83]
 
@@ -44,11 +52,6 @@ input_ns = [0.02, 0.83]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.83]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.02, 0.6]
 
 [[mode]]
 name = "func"
