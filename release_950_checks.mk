@@ -197,3 +197,18 @@ clock-limit-950:
 	$(foreach level,sched_lane_1_2 hailar_sched_1_2 sched_lane_950 hailar_sched_950,\
 	  $(call clock_limit,$(level)) || { echo "FAIL clock_limit: no period or setup slack in $(SIGNOFF_RUN_$(level))/report.json"; failed=1; };) \
 	exit $$failed
+
+# Top's share of the cycle at each partition pin group, from the flat timing
+# of the grade, against the partition's budgets (the specification's budget
+# section). The reset and the scan ports miss their budgets in this separate
+# count and pass the flat timing, which is the check, so this target reports
+# and is not a step of make signoff.
+.PHONY: pin-budgets-950
+PIN_BUDGETS_950 = $(CHECKS_DIR)/pin_budgets_950
+pin_budgets_950 = $(call flat_top_950,func,$(1),$(2)) FLAT_OUT=$(PIN_BUDGETS_950) PIN_BUDGETS_KINDS=$(3) \
+	PIN_BUDGETS_SDC=constraints/sched_lane_950_func.sdc \
+	taskset -c $(SIGNOFF_CPUS) $(PNR_TCL_CMD) flow/common/pin_budgets.tcl | tee $(PIN_BUDGETS_950)/func_$(1).log
+pin-budgets-950:
+	@rm -rf $(PIN_BUDGETS_950) && mkdir -p $(PIN_BUDGETS_950)
+	-@$(call pin_budgets_950,SS,$(FLAT_SLOW_LIBS),max)
+	-@$(call pin_budgets_950,FF,$(FLAT_FAST_LIBS),min)

@@ -32,22 +32,27 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 
 # west edge: crossbar, barrier, launch, configuration and statistics
+# The top's west capture registers need the outputs held 25 ps past this
+# level's mean clock arrival.
 set west_inputs [get_ports {fetch_rsp_* bar_release* launch_* cfg_enable stat_clear}]
 set west_outputs [get_ports {fetch_req_* bar_arrive_* stat_issue stat_stall stat_fetch_* stat_error*}]
 set_input_delay {*}$core_side -max 600 $west_inputs
 set_input_delay {*}$core_side -min 0 $west_inputs
 set_output_delay {*}$core_side -max 600 $west_outputs
-set_output_delay {*}$core_side -min 0 $west_outputs
+set_output_delay {*}$core_side -min -30 $west_outputs
 
 # west edge: synchronized reset
 set_input_delay {*}$core_side -max 600 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 
 # east edge: lane link
-set_output_delay {*}$core_side -max 470 [get_ports op_*]
+# The top's port buffers and wires to the east edge, and its own budgets from
+# a reference register 25 to 40 ps off this level's mean, take about 90 ps
+# more than the top's east budgets (the specification's budget section).
+set_output_delay {*}$core_side -max 570 [get_ports op_*]
 set_output_delay {*}$core_side -min 0 [get_ports op_*]
-set_input_delay {*}$core_side -max 530 [get_ports {credit wb_*}]
-set_input_delay {*}$core_side -min 0 [get_ports {credit wb_*}]
+set_input_delay {*}$core_side -max 630 [get_ports {credit wb_*}]
+set_input_delay {*}$core_side -min -10 [get_ports {credit wb_*}]
 
 # north edge: scan chains
 # The chains keep the top's shift budget in this mode too, so that no port is

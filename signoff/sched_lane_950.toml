@@ -33,7 +33,19 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["fetch_req_*", "bar_arrive_*", "stat_issue", "stat_stall", "stat_fetch_*", "stat_error*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.6]
+
+# east ports: the top's port buffers and wires, and its budgets' reference
+# register, take about 90 ps more than the top's own east budgets
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+output_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = ["credit", "wb_*"]
+modes = ["func"]
+input_ns = [-0.01, 0.63]
 
 # Scan ports: the top's wires to its north scan ports take 230 to 250 ps of
 # the grade's cycle and bring each scan input 20 ps after the partition's
