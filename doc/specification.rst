@@ -323,6 +323,8 @@ Clocks and modes
 Clock         Port          Period               Domain
 ============  ============  ===================  ==============================
 ``clk``       ``clk``       1.176 ns (func),     all logic except the ring node
+                            1.052 ns (func,
+                            950 MHz grade),
                             10 ns (shift)
 ``ring_clk``  ``ring_clk``  10 ns in both modes  ring node, asynchronous to
                                                  ``clk``
@@ -334,6 +336,12 @@ Mode       Timing
 ``func``   normal operation, ``scan_en`` held at 0 by case analysis
 ``shift``  scan shift at 100 MHz on both clocks, ``scan_en`` held at 1
 =========  ==================================================================
+
+The 950 MHz grade (release 1.3) runs ``clk`` at 1.052 ns in ``func`` and
+keeps everything else of this section. The bounds of one and two ``clk``
+periods on the crossings and resets become 1,052 ps and 2,104 ps, and every
+port budget of the statement of work stays in nanoseconds, since the lanes'
+own timing does not change with the grade.
 
 The two clocks are timed as asynchronous groups. Every crossing is a two-flop
 synchronizer behind the ``sync_2ff`` wrapper, or a data bus that the handshake
@@ -636,6 +644,107 @@ the partition's budget, so the partition must close its east ports with at
 least that much slack, and the top's flat timing checks the whole path.
 ``scan_en`` is held constant in ``func`` by case analysis.
 
+Port budgets of the 950 MHz grade
+---------------------------------
+
+At 1,052 ps the top's ports keep the budgets above, and the partition's
+budgets are derived from the top's flat timing of the routed grade, in which
+both levels are timed together with their parasitics (``make
+pin-budgets-950``). For each partition pin that timing gives the top's share
+of the cycle, counted from the mean clock arrival at the partition's own
+registers: the latest arrival at SS and the earliest at FF for an input, and
+for an output the output delay that asks the same required time at the pin
+as the top's paths do. Each share below is the worst of the four partitions,
+on the final layouts of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Partition ports
+     - Top's share at SS
+     - ``-max``
+     - Margin
+     - Top's share at FF
+     - ``-min``
+     - Margin
+   * - west inputs (``fetch_rsp_*``, ``bar_release``, ``launch_*``,
+       ``cfg_enable``, ``stat_clear``)
+     - 472 ps
+     - 600 ps
+     - 128 ps
+     - 22 ps
+     - 0
+     - 22 ps
+   * - west outputs (``fetch_req_*``, ``bar_arrive_*``, ``stat_*``)
+     - 525 ps
+     - 600 ps
+     - 75 ps
+     - -1 ps
+     - -30 ps
+     - 29 ps
+   * - east inputs ``credit``, ``wb_*``
+     - 618 ps
+     - 630 ps
+     - 13 ps
+     - -6 ps
+     - -10 ps
+     - 4 ps
+   * - east outputs ``op_*``
+     - 557 ps
+     - 570 ps
+     - 13 ps
+     - 15 ps
+     - 0
+     - 15 ps
+   * - ``rst_n``
+     - 733 ps
+     - 600 ps
+     - -133 ps
+     - 174 ps
+     - 0
+     - 174 ps
+   * - ``scan_in``
+     - 854 ps
+     - 830 ps
+     - -24 ps
+     - 26 ps
+     - 20 ps
+     - 6 ps
+   * - ``scan_out``
+     - 846 ps
+     - 830 ps
+     - -16 ps
+     - 39 ps
+     - 0
+     - 39 ps
+
+The west budgets of the 850 MHz releases cover the top's share. The east
+ports take about 90 ps more than the top's own east budgets, because the top
+adds its port buffer and wire, and counts its budgets from its own reference
+register, 25 to 40 ps off the partition's mean. Their budgets are therefore
+630 ps in and 570 ps out. A first derivation also found that the east inputs
+can arrive 10 ps before the partition's mean at FF and that the top's west
+capture registers need the outputs held 25 ps past it, so those minimum
+delays are -10 ps and -30 ps.
+
+The scan ports get their budgets from the top's wires between its north
+scan ports and the far partitions, which take 230 to 250 ps of the cycle at
+SS and bring each scan input at least 20 ps after the partition's mean at
+FF. The partition's chains start and end beside their scan ports, so that
+its own part of those paths stays short.
+
+Three groups miss their budgets in this separate count by 16 to 133 ps:
+``rst_n``, which reaches the partitions through the core reset's buffer tree,
+and the scan ports. Each level's own timing counts an input budget from its
+reference register's late clock arrival and an output budget from its early
+one, about 21 ps from the mean at SS, and the top's share of an input gets no
+credit for the common clock path, which gives back about 13 ps. The flat
+timing, which times the whole path once, passes all three by 18 ps or more, so
+for these groups you should take the flat timing as the check and the
+budgets as the split. Tightening them to the shares would leave the
+partition no room at all on these paths in its own timing.
+
 Hold margin
 -----------
 
@@ -657,6 +766,11 @@ every hold buffer whose removal keeps 8 ps (3 ps more on the old wires) at
 both corners, and swaps LVT and SLVT cells to RVT by setup slack, keeping
 20 ps of setup in the partition's layout timing and 30 ps in the top's. The
 run records of the release 1.2 baseline and layouts give the figures.
+
+The 950 MHz grade keeps release 1.2's hold repair and recovery. Its repair on
+the routed database runs in up to three rounds, each followed by routing the
+touched nets, and a last step puts one ``HB1xp67`` ahead of any hold end that
+the rounds leave where setup has 30 ps to spare beyond the routing margin.
 
 Power grid
 ==========

@@ -36,6 +36,25 @@ hailar_sched_1_2,setup_slack_ns,0.032726
 hailar_sched_1_2,synth_cells,13951
 hailar_sched_1_2,timed_endpoints,16826
 hailar_sched_1_2,wire_length_um,331387
+hailar_sched_950,bench_array_ops_per_cycle,3.991
+hailar_sched_950,bench_fetch_latency_cycles,9
+hailar_sched_950,bench_fetch_wait_cycles,14
+hailar_sched_950,bench_first_read_wait_cycles,31
+hailar_sched_950,bench_pick_to_op_cycles,4
+hailar_sched_950,bench_ring_response_cycles,5
+hailar_sched_950,cell_area_um2,2919.37
+hailar_sched_950,core_area_um2,46035.5
+hailar_sched_950,die_area_um2,54550.2
+hailar_sched_950,excepted_endpoints,2828
+hailar_sched_950,exceptions,18
+hailar_sched_950,hold_slack_ns,0.008619
+hailar_sched_950,max_delays_ns,3.156
+hailar_sched_950,period_ns,1.052
+hailar_sched_950,power_mw,147.032
+hailar_sched_950,setup_slack_ns,0.036334
+hailar_sched_950,synth_cells,13754
+hailar_sched_950,timed_endpoints,16826
+hailar_sched_950,wire_length_um,322195
 hailar_sched_eco,bench_array_ops_per_cycle,3.991
 hailar_sched_eco,bench_fetch_latency_cycles,9
 hailar_sched_eco,bench_fetch_wait_cycles,14
@@ -90,6 +109,24 @@ sched_lane_1_2,setup_slack_ns,0.033271
 sched_lane_1_2,synth_cells,18031
 sched_lane_1_2,timed_endpoints,22928
 sched_lane_1_2,wire_length_um,148841
+sched_lane_950,bench_array_ops_per_cycle,3.991
+sched_lane_950,bench_fetch_latency_cycles,9
+sched_lane_950,bench_fetch_wait_cycles,14
+sched_lane_950,bench_first_read_wait_cycles,31
+sched_lane_950,bench_pick_to_op_cycles,4
+sched_lane_950,bench_ring_response_cycles,5
+sched_lane_950,cell_area_um2,3627.82
+sched_lane_950,core_area_um2,6492.18
+sched_lane_950,die_area_um2,6852.6
+sched_lane_950,excepted_endpoints,0
+sched_lane_950,exceptions,2
+sched_lane_950,hold_slack_ns,0.010304
+sched_lane_950,period_ns,1.052
+sched_lane_950,power_mw,21.2662
+sched_lane_950,setup_slack_ns,0.028675
+sched_lane_950,synth_cells,18744
+sched_lane_950,timed_endpoints,22928
+sched_lane_950,wire_length_um,146949
 sched_lane_eco,bench_array_ops_per_cycle,3.991
 sched_lane_eco,bench_fetch_latency_cycles,9
 sched_lane_eco,bench_fetch_wait_cycles,14
