@@ -22,6 +22,15 @@ SHA-256 checksum. ``make release`` builds both sets from a clean clone after
 the sign-off runs of both releases with the release bars, and writes a
 summary to ``build/release/summary.txt``.
 
+``make handoff-950`` writes the views of release 1.3, the 950 MHz grade,
+into ``build/handoff_950`` with the same file names. Its SDC files run
+``clk`` at 1.052 ns in ``func`` and keep every port budget of the block in
+nanoseconds, as above. The grade lays out both levels again from the
+release 1.1 RTL inside release 1.2's outlines, macro places, pins and pin
+order, so its LEF abstracts, pins and pin order are those of the earlier
+releases, while its netlists, timing models, SPEF and GDS are new. It draws
+about 12% more power than release 1.2 (section Power).
+
 ``make handoff-1.2`` writes the views of release 1.2 into
 ``build/handoff_1_2`` with the same file names. Release 1.2 lays out both
 levels again from the release 1.1 RTL inside the released outlines, macro
@@ -209,6 +218,21 @@ each partition in the block      ``clk``       5,532      340.7 to 383.5,       
 ``hailar_sched``                 ``ring_clk``  119        83.3 to 86.0, 85.0     2.7      45.3 to 48.0, 47.0     2.7
 ===============================  ============  =========  =====================  =======  =====================  =======
 
+The layouts of the 950 MHz grade (``make clocks-lane-950 clocks-top-950``,
+on the layouts whose sign-off runs recorded release 1.3, commit f625766)
+clock the block's registers about 40 ps later at SS than release 1.2's:
+
+===============================  ============  =========  =====================  =======  =====================  =======
+Registers, release 1.3           Clock         Registers  Insertion at SS (ps),  Skew at  Insertion at FF (ps),  Skew at
+                                                          min to max, mean       SS (ps)  min to max, mean       FF (ps)
+===============================  ============  =========  =====================  =======  =====================  =======
+``sched_lane`` alone             ``clk``       5,532      219.0 to 256.5, 242.2  37.4     116.3 to 135.2, 127.0  19.0
+``hailar_sched``, own registers  ``clk``       3,192      371.1 to 410.3, 382.2  39.2     197.1 to 223.7, 206.1  26.6
+each partition in the block      ``clk``       5,532      370.4 to 417.4,        37.4     210.3 to 232.5,        19.0
+                                                          393.5 to 403.1                  221.1 to 224.3
+``hailar_sched``                 ``ring_clk``  119        107.6 to 110.0, 108.8  2.5      57.7 to 60.6, 59.0     2.8
+===============================  ============  =========  =====================  =======  =====================  =======
+
 The timing models carry this insertion delay in their arcs, so you balance
 the block against the rest of the chip as you would any macro with internal
 clock trees.
@@ -256,6 +280,13 @@ east, operations              ``op_*``                            ``clk``       
 east, credits and writebacks  ``credit``, ``wb_*``                ``clk``  530, 0 ps
 north, scan chains            ``scan_in``, ``scan_out``           ``clk``  600, 0 ps     600, 0 ps
 ============================  ==================================  =======  ============  =============
+
+In the 950 MHz grade the block's budgets are the same, and the partition's
+follow from the block's flat timing at 1.052 ns (specification, Port budgets
+of the 950 MHz grade): 630 ps and -10 ps for its east inputs, 570 ps for its
+east outputs, a minimum of -30 ps for its west outputs, and 830 ps for its
+scan ports in ``func``, whose inputs arrive 20 ps after its mean clock
+arrival at the earliest. The resets' maximum delay is 1,052 ps there.
 
 The budgets hold in both modes. ``scan_en`` is set by case analysis (0 in
 ``func``, 1 in ``shift``) and is not timed. The block's resets have a maximum
@@ -417,11 +448,17 @@ Level             Limit  Drop, worst rail  Sign-off run
 ``hailar_sched``  2%     1.63%             442af72
 ``sched_lane``    1%     0.49%             ccac8c2 (1.2)
 ``hailar_sched``  2%     1.62%             ccac8c2 (1.2)
+``sched_lane``    1%     0.55%             f625766 (1.3)
+``hailar_sched``  2%     1.81%             f625766 (1.3)
 ================  =====  ================  ============
 
 On the sign-off workload at TT, release 1.2 draws 19.00 mW per partition and
 131.27 mW for the block with its partitions, against 19.37 and 132.78 mW in
-release 1.1.1; the macros' fixed estimates below are included.
+release 1.1.1; the macros' fixed estimates below are included. The 950 MHz
+grade draws 21.27 mW per partition and 147.03 mW for the block, 12% more than
+release 1.2, with the macros' estimates scaled by 950/850 (2.8 mW for each
+fetch-buffer macro and 4.5 mW for each store macro). These figures are from
+the sign-off runs that recorded release 1.3 (commit f625766).
 
 Estimates
 =========

@@ -12,6 +12,100 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 1.3
+===========
+
+Release 1.3 is a 950 MHz grade of the block: the release 1.1 function closed
+at 1.052 ns at SS, 0.63 V and 100 C, as a drop-in replacement for release
+1.2. The ports, the cycle latencies, the outlines, the macro places, the
+pins and the pin order of both levels are release 1.2's. It changes no RTL,
+so it carries no patch of its own beyond release 1.1's read-port patch. The
+locked bench passes unchanged at the grade's clock (pick to operation 4
+cycles, fetch 9, first read 31, 3.991 operations a cycle).
+
+What changed
+------------
+
+Both levels are laid out again from the release 1.1 RTL in the flow variant
+``950`` (``flow/sched_lane/config_950.mk``, ``flow/hailar_sched/config_950.mk``,
+``release_950.mk``), under constraints of their own (``constraints/*_950_*.sdc``).
+
+* The partition is synthesized at the grade's clock. Its fetch request path,
+  which the baseline found 31 levels deep and short by 90 ps in the release
+  1.2 netlist, then meets the clock with no RTL change.
+* The top is synthesized with every threshold voltage at 50 ps more setup
+  uncertainty than the functional mode asks, and placed driven by timing.
+* The repair on the routed database runs in up to three rounds, each
+  followed by routing the nets it touched, and a last step pads any hold end
+  that the rounds leave with one delay cell (``flow/common/route_rounds.tcl``).
+* The partition's scan chains start and end beside their scan ports
+  (``SCAN_ENDS_AT_PORTS``), and its port budgets are derived from the top's
+  flat timing of the grade (specification, Port budgets of the 950 MHz grade).
+* The top's flow constraints move its input budgets by the difference
+  between the flat mean clock arrival and the top's own, which the partition
+  views now record. Release 1.2's top flow timed the scan inputs 20 ps better
+  than its flat timing for that reason (``runs/release_1.3_views.rst``).
+
+The baseline on release 1.2's databases is ``runs/release_1.3_baseline.rst``,
+and the runs that decided each setting are in ``runs/release_1.3_layout.rst``.
+Releases 1.0, 1.1.1 and 1.2 build as released.
+
+Before and after
+----------------
+
+The figures of release 1.3 are from the whole sign-off runs of its two
+configurations that recorded ``runs/signoff.csv`` (commit f625766), and those
+of release 1.2 from its release run on commit ccac8c2. Release 1.2's slacks
+are at its own 1.176 ns.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.2          Release 1.3
+=====================================  ===================  ===================
+clock at SS                            1.176 ns (850 MHz)   1.052 ns (950 MHz)
+partition setup at SS, hold at FF      +0.033, +0.009 ns    +0.029, +0.010 ns
+top setup at SS, hold at FF            +0.033, +0.006 ns    +0.036, +0.009 ns
+top flat setup at SS, hold at FF       +0.016, +0.008 ns    +0.018, +0.010 ns
+highest clock, partition and top       875 and 875 MHz      977 and 985 MHz
+partition power on the workload        19.00 mW             21.27 mW
+array power on the workload            131.27 mW            147.03 mW
+partition cell area                    3,564.47 um2         3,627.82 um2
+top cell area                          2,811.07 um2         2,919.37 um2
+partition SLVT share                   0.91%                3.54%
+top SLVT share                         0%                   2.74%
+static drop, partition and top         0.49%, 1.62%         0.55%, 1.81%
+=====================================  ===================  ===================
+
+The run record of release 1.3 gives the full table, with leakage at SS and
+TT, power by group, hold buffers by path, insertion delay and skew.
+
+What integration must know
+--------------------------
+
+* The views of the grade are built by ``make handoff-950`` into
+  ``build/handoff_950`` with the same file names as before. Their SDC files
+  run ``clk`` at 1.052 ns in ``func``. The LEF abstracts, pins, pin order and
+  outlines are those of release 1.2, so a floorplan made with an earlier
+  release holds.
+* The grade draws about 12% more power on the workload (147.0 mW for the
+  array), and its static drop stays within each level's share (0.55% in the
+  partition against 1%, 1.81% at the top against 2%).
+* The block's own registers are clocked about 40 ps later at SS than in
+  release 1.2 (a mean of 382 ps after the pin against 342 ps), and the
+  partitions' registers inside the block about 35 ps later (integration
+  notes, section Clocks). The integration constraints carry the new mean
+  arrivals.
+
+Open items of release 1.3
+-------------------------
+
+Every target of release 1.3 is met, and ``signoff/pending`` has no row of
+it. The open and estimated items of release 1.2 still hold for release 1.2.
+The macros still have typical-only views, so the macro paths, their power and
+the drop are estimates at the grade as before. Three of the partition's
+budget groups (``rst_n`` and the scan ports) miss their budgets when each
+level is counted on its own and pass the flat timing, which is the check
+there (specification, Port budgets of the 950 MHz grade).
+
 Release 1.2
 ===========
 

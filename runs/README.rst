@@ -42,6 +42,18 @@ without timing
 and margins
 release 1.2, both levels    GDS         +0.033    0         +0.009     0         0      6,853       ``release_1.2.rst``
                                         +0.033    0         +0.006     0         0      54,550
+1.3 baseline, 1.2 at 950    GDS         -0.101    -194.4    +0.011     0         0      6,853       ``release_1.3_baseline.rst``
+MHz                                     -0.091    -7.9      +0.007     0         0      54,550
+1.3 partition p1, mapped    GDS         +0.033    0         +0.008     0         0      6,853       ``release_1.3_layout.rst``
+at the grade's clock
+1.3 top t1, 1.2 settings    GDS         -0.068    -2.708    +0.011     0         0      54,550      ``release_1.3_layout.rst``
+1.3 top t3, SLVT in         GDS         -0.014    -0.360    +0.012     0         0      54,550      ``release_1.3_layout.rst``
+synthesis
+1.3 partition p6, chains    GDS         +0.020    0         -0.002     0         0      6,853       ``release_1.3_layout.rst``
+at the scan ports
+1.3 top t6, repair rounds   GDS         +0.024    0         +0.010     0         0      54,550      ``release_1.3_layout.rst``
+1.3 layouts p8 and t8,      GDS         +0.029    0         +0.010     0         0      6,853       ``release_1.3_layout.rst``
+derived budgets                         +0.036    0         +0.009     0         0      54,550
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
