@@ -48,15 +48,24 @@ Both levels are laid out again from the release 1.1 RTL in the flow variant
 
 The baseline on release 1.2's databases is ``runs/release_1.3_baseline.rst``,
 and the runs that decided each setting are in ``runs/release_1.3_layout.rst``.
-Releases 1.0, 1.1.1 and 1.2 build as released.
+
+Release 1.3 is commit f625766. ``make release`` on a clean clone built the
+four releases at both levels, ran the sign-off command with its release
+bars on all eight configurations (SIGNOFF PASS at each), ran every project
+check and built and read back the hand-off views of all four, in 7,168 s
+(``runs/release_1.3.rst``). The netlists and DEF of releases 1.0, 1.1.1 and
+1.2 came out byte-equal to release 1.2's release run, and their GDS equal in
+a layout comparison.
 
 Before and after
 ----------------
 
-The figures of release 1.3 are from the whole sign-off runs of its two
-configurations that recorded ``runs/signoff.csv`` (commit f625766), and those
-of release 1.2 from its release run on commit ccac8c2. Release 1.2's slacks
-are at its own 1.176 ns.
+The figures of release 1.3 are from its release run on commit f625766, which
+gave the same figures as the runs that recorded ``runs/signoff.csv``, and
+those of release 1.2 from its release run on commit ccac8c2. Release 1.2's
+slacks are at its own 1.176 ns. The highest clock is the period less the
+setup slack at SS, and the flat top's that of the flat timing of the top
+with its four partitions.
 
 =====================================  ===================  ===================
 Figure                                 Release 1.2          Release 1.3
@@ -66,6 +75,7 @@ partition setup at SS, hold at FF      +0.033, +0.009 ns    +0.029, +0.010 ns
 top setup at SS, hold at FF            +0.033, +0.006 ns    +0.036, +0.009 ns
 top flat setup at SS, hold at FF       +0.016, +0.008 ns    +0.018, +0.010 ns
 highest clock, partition and top       875 and 875 MHz      977 and 985 MHz
+highest clock, flat top                862 MHz              967 MHz
 partition power on the workload        19.00 mW             21.27 mW
 array power on the workload            131.27 mW            147.03 mW
 partition cell area                    3,564.47 um2         3,627.82 um2

@@ -437,6 +437,12 @@ Scan flops replace every flop. Chains are stitched by location, each clock
 domain on chains of its own, and no chain ends on a synchronizer's first
 stage. No chain is longer than 2,000 flops. ``scan_en`` selects shift.
 
+In the 950 MHz grade each partition chain starts with the clock leaf of the
+flop nearest its ``scan_in`` pin and ends with the leaf of the flop nearest
+its ``scan_out`` pin, that flop first and last, because the top's wires to
+its north scan ports leave the partition a short part of those paths
+(section Port budgets of the 950 MHz grade).
+
 =========  ================  ======================  ========================
 Level      Domain            Chains                  Flops per chain
                                                      (estimate)
