@@ -316,14 +316,42 @@ if {![::recover_floors_met $floors]} {
   foreach {name setup hold} $floors {
     set setup_target [expr {max(0, min($setup_target, $setup))}]
   }
+  # With RECOVER_REPAIR_MISSED_ONLY, repair only the checks whose floor was
+  # missed. A hold repair pads every end that meets hold narrowly and would put
+  # back the buffers just removed, so RECOVER_MEND_HOLD mends the ends under
+  # the hold margin with one delay cell each, as the repair rounds do.
+  set repair_setup 1
+  set repair_hold 1
+  set mend_hold 0
+  if {[info exists ::env(RECOVER_REPAIR_MISSED_ONLY)] && $::env(RECOVER_REPAIR_MISSED_ONLY)} {
+    set repair_setup 0
+    set repair_hold 0
+    foreach {name setup hold} $floors {
+      if {[worst_slack -max -corner $name] < $setup} { set repair_setup 1 }
+      if {[worst_slack -min -corner $name] < $hold} { set repair_hold 1 }
+    }
+    if {$repair_hold && [info exists ::env(RECOVER_MEND_HOLD)] && $::env(RECOVER_MEND_HOLD)
+        && [llength [info procs ::route_mend_hold]]} {
+      set repair_hold 0
+      set mend_hold 1
+    }
+  }
   set before [::recover_snapshot $block]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_target -skip_buffer_removal -verbose
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_target -skip_buffer_removal -verbose
+  }
   ::recover_legalize $block $before
   global_route -end_incremental
   detailed_route {*}$::all_args
   ::recover_extract
+  if {$mend_hold} {
+    set mended [::route_mend_hold $block $hold_margin [expr {$setup_target + 30}]]
+    ::recover_summary "mended $mended hold ends with delay cells"
+  }
   if {![::recover_floors_met $floors]} {
     utl::warn FLW 984 "recover: the repaired routes still miss a floor"
   }

@@ -46,7 +46,21 @@ global_route -start_incremental
 
 # Repair setup first, then hold, which keeps setup
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+# With ROUTE_HOLD_MISSED_ONLY, repair hold only where an end misses the
+# margin. The hold repair also pads ends that meet the margin narrowly, so a
+# round without a miss would add buffers that no end needs.
+set hold_missed 1
+if {[info exists ::env(ROUTE_HOLD_MISSED_ONLY)] && $::env(ROUTE_HOLD_MISSED_ONLY)} {
+  set hold_missed 0
+  foreach name $::env(CORNERS) {
+    if {[worst_slack -min -corner $name] < $hold_margin} { set hold_missed 1 }
+  }
+}
+if {$hold_missed} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+} else {
+  puts "route repair: hold meets the margin at every corner, no hold repair"
+}
 
 # Legalize only new and resized cells: the rest stay where they are
 set locked {}
