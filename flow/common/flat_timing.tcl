@@ -37,16 +37,32 @@ set_propagated_clock [all_clocks]
 set annotation_log ""
 tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
 set counts {}
+set listed [dict create unannotated {} "partially unannotated" {}]
+set kind ""
 foreach line [split $annotation_log "\n"] {
   if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
     dict set counts $kind $count
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    dict lappend listed $kind $pin
+  }
+}
+
+# Outputs that drive no net, such as those of spare cells, need none.
+set open 0
+set listed_all [concat [dict get $listed unannotated] [dict get $listed "partially unannotated"]]
+foreach pin $listed_all {
+  set object [get_pins -quiet $pin]
+  if {[llength $object] && ![llength [get_nets -quiet -of_objects $object]]} {
+    incr open
   }
 }
 if {[dict size $counts] != 2} {
   report parasitics 0 "unparsed annotation report: $annotation_log"
+} elseif {[llength $listed_all] != [dict get $counts unannotated] + [dict get $counts "partially unannotated"]} {
+  report parasitics 0 "the annotation report lists [llength $listed_all] drivers, not all that it counts"
 } else {
-  set missing [expr {[dict get $counts unannotated] + [dict get $counts "partially unannotated"]}]
-  report parasitics [expr {$missing == 0}] "$missing drivers without parasitics"
+  set missing [expr {[llength $listed_all] - $open}]
+  report parasitics [expr {$missing == 0}] "$missing drivers without parasitics ($open open outputs left out)"
   if {$missing} {
     puts [join [lrange [split [string trim $annotation_log] "\n"] 0 20] "\n"]
   }

@@ -38,16 +38,31 @@ foreach instance $::env(FLAT_BLOCK_INSTANCES) {
 set annotation_log ""
 tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
 set counts {}
+set listed {}
+set kind ""
 foreach line [split $annotation_log "\n"] {
   if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
     dict set counts $kind $count
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    lappend listed $pin
+  }
+}
+
+# Outputs that drive no net, such as those of spare cells, need none.
+set open 0
+foreach pin $listed {
+  set object [get_pins -quiet $pin]
+  if {[llength $object] && ![llength [get_nets -quiet -of_objects $object]]} {
+    incr open
   }
 }
 if {[dict size $counts] != 2} {
   note 0 "$name parasitics: unparsed annotation report"
+} elseif {[llength $listed] != [dict get $counts unannotated] + [dict get $counts "partially unannotated"]} {
+  note 0 "$name parasitics: the annotation report lists [llength $listed] drivers, not all that it counts"
 } else {
-  set missing [expr {[dict get $counts unannotated] + [dict get $counts "partially unannotated"]}]
-  note [expr {$missing == 0}] "$name parasitics: $missing drivers without parasitics"
+  set missing [expr {[llength $listed] - $open}]
+  note [expr {$missing == 0}] "$name parasitics: $missing drivers without parasitics ($open open outputs left out)"
 }
 
 # Read the constraints without a warning
