@@ -4,7 +4,8 @@
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# the read-port patches of release 1.1; later releases patch this copy again
+ECO_PATCHES := eco/read_port_bench.patch eco/read_port_rtl.patch
 
 # patched copy of the sources
 # The released RTL and testbench stay as they are, so that make still builds

@@ -308,3 +308,30 @@ The cases without a fault, and what covers them in the project:
   patched RTL. A proof outside the project showed it for the released
   instruction buffer, and the sign-off equivalence check proves the ECO's
   routed netlist equal to the patched RTL's synthesis.
+
+Stall count of a disabled lane
+==============================
+
+Release 1.4.1 counts a stall only in a cycle in which the lane is enabled
+(interface specification, section Register map).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The host disables a lane with ``LANE_ENABLE`` while its threads are
+       in RUN. The lane picks nothing, but its ``STALL_COUNT`` still rises
+       by one in every cycle, so the disabled lane reads as a stalled one.
+     - medium
+     - The partition ANDs its stall pulse with its own enable register
+       ahead of the ``stat_stall`` register, one gate and no new register.
+       Counting stops with the cycle after the edge that applies a disable,
+       and starts again with the cycle after the edge that applies the
+       enable, in which the lane cannot yet pick.
+     - ``stall_disabled``, which disables each lane in turn in traffic and
+       checks every lane's count to the cycle. On the release 1.1 RTL it
+       fails at the first read with the lane disabled.

@@ -522,9 +522,10 @@ Index             Name                Access  Reset        Contents
                                                            lane *N*. A write
                                                            clears.
 0x34 + *N*        ``STALL_COUNT``     RW      0            cycles in which lane *N*
-                                                           had a running thread
-                                                           and picked none. A
-                                                           write clears.
+                                                           was enabled, had a
+                                                           thread in RUN and
+                                                           picked none. A write
+                                                           clears.
 0x38 + *N*        ``FETCH_FIGURES``   RW      0            [7:0] worst round trip,
                                                            [15:8] worst wait of
                                                            lane *N*. A write
@@ -535,6 +536,20 @@ Error flags are sticky and cleared by writing 1. A flag whose event comes in
 the cycle of its clear stays set. The counters are 32 bits and wrap. An event
 in the cycle in which its counter or figure is cleared may or may not be
 counted.
+
+A local operation counts as a pick. A ``LANE_ENABLE`` write applied at edge
+*e* decides whether the lane's stalls are counted from the cycle that starts
+at *e* + 1, and whether it picks from the cycle that starts at *e* + 2. A lane
+that is disabled can therefore still pick in the cycle at *e* + 1, which is not
+counted either way, and picks nothing from *e* + 2 on. A lane that is enabled
+again at edge *e* picks nothing in the cycle at *e* + 1, which is counted when
+a thread is in RUN, and picks from *e* + 2 on. When a thread could be picked
+in every cycle around the write, the lane's last operation before a disable
+leaves the port at *e* + 5, and its first after an enable at *e* + 6. A
+counted cycle that starts at edge *c* is in the count from edge *c* + 3, so a
+read that samples the register at edge *s* holds the counted cycles up to
+*s* - 4, and a clearing write applied at edge *e* keeps those from *e* - 3 on.
+Releases before 1.4.1 count the cycles in which the lane is disabled as well.
 
 Fixed latencies
 ===============
