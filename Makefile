@@ -199,3 +199,8 @@ include handoff_1_2.mk
 include release_950.mk
 include handoff_950.mk
 -include release_950_checks.mk
+include release_1_4.mk
+-include release_1_4_checks.mk
+include eco_1_4_1.mk
+-include eco_1_4_1_checks.mk
+include handoff_1_4.mk

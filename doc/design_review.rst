@@ -335,3 +335,31 @@ Release 1.4.1 counts a stall only in a cycle in which the lane is enabled
      - ``stall_disabled``, which disables each lane in turn in traffic and
        checks every lane's count to the cycle. On the release 1.1 RTL it
        fails at the first read with the lane disabled.
+
+Spare cells
+===========
+
+Release 1.4 lays both levels out with spare cells (specification, section
+Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A logic fix after tape-out, such as the stall count of a disabled
+       lane, finds no spare gate within reach of the cells that it changes,
+       so it needs new base layers. A fix whose spare lies 13 um away on a
+       path with 30 ps of slack misses timing with a NAND2 (41 ps added).
+     - medium
+     - Clusters of ten RVT spares on a lattice 9 um (partition) and 11 um
+       (top) apart, every logic cell within 13 um of each kind, 1.4% and
+       1.7% of the standard-cell area. The specification gives the delay
+       that each kind adds against its distance, and the inverting kinds
+       fit near-critical paths within 6 um, the median distance.
+     - The spare check of ``make signoff`` on both final DEFs (mix, count,
+       distance, ties, area), with a fault that removes one cluster; the
+       ECO of release 1.4.1, which used two of the spares in metal only.

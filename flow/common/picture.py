@@ -243,6 +243,22 @@ for prefix, text in list(modules.items()) + [("other", "other logic")]:
 picture_box = die + db.DPoint(die.left, y - text_height)
 picture_box = picture_box.enlarged(text_height * 0.5, text_height * 0.5)
 
+# Frame and name the marked cells, such as the spares that an ECO used
+mark_layer = add_layer(None, "#ffffff", 2)
+for text, names in settings.get("marked", {}).items():
+    found = [box for name, box in cells if name in names]
+    if len(found) != len(names):
+        raise SystemExit(f"picture: marked cells of {text} missing from {def_path}")
+    for box in found:
+        canvas.shapes(mark_layer).insert(box.enlarged(0.3, 0.3))
+    box = found[0]
+    label(text, db.DBox(box.left - text_height * 4, box.top + 0.5, box.right + text_height * 4,
+                        box.top + 0.5 + text_height * 1.2))
+
+# Show only a window of the die when the settings give one
+if "window" in settings:
+    picture_box = db.DBox(*settings["window"])
+
 # Save the picture
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")

@@ -218,5 +218,13 @@ proc view_input_shift {side {scene ""}} {
   puts [format "view arrival: %s at %s, mean %.1f ps and half spread %.1f ps over %d registers, top %.1f ps over %d;\
  reference %s late at %.1f ps; -max input delays move %+.1f ps" \
     $clock $scene $mean $spread $count $top_mean [llength $top_pins] [get_full_name $reference] $late $shift]
+
+  # With VIEW_SHIFT_FLOOR (ps), the delays never move below it, so that the
+  # layout keeps the budgets of the views' sign-off too when the top's own
+  # registers clock later than the flat mean.
+  if {[info exists ::env(VIEW_SHIFT_FLOOR)] && $::env(VIEW_SHIFT_FLOOR) ne "" && $shift < $::env(VIEW_SHIFT_FLOOR)} {
+    set shift [expr {double($::env(VIEW_SHIFT_FLOOR))}]
+    puts [format "view arrival: -max input delays move %+.1f ps, the floor" $shift]
+  }
   return $shift
 }

@@ -1,0 +1,94 @@
+{
+  "top": "sched_lane",
+  "files": [
+    "build/eco/src/rtl/hailar_pkg.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/fetch_buffer.sv",
+    "build/eco/src/rtl/lane_select.sv",
+    "build/eco/src/rtl/lane_classify.sv",
+    "build/eco/src/rtl/lane_predecode.sv",
+    "build/eco/src/rtl/lane_picker.sv",
+    "build/eco/src/rtl/lane_link.sv",
+    "build/eco/src/rtl/lane_scoreboard.sv",
+    "build/eco/src/rtl/lane_thread_table.sv",
+    "build/eco/src/rtl/lane_fetch_control.sv",
+    "build/eco/src/rtl/lane_instruction_buffer.sv",
+    "build/eco/src/rtl/lane_decoder.sv",
+    "build/eco/src/rtl/lane_stats.sv",
+    "build/eco/src/rtl/sched_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.052,
+      "target_ns": 1.052
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hailar_sched_tb",
+    "files": [
+      "build/eco/src/rtl/sync_2ff.sv",
+      "build/eco/src/rtl/reset_sync.sv",
+      "build/eco/src/rtl/store_bank.sv",
+      "build/eco/src/rtl/store_array.sv",
+      "build/eco/src/rtl/store_axi_write.sv",
+      "build/eco/src/rtl/xbar_arbiter.sv",
+      "build/eco/src/rtl/xbar_return.sv",
+      "build/eco/src/rtl/barrier_unit.sv",
+      "build/eco/src/rtl/launch_port.sv",
+      "build/eco/src/rtl/ring_node.sv",
+      "build/eco/src/rtl/ring_core_port.sv",
+      "build/eco/src/rtl/ring_core_regs.sv",
+      "build/eco/src/rtl/hailar_sched.sv",
+      "build/eco/src/sim/macros/fakeram_256x64.sv",
+      "build/eco/src/sim/macros/fakeregfile_64x64.sv",
+      "build/eco/src/tb/hailar_isa_pkg.sv",
+      "build/eco/src/tb/hailar_model_pkg.sv",
+      "build/eco/src/tb/hailar_sched_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_thread",
+      "+test=barrier_overlap",
+      "+test=barrier_mask_rewrite",
+      "+test=barrier_loops",
+      "+test=kernel_load",
+      "+test=ring_access",
+      "+test=credits_branches",
+      "+test=relaunch",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/hailar_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sched_lane/config_1_4.mk",
+    "sdc": [
+      "constraints/sched_lane_950_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
