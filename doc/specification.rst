@@ -316,6 +316,22 @@ two-flop synchronizers, and the crossing data is held stable while the request
 is pending. The host has one access outstanding and sends the next request
 only after the response, which every access gets, writes included.
 
+Stall count
+-----------
+
+Each partition sends the top one stall pulse (``stat_stall``) for every cycle
+in which at least one of its threads is in RUN and its picker grants none. A
+local operation is a grant. The top registers the pulse at the strip and adds
+it to ``STALL_COUNT``. From release 1.4.1 the pulse is also gated with the
+partition's enable register (``enable_q``, the register of ``cfg_enable``), so
+a disabled lane counts no stalls. The same register masks the picker's ready
+bits, which are registered, so a cycle's pick follows the enable of the cycle
+before while its count follows the enable of the cycle itself. The cycles
+around an enable change follow from that and are given in the interface
+specification, section Register map. The gate is one AND gate ahead of the
+``stat_stall`` register, and no register is added. Releases before 1.4.1
+count the cycles in which the lane is disabled as well.
+
 Clocks and modes
 ================
 
@@ -793,6 +809,214 @@ the top. The macros are taken as 4 mW per ``fakeram_256x64`` (32 mW at the
 top) and 2.5 mW per ``fakeregfile_64x64`` (5 mW per partition). These are
 estimates from the typical-corner views. The logic's power comes from the
 activity of the testbench's workload run.
+
+Spare cells
+===========
+
+Release 1.4 places clusters of spare cells in both levels, so that a logic
+fix after tape-out can be made in the metal layers alone. The spares are
+placed after global placement (in the partition, after the scan stitch) and
+before detailed placement, on the logic that the placement has spread out:
+the partition's units, and at the top the west strip between the store
+column and the partitions and the channels between the partitions. Every
+spare is an RVT cell whose name begins with ``spare_`` and the cluster's
+number (``spare_017_nand2x1``).
+
+Cluster
+-------
+
+Every cluster holds the ten cells below, 1.006 um\ :sup:`2` in all, on two
+neighbouring rows of about 1.9 um each. The two-input gates have their inputs
+tied to the value that lets the other input through, so a fix that moves one
+input to its own signal gets an inverter or a buffer without touching the
+other. ASAP7 has no 2:1 mux, and ``AOI22x1`` with ``INVx2`` forms one.
+
+==================  ==============  ==========================  ===============
+Cell                Kind            Inputs in the base layout   Area (um2)
+==================  ==============  ==========================  ===============
+``NAND2x1``         NAND2           high                        0.087
+``NOR2x1``          NOR2            low                         0.087
+``INVx2``           inverter        low                         0.058
+``AND2x2``          AND2            high                        0.087
+``OR2x2``           OR2             low                         0.087
+``AOI22x1``         AOI or OAI      low                         0.146
+``BUFx2``           buffer          low                         0.073
+``DFFHQNx1``        flop            D low, CLK on ``clk``       0.292
+``TIEHIx1``         tie high        none                        0.044
+``TIELOx1``         tie low         none                        0.044
+==================  ==============  ==========================  ===============
+
+Each cluster has its own tie cells, and its tie nets reach no cell outside
+it. Outputs are left open. The gates, ties and tie nets are kept out of
+repair and resizing with ``set_dont_touch``. Before you rewire a spare in a
+fix, clear that attribute (``unset_dont_touch``) on the spare and on its tie
+nets, because the database refuses to disconnect a pin of a dont_touch cell
+or net.
+
+Spare flop
+----------
+
+The spare flop is the non-scan ``DFFHQNx1``. A scan flop would have to be
+stitched into a chain, since the final chain check and the floorplan check
+fail every ``SDFH`` cell that is on no chain. Its D pin is tied low and its
+clock pin is connected to the level's ``clk`` net in the base layout, so that
+the clock tree builder takes it as a sink (49 more sinks in the partition
+than in release 1.3, 52 more at the top). The flop is
+not dont_touch, because the tree builder cannot connect a dont_touch sink.
+It has no timing path, since its D pin is constant and its QN pin open, so
+no repair changes it. A fix that uses it connects D to the fix's logic in
+place of the tie and QN to the loads, all in metal, with the clock already
+balanced on its leaf. Its output is inverted, like every flop of the block.
+Left open, the clock pin would fail the placed database's timing setup check
+(unclocked register pins). The 49 connected spare flops of a partition draw
+about 55 uW at TT, about a quarter of a percent of the partition's workload
+power, beside the clock tree's wire to them.
+
+Placement
+---------
+
+Clusters stand on a staggered lattice whose rows are one pitch *p* apart,
+with points 2 *p* apart along a row and every other row offset by *p*. Every
+place is then within *p* of a lattice point by Manhattan distance, with one
+point per 2 *p*\ :sup:`2` of area, half as many as a square grid of the same
+reach needs. The step tries sixteen origins of the lattice and keeps the one
+that leaves the fewest points with logic, because the top's 24 um strip fits
+some origins far better than others. Each lattice point with logic gets a
+cluster, and a point that falls on a macro, a partition or a strip without
+rows is moved to the nearest row place. Detailed placement then legalizes
+the clusters with the rest of the cells.
+
+The pitch is set by the share of area at each level. In the partition the
+logic fills the core east of the fetch-buffer macros at about 60%. At the top
+the logic is thinner and spread along the 340 um of the store column, so the
+same pitch costs more area: 9 um there gives 63 clusters, 2.1% of the top's
+cells.
+
+=========  =====  ========  =====================  ================  ==============
+Level      *p*    Clusters  Spare area             Largest distance  Median distance
+=========  =====  ========  =====================  ================  ==============
+partition  9 um   49        49.3 um2, 1.37%        10.6 um           5.8 um
+top        11 um  52        52.3 um2, 1.74%        12.0 um           6.6 um
+=========  =====  ========  =====================  ================  ==============
+
+The share is that of the level's other standard cells, taps and fill aside
+(3,608 and 3,000 um\ :sup:`2` in the final layouts of release 1.4's build),
+and the distances are those of the final layout to the nearest spare of the
+kind that is furthest. The flow records each cluster's place and the logic
+cells that it serves in its report ``spares.tsv``.
+
+Distance and timing
+-------------------
+
+A one-gate fix puts a spare into a path: the net from the driver runs to the
+spare's input, and the spare's output runs back to the load. With the spare
+*d* um away that adds 2 *d* of wire, *d* on each side. The table gives the
+delay that such a fix adds at SS with RVT cells, between the output of a
+``BUFx2`` driver and the D pin of a flop, from the layout's timing of a test
+placement with the platform's M3 resistance and capacitance (36 ohm and
+0.15 fF per um) and, in parentheses, M2's (46 ohm and 0.18 fF per um).
+
+============  ===========  ===========  ===============
+Spare         *d* = 0      *d* = 6 um   *d* = 13 um
+============  ===========  ===========  ===============
+``NAND2x1``   18 ps        28 (30) ps   41 (46) ps
+``NOR2x1``    17 ps        26 (28) ps   39 (44) ps
+``INVx2``     11 ps        19 (20) ps   28 (32) ps
+``AOI22x1``   15 ps        25 (26) ps   36 (40) ps
+``AND2x2``    28 ps        36 (37) ps   46 (49) ps
+``OR2x2``     34 ps        41 (42) ps   50 (54) ps
+``BUFx2``     27 ps        34 (36) ps   44 (47) ps
+============  ===========  ===========  ===============
+
+Each micrometre of distance costs 1.3 to 1.8 ps on M3 (1.6 to 2.2 ps on
+M2), mostly in the spare charging its output wire. The near-critical paths of
+both levels keep about 30 ps at 1,052 ps (29 ps in the partition's sign-off
+timing and 36 ps in the top's). On such a path an inverting spare (NAND2,
+NOR2, AOI22, inverter) fits within 6 um, which is the median distance of the
+logic cells, and the inverter fits anywhere within the limit. At the limit the
+NAND2 adds 41 ps on M3, more than 327 of the partition's 11,347 endpoints and
+4 of the top's 8,519 have in the sign-off timing of release 1.3. The AND2, OR2
+and buffer spares take 27 to 34 ps before any wire, so they serve paths with
+at least 50 ps. A limit of 7 um would take 142 clusters at the top, about 5%
+of its cells.
+
+The limit is therefore 13 um at both levels. It is the pitch plus what the
+cluster's own width, the move to a row place and the legalization after the
+clock tree and repair add, up to 2 um in the final layouts. The distance is
+measured from the center of every logic cell to the center of the nearest
+spare of each kind. Logic cells are the core cells of the netlist: taps,
+fill, decaps and tie cells are not, and neither are the spares, the cells
+that drive a clock net (tree buffers and clock gates) and the buffers that
+the layout adds for ports, scan ports and repair (names beginning with
+``input``, ``output``, ``rebuffer``, ``split``, ``wire``, ``max_cap``,
+``max_length``, ``load_slew``, ``place``, ``hold``, ``clkbuf``, ``clkload``
+and ``scan_port_buffer_``). Those buffers stand where the wires need them,
+such as the top's east strip of port buffers, and a fix does not change them.
+
+Check
+-----
+
+The spare check reads each level's final DEF with the cell and macro LEFs and
+fails when one of its rules fails or when it cannot read or find an input.
+
+==============  =============================================================
+Rule            Passes when
+==============  =============================================================
+mix             every cluster holds each kind of the cluster table
+count           at least 49 complete clusters in the partition, 52 at the top
+rvt             every spare is an RVT cell
+placed          every spare is placed
+connections     every input is on its cluster's tie nets, the flop's clock
+                pin on a clock net, gate outputs are open and the ties reach
+                only their cluster
+area            the spares are 1 to 2% of the level's other standard cells
+distance        every logic cell is within the limit of a spare of each kind
+==============  =============================================================
+
+A copy of the final DEF with one cluster's cells and nets removed fails the
+count and distance rules (17.9 um in the partition, 16.1 um at the top).
+
+Effects on the other checks
+---------------------------
+
+The spares leave the scan chains as they are: the final chain check and the
+floorplan check pass on both levels, with every scan flop on its chain. The
+placed partition with its spares is equal to the RTL in the equivalence
+check, since no spare output reaches a port or a register. The SLVT share
+stays far below its limit (3.6% and 2.2% of the cells), and every spare is
+RVT. The cell counts include the spares (490 cells in a partition, 520 at the
+top) among the logic and the registers.
+
+Metal-only ECO of release 1.4.1
+===============================
+
+Release 1.4.1 gates the stall pulse with the lane's enable (section Stall
+count) on release 1.4's routed partition, in metal only. The RTL change is
+``stat_stall <= stall & enable_q`` in ``lane_stats``. Both registers are scan
+flops with only an inverted output, so the enable is available as
+``enable_q``'s QN net, and the fix takes two spares: an inverter that turns
+the QN net back into the enable, and an AND gate between the old next-state
+net and the D pin of ``u_stats.stat_stall``. The ECO stage picks the free
+inverter and AND gate whose wires to the enable register, the old next-state
+driver and the stall register are shortest, by query of the spares' names
+and tie connections. No cell is added, removed, moved or resized, fill and
+taps included, and no repair runs.
+
+The stage rewires the spares' inputs off their tie nets, destroys the wires of
+the nets whose pins changed (the two spares' tie nets, the old next-state
+net and the enable's QN net) and routes them again, with the new routes held
+to M1 to M3 by the router's layer range. The base layers keep release 1.4's
+shapes: every layer up to V0, the cell placement and the fill, and the pins,
+outline and ports. The masks that may change are the signal routing layers
+M1 to M5 and the vias V1 to V4. The old next-state net and the enable's QN
+net ran on M4 and M5 in release 1.4, so their removal changes those masks,
+and the detailed router moves a few neighbouring wires as it repairs. M6 and
+above, where the partition's supply straps run, do not change. The project's
+layer comparison of the two GDS files holds the change to these layers, and
+the sign-off frozen check holds the base layers.
+
+A spare flop would be used the same way: its clock pin is already on the
+clock tree, so a fix connects only its D pin and its QN pin, in metal.
 
 RTL freeze
 ==========
