@@ -15,9 +15,12 @@ signoff: STEP_TAG = signoff
 SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top \
 	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco \
 	final-lane-1.2 abstract-lane-1.2 synth-top-1.2 final-top-1.2 \
-	final-lane-950 abstract-lane-950 synth-top-950 final-top-950
+	final-lane-950 abstract-lane-950 synth-top-950 final-top-950 \
+	final-lane-1.4 abstract-lane-1.4 final-top-1.4 \
+	eco-sources-1.4.1 synth-lane-1.4.1 eco-lane-1.4.1 abstract-lane-1.4.1 final-top-1.4.1
 SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco \
-	signoff-sched_lane_1_2 signoff-hailar_sched_1_2 signoff-sched_lane_950 signoff-hailar_sched_950
+	signoff-sched_lane_1_2 signoff-hailar_sched_1_2 signoff-sched_lane_950 signoff-hailar_sched_950 \
+	signoff-sched_lane_1_4 signoff-hailar_sched_1_4 signoff-sched_lane_1_4_1 signoff-hailar_sched_1_4_1
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
 	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
 	final-chains-lane final-chains-top \
@@ -28,7 +31,13 @@ SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-la
 	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2 release-targets-1.2 \
 	final-chains-lane-950 final-chains-top-950 scan-lane-950 scan-top-950 flat-timing-top-950 \
 	slvt-final-lane-950 slvt-final-top-950 check-floorplan-partition-950 check-floorplan-top-950 \
-	clocks-lane-950 clocks-top-950 equiv-lane-950 leakage-950 power-groups-950 clock-limit-950
+	clocks-lane-950 clocks-top-950 equiv-lane-950 leakage-950 power-groups-950 clock-limit-950 \
+	final-chains-lane-1.4 final-chains-top-1.4 scan-lane-1.4 scan-top-1.4 flat-timing-top-1.4 \
+	slvt-final-lane-1.4 slvt-final-top-1.4 check-floorplan-partition-1.4 check-floorplan-top-1.4 \
+	clocks-lane-1.4 clocks-top-1.4 equiv-lane-1.4 spares-lane-1.4 spares-top-1.4 \
+	final-chains-lane-1.4.1 scan-lane-1.4.1 scan-top-1.4.1 flat-timing-top-1.4.1 slvt-final-lane-1.4.1 \
+	clocks-lane-1.4.1 clocks-top-1.4.1 compare-gds-lane-1.4.1 compare-gds-top-1.4.1 stall-case-1.4 \
+	compare-1.4
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -41,7 +50,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CP
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
-	sched_lane_950 hailar_sched_950
+	sched_lane_950 hailar_sched_950 sched_lane_1_4 hailar_sched_1_4 sched_lane_1_4_1 hailar_sched_1_4_1
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
@@ -55,7 +64,7 @@ signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SI
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2 and 1.3 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
+	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
@@ -82,8 +91,18 @@ signoff:
 	$(call run_step,synth-top-950,$(SIGNOFF_MAKE) synth-top-950,abstract-lane-950)
 	$(call run_step,final-top-950,$(SIGNOFF_MAKE) final-top-950,synth-top-950)
 
-	@$(MAKE) --no-print-directory -j3 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
-	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
+	$(call run_step,final-lane-1.4,$(SIGNOFF_MAKE) final-lane-1.4,final-lane-950)
+	$(call run_step,abstract-lane-1.4,$(SIGNOFF_MAKE) abstract-lane-1.4,final-lane-1.4)
+	$(call run_step,final-top-1.4,$(SIGNOFF_MAKE) final-top-1.4,abstract-lane-1.4 synth-top-950)
+	$(call run_step,eco-sources-1.4.1,$(SIGNOFF_MAKE) eco-sources-1.4.1,eco-sources)
+	$(call run_step,synth-lane-1.4.1,$(SIGNOFF_MAKE) synth-lane-1.4.1,eco-sources-1.4.1)
+	$(call run_step,eco-lane-1.4.1,$(SIGNOFF_MAKE) eco-lane-1.4.1,final-lane-1.4)
+	$(call run_step,abstract-lane-1.4.1,$(SIGNOFF_MAKE) abstract-lane-1.4.1,eco-lane-1.4.1 abstract-lane-1.4)
+	$(call run_step,final-top-1.4.1,$(SIGNOFF_MAKE) final-top-1.4.1,final-top-1.4 abstract-lane-1.4.1)
+
+	@$(MAKE) --no-print-directory -j6 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
+	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
+	  signoff-release-1.4 signoff-release-1.4.1
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -96,7 +115,7 @@ signoff:
 	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
 	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
 	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top eco-lane abstract-lane-eco final-lane-1.2 final-top-1.2 \
-	  final-lane-950 final-top-950)
+	  final-lane-950 final-top-950 final-lane-1.4 final-top-1.4 eco-lane-1.4.1 abstract-lane-1.4.1)
 	$(call run_step,final-chains-lane,$(SIGNOFF_MAKE) final-chains-lane,final-lane)
 	$(call run_step,final-chains-top,$(SIGNOFF_MAKE) final-chains-top,final-top)
 
@@ -143,6 +162,33 @@ signoff:
 	$(call run_step,leakage-950,$(SIGNOFF_MAKE) leakage-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
 	$(call run_step,power-groups-950,$(SIGNOFF_MAKE) power-groups-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
 	$(call run_step,clock-limit-950,$(SIGNOFF_MAKE) clock-limit-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
+
+	$(call run_step,final-chains-lane-1.4,$(SIGNOFF_MAKE) final-chains-lane-1.4,final-lane-1.4)
+	$(call run_step,final-chains-top-1.4,$(SIGNOFF_MAKE) final-chains-top-1.4,final-top-1.4)
+	$(call run_step,scan-lane-1.4,$(SIGNOFF_MAKE) scan-lane-1.4,final-lane-1.4)
+	$(call run_step,scan-top-1.4,$(SIGNOFF_MAKE) scan-top-1.4,final-lane-1.4 final-top-1.4)
+	$(call run_step,flat-timing-top-1.4,$(SIGNOFF_MAKE) flat-timing-top-1.4,final-lane-1.4 final-top-1.4)
+	$(call run_step,slvt-final-lane-1.4,$(SIGNOFF_MAKE) slvt-final-lane-1.4,final-lane-1.4)
+	$(call run_step,slvt-final-top-1.4,$(SIGNOFF_MAKE) slvt-final-top-1.4,final-top-1.4)
+	$(call run_step,check-floorplan-partition-1.4,$(SIGNOFF_MAKE) check-floorplan-partition-1.4,final-lane-1.4)
+	$(call run_step,check-floorplan-top-1.4,$(SIGNOFF_MAKE) check-floorplan-top-1.4,final-top-1.4)
+	$(call run_step,clocks-lane-1.4,$(SIGNOFF_MAKE) clocks-lane-1.4,final-lane-1.4)
+	$(call run_step,clocks-top-1.4,$(SIGNOFF_MAKE) clocks-top-1.4,final-lane-1.4 final-top-1.4)
+	$(call run_step,equiv-lane-1.4,$(SIGNOFF_MAKE) equiv-lane-1.4,final-lane-1.4)
+	$(call run_step,spares-lane-1.4,$(SIGNOFF_MAKE) spares-lane-1.4,final-lane-1.4)
+	$(call run_step,spares-top-1.4,$(SIGNOFF_MAKE) spares-top-1.4,final-top-1.4)
+
+	$(call run_step,final-chains-lane-1.4.1,$(SIGNOFF_MAKE) final-chains-lane-1.4.1,eco-lane-1.4.1)
+	$(call run_step,scan-lane-1.4.1,$(SIGNOFF_MAKE) scan-lane-1.4.1,eco-lane-1.4.1)
+	$(call run_step,scan-top-1.4.1,$(SIGNOFF_MAKE) scan-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
+	$(call run_step,flat-timing-top-1.4.1,$(SIGNOFF_MAKE) flat-timing-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
+	$(call run_step,slvt-final-lane-1.4.1,$(SIGNOFF_MAKE) slvt-final-lane-1.4.1,eco-lane-1.4.1)
+	$(call run_step,clocks-lane-1.4.1,$(SIGNOFF_MAKE) clocks-lane-1.4.1,eco-lane-1.4.1)
+	$(call run_step,clocks-top-1.4.1,$(SIGNOFF_MAKE) clocks-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
+	$(call run_step,compare-gds-lane-1.4.1,$(SIGNOFF_MAKE) compare-gds-lane-1.4.1,eco-lane-1.4.1)
+	$(call run_step,compare-gds-top-1.4.1,$(SIGNOFF_MAKE) compare-gds-top-1.4.1,final-top-1.4.1)
+	$(call run_step,stall-case-1.4,$(SIGNOFF_MAKE) stall-case-1.4,eco-sources-1.4.1 final-lane-1.4 final-top-1.4)
+	$(call run_step,compare-1.4,$(SIGNOFF_MAKE) compare-1.4,signoff-hailar_sched_950 signoff-hailar_sched_1_4 signoff-hailar_sched_1_4_1)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # The sign-off runs of the three releases go side by side, each partition
@@ -151,13 +197,19 @@ SIGNOFF_CPUS_1.0 ?= 0-4
 SIGNOFF_CPUS_1.1 ?= 5-9
 SIGNOFF_CPUS_1.2 ?= 10-14
 SIGNOFF_CPUS_1.3 ?= $(SIGNOFF_CPUS_1.0)
+SIGNOFF_CPUS_1.4 ?= $(SIGNOFF_CPUS_1.1)
+SIGNOFF_CPUS_1.4.1 ?= $(SIGNOFF_CPUS_1.2)
 SIGNOFF_THREADS_PAIR ?= 5
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
+SIGNOFF_PAIRS := signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
+	signoff-release-1.4 signoff-release-1.4.1
+.PHONY: $(SIGNOFF_PAIRS)
 signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
 signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
 signoff-release-1.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.2)
 signoff-release-1.3: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.3)
-signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3: SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+signoff-release-1.4: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4)
+signoff-release-1.4.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4.1)
+$(SIGNOFF_PAIRS): SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
 signoff-release-1.0:
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
 	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
@@ -181,6 +233,20 @@ signoff-release-1.3:
 	@$(if $(SIGNOFF_1_3_AFTER),until grep -q '^$(SIGNOFF_1_3_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
 	$(call run_step,signoff-sched_lane_950,$(call signoff_level,sched_lane_950),final-lane-950)
 	$(call run_step,signoff-hailar_sched_950,$(call signoff_level,hailar_sched_950),final-top-950 signoff-sched_lane_950)
+
+# Releases 1.4 and 1.4.1 run on the CPUs of releases 1.1 and 1.2 once those
+# releases' tops have ended, so that three pairs run at a time.
+SIGNOFF_1_4_AFTER ?= signoff-hailar_sched_eco
+SIGNOFF_1_4_1_AFTER ?= signoff-hailar_sched_1_2
+signoff-release-1.4:
+	@$(if $(SIGNOFF_1_4_AFTER),until grep -q '^$(SIGNOFF_1_4_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
+	$(call run_step,signoff-sched_lane_1_4,$(call signoff_level,sched_lane_1_4),final-lane-1.4)
+	$(call run_step,signoff-hailar_sched_1_4,$(call signoff_level,hailar_sched_1_4),final-top-1.4 signoff-sched_lane_1_4)
+
+signoff-release-1.4.1:
+	@$(if $(SIGNOFF_1_4_1_AFTER),until grep -q '^$(SIGNOFF_1_4_1_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
+	$(call run_step,signoff-sched_lane_1_4_1,$(call signoff_level,sched_lane_1_4_1),eco-lane-1.4.1 synth-lane-1.4.1)
+	$(call run_step,signoff-hailar_sched_1_4_1,$(call signoff_level,hailar_sched_1_4_1),final-top-1.4.1 signoff-sched_lane_1_4_1)
 
 # routed netlists, parasitics and scan reports of both levels
 LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
@@ -263,7 +329,7 @@ clocks-top:
 # of release 1.1.1 is the release 1.0 top, timed with the 1.1.1 partition's
 # views.
 ROUTED_LEVELS := sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
-	sched_lane_950 hailar_sched_950
+	sched_lane_950 hailar_sched_950 sched_lane_1_4 hailar_sched_1_4 sched_lane_1_4_1 hailar_sched_1_4_1
 release_sched_lane := 1.0
 release_hailar_sched := 1.0
 release_sched_lane_eco := 1.1.1
@@ -272,6 +338,10 @@ release_sched_lane_1_2 := 1.2
 release_hailar_sched_1_2 := 1.2
 release_sched_lane_950 := 1.3
 release_hailar_sched_950 := 1.3
+release_sched_lane_1_4 := 1.4
+release_hailar_sched_1_4 := 1.4
+release_sched_lane_1_4_1 := 1.4.1
+release_hailar_sched_1_4_1 := 1.4.1
 results_sched_lane = $(LANE_RESULTS)
 results_hailar_sched = $(TOP_RESULTS)
 results_sched_lane_eco = $(LANE_ECO_RESULTS)
@@ -280,6 +350,10 @@ results_sched_lane_1_2 = $(LANE_1_2_RESULTS)
 results_hailar_sched_1_2 = $(TOP_1_2_RESULTS)
 results_sched_lane_950 = $(LANE_950_RESULTS)
 results_hailar_sched_950 = $(TOP_950_RESULTS)
+results_sched_lane_1_4 = $(LANE_1_4_RESULTS)
+results_hailar_sched_1_4 = $(TOP_1_4_RESULTS)
+results_sched_lane_1_4_1 = $(LANE_1_4_1_RESULTS)
+results_hailar_sched_1_4_1 = $(TOP_1_4_RESULTS)
 sdc_sched_lane = constraints/sched_lane_func.sdc
 sdc_hailar_sched = constraints/hailar_sched_func.sdc
 sdc_sched_lane_eco = constraints/sched_lane_func.sdc
@@ -288,6 +362,10 @@ sdc_sched_lane_1_2 = constraints/sched_lane_func.sdc
 sdc_hailar_sched_1_2 = constraints/hailar_sched_func.sdc
 sdc_sched_lane_950 = constraints/sched_lane_950_func.sdc
 sdc_hailar_sched_950 = constraints/hailar_sched_950_func.sdc
+sdc_sched_lane_1_4 = constraints/sched_lane_950_func.sdc
+sdc_hailar_sched_1_4 = constraints/hailar_sched_950_func.sdc
+sdc_sched_lane_1_4_1 = constraints/sched_lane_950_func.sdc
+sdc_hailar_sched_1_4_1 = constraints/hailar_sched_950_func.sdc
 libs_sched_lane = $(LANE_$(1)_LIBS)
 libs_hailar_sched = $(call top_libs,$(1),$(LANE_ABSTRACT))
 libs_sched_lane_eco = $(LANE_$(1)_LIBS)
@@ -296,6 +374,10 @@ libs_sched_lane_1_2 = $(LANE_$(1)_LIBS)
 libs_hailar_sched_1_2 = $(call top_libs,$(1),$(LANE_1_2_ABSTRACT))
 libs_sched_lane_950 = $(LANE_$(1)_LIBS)
 libs_hailar_sched_950 = $(call top_libs,$(1),$(LANE_950_ABSTRACT))
+libs_sched_lane_1_4 = $(LANE_$(1)_LIBS)
+libs_hailar_sched_1_4 = $(call top_libs,$(1),$(LANE_1_4_ABSTRACT))
+libs_sched_lane_1_4_1 = $(LANE_$(1)_LIBS)
+libs_hailar_sched_1_4_1 = $(call top_libs,$(1),$(LANE_1_4_1_ABSTRACT))
 level_name = $(if $(filter sched_lane%,$(1)),lane,top) $(release_$(1))
 
 # libraries of each level at each corner, the top with the views of its partition
