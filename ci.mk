@@ -9,8 +9,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # function checks of release 1.1's ECO configurations
 CI_ECO_CHECKS ?= lock,design,bench,mutants
 
-# function checks of the 950 MHz grade, whose RTL is release 1.1's
-CI_950_CHECKS ?= lock,design,bench
+# function checks of release 1.4, whose RTL and bench are release 1.1's and
+# the 950 MHz grade's, and of release 1.4.1's ECO, with its mutants
+CI_1_4_CHECKS ?= lock,design,bench
+CI_1_4_1_CHECKS ?= lock,design,bench,mutants
 
 # The four streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-4
@@ -66,9 +68,9 @@ CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
 	eco-sources $(foreach level,$(CI_LEVELS),function-$(level)_eco) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
 	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane \
-	synth-lane-eco place-lane-1.2 timing-lane-1.2 equiv-lane-1.2 early-sched_lane_1_2 check-floorplan-placed-1.2 \
-	$(foreach level,$(CI_LEVELS),function-$(level)_950) \
-	place-lane-950 timing-lane-950 equiv-lane-950 early-sched_lane_950 check-floorplan-partition-950
+	$(foreach level,$(CI_LEVELS),function-$(level)_1_4) \
+	place-lane-1.4 timing-lane-1.4 equiv-lane-1.4 early-sched_lane_1_4 check-floorplan-placed-1.4 \
+	eco-sources-1.4.1 $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1)
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -88,16 +90,17 @@ ci-function:
 # the same for the ECO configurations, on the patched copy of the sources
 CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_eco.toml --only $(CI_ECO_CHECKS) \
 	--out $(BUILD)/signoff/ci-$(1)_eco -j $(CI_ECO_THREADS)
-CI_950_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_950.toml --only $(CI_950_CHECKS) \
-	--out $(BUILD)/signoff/ci-$(1)_950 -j $(CI_ECO_THREADS)
+CI_1_4_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_1_4.toml --only $(CI_1_4_CHECKS) \
+	--out $(BUILD)/signoff/ci-$(1)_1_4 -j $(CI_ECO_THREADS)
 ci-function-eco:
 	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
 	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane),eco-sources)
 	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched),eco-sources)
-	$(call run_step,function-sched_lane_950,$(call CI_950_RUN,sched_lane),eco-sources)
-	$(call run_step,function-hailar_sched_950,$(call CI_950_RUN,hailar_sched),eco-sources)
+	$(call run_step,function-sched_lane_1_4,$(call CI_1_4_RUN,sched_lane),eco-sources)
+	$(call run_step,function-hailar_sched_1_4,$(call CI_1_4_RUN,hailar_sched),eco-sources)
 
-# partition of releases 1.0, 1.2 and 1.3 through global placement, its checks, equivalence and early sign-off
+# partition of releases 1.0 and 1.4 through global placement, its checks, equivalence and early sign-off,
+# then the function checks of release 1.4.1
 # Each step makes its targets with -j1, because the flow's stage goals must
 # run in order and would otherwise take the streams' job slots.
 CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
@@ -113,22 +116,22 @@ ci-lane:
 	$(call run_step,check-floorplan-partition,$(CI_LANE_MAKE) check-floorplan-partition,place-lane)
 	$(call run_step,slvt-lane,$(CI_LANE_MAKE) slvt-lane,timing-lane)
 
-	@# the release 1.2 partition through global placement, on the patched sources
-	$(call run_step,synth-lane-eco,$(CI_LANE_MAKE) synth-lane-eco,eco-sources)
-	$(call run_step,place-lane-1.2,$(CI_LANE_MAKE) place-lane-1.2,synth-lane-eco)
-	$(call run_step,timing-lane-1.2,$(CI_LANE_MAKE) timing-lane-1.2,place-lane-1.2)
-	$(call run_step,equiv-lane-1.2,$(CI_LANE_MAKE) equiv-lane-1.2,timing-lane-1.2)
-	$(call run_step,early-sched_lane_1_2,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_1_2.toml \
-	  --early $(LANE_1_2_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_2-early -j $(CI_LANE_THREADS),timing-lane-1.2)
-	$(call run_step,check-floorplan-placed-1.2,$(CI_LANE_MAKE) check-floorplan-placed-1.2,place-lane-1.2)
+	@# release 1.4's partition, spares included, through global placement, on
+	@# the patched sources
+	$(call run_step,place-lane-1.4,$(CI_LANE_MAKE) place-lane-1.4,eco-sources)
+	$(call run_step,timing-lane-1.4,$(CI_LANE_MAKE) timing-lane-1.4,place-lane-1.4)
+	$(call run_step,equiv-lane-1.4,$(CI_LANE_MAKE) equiv-lane-1.4,timing-lane-1.4)
+	$(call run_step,early-sched_lane_1_4,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_1_4.toml \
+	  --early $(LANE_1_4_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_4-early -j $(CI_LANE_THREADS),timing-lane-1.4)
+	$(call run_step,check-floorplan-placed-1.4,$(CI_LANE_MAKE) check-floorplan-placed-1.4,place-lane-1.4)
 
-	@# the 950 MHz grade's partition through global placement, on the patched sources
-	$(call run_step,place-lane-950,$(CI_LANE_MAKE) place-lane-950,eco-sources)
-	$(call run_step,timing-lane-950,$(CI_LANE_MAKE) timing-lane-950,place-lane-950)
-	$(call run_step,equiv-lane-950,$(CI_LANE_MAKE) equiv-lane-950,timing-lane-950)
-	$(call run_step,early-sched_lane_950,taskset -c $(CI_LANE_CPUS) signoff run signoff/sched_lane_950.toml \
-	  --early $(LANE_950_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_950-early -j $(CI_LANE_THREADS),timing-lane-950)
-	$(call run_step,check-floorplan-partition-950,$(CI_LANE_MAKE) SIGNOFF_CPUS=$(CI_LANE_CPUS) check-floorplan-partition-950,place-lane-950)
+	@# function checks of release 1.4.1's ECO, with its mutants
+	$(call run_step,eco-sources-1.4.1,$(CI_LANE_MAKE) eco-sources-1.4.1,eco-sources)
+	$(call run_step,function-sched_lane_1_4_1,$(call CI_1_4_1_RUN,sched_lane),eco-sources-1.4.1)
+	$(call run_step,function-hailar_sched_1_4_1,$(call CI_1_4_1_RUN,hailar_sched),eco-sources-1.4.1)
+
+CI_1_4_1_RUN = taskset -c $(CI_LANE_CPUS) signoff run signoff/$(1)_1_4_1.toml --only $(CI_1_4_1_CHECKS) \
+	--out $(BUILD)/signoff/ci-$(1)_1_4_1 -j $(CI_LANE_THREADS)
 
 # The top is not placed in CI, so its early sign-off reads the synthesized netlist.
 ci-top:
