@@ -89,12 +89,13 @@ text = ["default: begin"]
 reason = "the thread state register holds only the six codes that reset and the transitions write, so codes 6 and 7 never occur"
 
 # Release 1.4's routed partition is the start. The change may touch only
-# the signal wires and vias of M1 to M5; the new wires stay on M1 to M3
-# (the specification's ECO section).
+# the signal wires and vias of M1 to M5, and the new wires stay on M1 to M3
+# (the specification's ECO section). The layers above, with the supply
+# straps on M6, keep release 1.4's wires, vias and fill.
 [frozen]
 start = "build/flow/sched_lane/results/asap7/sched_lane/1_4/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.4.1 gates the stall pulse with the lane's enable on two spare cells of release 1.4, a change of metal and vias only"
 
 # targets of release 1.1, kept at the grade's clock
