@@ -31,6 +31,19 @@ order, so its LEF abstracts, pins and pin order are those of the earlier
 releases, while its netlists, timing models, SPEF and GDS are new. It draws
 about 12% more power than release 1.2 (section Power).
 
+``make handoff-1.4`` writes the views of release 1.4, the grade with spare
+cells, into ``build/handoff_1_4``, and ``make handoff-1.4.1`` those of its
+metal-only ECO into ``build/handoff_1_4_1``, with the same file names and
+the grade's constraints. Release 1.4 lays both levels out again inside
+release 1.3's outlines, macro places, pins and pin order, so its LEF
+abstracts, pins and pin order are those of the earlier releases. Release
+1.4.1 changes only the partition's metal: its base layers (every layer up to
+V0, the cells' places and the fill) are release 1.4's, and its masks V1, M2,
+V2, M3, V3, M4, V4 and M5 differ (specification, Metal-only ECO of release
+1.4.1). M6 and above, and the top's own layout, are release 1.4's. A chip
+that has taped out release 1.4 needs only those eight masks of the partition
+for release 1.4.1.
+
 ``make handoff-1.2`` writes the views of release 1.2 into
 ``build/handoff_1_2`` with the same file names. Release 1.2 lays out both
 levels again from the release 1.1 RTL inside the released outlines, macro
@@ -232,6 +245,24 @@ each partition in the block      ``clk``       5,532      370.4 to 417.4,       
                                                           393.5 to 403.1                  221.1 to 224.3
 ``hailar_sched``                 ``ring_clk``  119        107.6 to 110.0, 108.8  2.5      57.7 to 60.6, 59.0     2.8
 ===============================  ============  =========  =====================  =======  =====================  =======
+
+Release 1.4 clocks the spare flops on the tree, 49 in each partition and
+52 at the top (``make clocks-lane-1.4 clocks-top-1.4``, on the layouts whose
+sign-off runs recorded release 1.4):
+
+===============================  ============  =========  =====================  =======  =====================  =======
+Registers, release 1.4           Clock         Registers  Insertion at SS (ps),  Skew at  Insertion at FF (ps),  Skew at
+                                                          min to max, mean       SS (ps)  min to max, mean       FF (ps)
+===============================  ============  =========  =====================  =======  =====================  =======
+``sched_lane`` alone             ``clk``       5,581      227.3 to 265.7, 251.0  38.4     119.6 to 139.8, 131.9  20.2
+``hailar_sched``, own registers  ``clk``       3,243      382.1 to 412.3, 395.1  30.2     210.4 to 232.6, 219.9  22.1
+each partition in the block      ``clk``       5,581      362.6 to 417.2,        38.5     200.8 to 234.5,        20.2
+                                                          386.4 to 402.5                  213.1 to 226.7
+``hailar_sched``                 ``ring_clk``  119        107.8 to 111.5, 109.6  3.7      57.0 to 61.4, 59.2     4.3
+===============================  ============  =========  =====================  =======  =====================  =======
+
+Release 1.4.1 leaves the clock trees of both levels as release 1.4 built
+them.
 
 The timing models carry this insertion delay in their arcs, so you balance
 the block against the rest of the chip as you would any macro with internal

@@ -1013,7 +1013,7 @@ net ran on M4 and M5 in release 1.4, so their removal changes those masks,
 and the detailed router moves a few neighbouring wires as it repairs. M6 and
 above, where the partition's supply straps run, do not change. The project's
 layer comparison of the two GDS files holds the change to these layers, and
-the sign-off frozen check holds the base layers.
+the sign-off frozen check holds the base layers and every layer from V5 up.
 
 A spare flop would be used the same way: its clock pin is already on the
 clock tree, so a fix connects only its D pin and its QN pin, in metal.

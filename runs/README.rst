@@ -54,6 +54,14 @@ at the scan ports
 1.3 top t6, repair rounds   GDS         +0.024    0         +0.010     0         0      54,550      ``release_1.3_layout.rst``
 1.3 layouts p8 and t8,      GDS         +0.029    0         +0.010     0         0      6,853       ``release_1.3_layout.rst``
 derived budgets                         +0.036    0         +0.009     0         0      54,550
+1.4 partition, spares       GDS         +0.024    0         +0.009     0         0      6,853       ``release_1.4_layout.rst``
+1.4 partition, hold repair  GDS         +0.026    0         +0.008     0         0      6,853       ``release_1.4_hold.rst``
+only on a miss
+1.4 top t1, spares          GDS         +0.018    0         +0.013     0         0      54,550      ``release_1.4_layout.rst``
+1.4 top t2, margins         GDS         +0.014    0         +0.011     0         0      54,550      ``release_1.4_layout.rst``
+1.4 top t3, budget floor    GDS         +0.024    0         +0.010     0         0      54,550      ``release_1.4_layout.rst``
+1.4 top t4, output margin   GDS         +0.022    0         +0.010     0         0      54,550      ``release_1.4_layout.rst``
+1.4.1 ECO on two spares     GDS         +0.021    0         +0.010     0         0      6,853       ``eco_stall_count.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -78,3 +86,13 @@ record only. The project's new checks of release 1.2 (hold
 targets, leakage targets and the flat-timing bounds) are shown to fail by
 the faults ``hold_buffers_renamed``, ``slvt_leakage`` and
 ``flat_setup_uncertainty`` of the 1.2 configurations.
+
+The release 1.4 runs were judged by the sign-off command's timing with an
+output folder of their own, and the top's also by the project's flat timing
+(``release_1.4_layout.rst``). The ECO row gives the flow's timing before and
+after the change, which did not move; its sign-off figures are in the
+release's record. The new checks of release 1.4 are shown to fail by the
+faults ``spare_cluster_removed`` (a DEF with one cluster removed) and
+``gds_cell_moved`` (a partition GDS with a moved cell), and the stall case
+by its failure on release 1.4's RTL and netlist.
+
