@@ -247,7 +247,7 @@ each partition in the block      ``clk``       5,532      370.4 to 417.4,       
 ===============================  ============  =========  =====================  =======  =====================  =======
 
 Release 1.4 clocks the spare flops on the tree, 49 in each partition and
-52 at the top (``make clocks-lane-1.4 clocks-top-1.4``, on the layouts whose
+51 at the top (``make clocks-lane-1.4 clocks-top-1.4``, on the layouts whose
 sign-off runs recorded release 1.4):
 
 ===============================  ============  =========  =====================  =======  =====================  =======

@@ -12,6 +12,76 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 1.4.1
+=============
+
+Release 1.4.1 fixes the stall count as a metal-only change of release 1.4's
+partition. ``STALL_COUNT`` (ring index 0x34 + *N*) now counts only the
+cycles in which lane *N* is enabled, so a disabled lane with running threads
+no longer reads as stalled. The interface specification, section Register
+map, gives the counted cycles around an enable change. The partition ANDs
+its stall pulse with its enable register on two spare cells of release 1.4,
+an inverter and an AND gate, and no cell is added, removed, moved or resized
+(``eco/stall_count_rtl.patch``, ``flow/sched_lane/eco_spares.tcl``). The top
+keeps release 1.4's layout and netlist, with the ECO partition's GDS merged.
+
+What integration must know
+--------------------------
+
+* Only the partition's metal changes. Its masks V1, M2, V2, M3, V3, M4, V4
+  and M5 differ from release 1.4's. Every layer up to V0, M1, M6 and above,
+  and the top's own cell are release 1.4's. The new wires run on M1 to M3;
+  M4, M5 and their vias change where the two rewired nets' old wires were
+  removed and where the router moved neighbouring wires
+  (``runs/eco_stall_count.rst``).
+* The views are built by ``make handoff-1.4.1`` into
+  ``build/handoff_1_4_1``. The partition's pins, outline and LEF abstract are
+  release 1.4's, and its timing models change only on the paths into the
+  stall register.
+* The stall count is the only change of function. Software that relied on a
+  disabled lane's count rising must read it again from release 1.4.1.
+
+Release 1.4
+===========
+
+Release 1.4 is the 950 MHz grade with spare cells designed in at both
+levels, a drop-in for release 1.3: the release 1.1 function at 1.052 ns,
+inside release 1.3's outlines, macro places, pins and pin order, with the
+same ports and cycle latencies. Each partition holds 49 clusters of ten
+spare cells and the top 51, every logic cell within 13 um of a spare of
+each kind, at 1.4% and 1.7% of the standard-cell area (specification, Spare
+cells). A later logic fix can then be made in metal only, as release 1.4.1
+does.
+
+What changed
+------------
+
+Both levels are laid out again in the flow variant ``1_4``
+(``flow/sched_lane/config_1_4.mk``, ``flow/hailar_sched/config_1_4.mk``,
+``release_1_4.mk``) from the grade's synthesized netlists.
+
+* The spare step (``flow/common/spares.tcl``) places the clusters after
+  global placement and keeps them out of repair; the spare flops are clocked
+  on the tree.
+* The partition repairs hold after routing only where an end misses the
+  margin. The grade's later repair rounds padded ends that met it, which left
+  19 hold buffers on register paths; release 1.4's partition has none, and
+  333 hold buffers in all against 547 (``runs/release_1.4_hold.rst``).
+* The top's flow keeps the views' reference for its input budgets when its
+  own registers clock later than the flat mean, and keeps 30 ps more on the
+  west and scan outputs that the flat timing counts from an earlier register
+  (``constraints/hailar_sched_1_4_flow.sdc``, ``runs/release_1.4_layout.rst``).
+
+What integration must know
+--------------------------
+
+* The views are built by ``make handoff-1.4`` into ``build/handoff_1_4`` with
+  the grade's constraints. The LEF abstracts, pins and pin order are those of
+  release 1.3, so a floorplan made with an earlier release holds.
+* The spare flops sit on each level's clock tree, 49 more sinks in each
+  partition and 51 at the top; the integration notes give the new insertion
+  delays (section Clocks).
+
 Release 1.3
 ===========
 

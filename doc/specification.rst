@@ -861,7 +861,7 @@ stitched into a chain, since the final chain check and the floorplan check
 fail every ``SDFH`` cell that is on no chain. Its D pin is tied low and its
 clock pin is connected to the level's ``clk`` net in the base layout, so that
 the clock tree builder takes it as a sink (49 more sinks in the partition
-than in release 1.3, 52 more at the top). The flop is
+than in release 1.3, 51 more at the top). The flop is
 not dont_touch, because the tree builder cannot connect a dont_touch sink.
 It has no timing path, since its D pin is constant and its QN pin open, so
 no repair changes it. A fix that uses it connects D to the fix's logic in
@@ -896,11 +896,11 @@ cells.
 Level      *p*    Clusters  Spare area             Largest distance  Median distance
 =========  =====  ========  =====================  ================  ==============
 partition  9 um   49        49.3 um2, 1.37%        10.6 um           5.8 um
-top        11 um  52        52.3 um2, 1.74%        12.0 um           6.6 um
+top        11 um  51        51.3 um2, 1.76%        12.1 um           6.7 um
 =========  =====  ========  =====================  ================  ==============
 
 The share is that of the level's other standard cells, taps and fill aside
-(3,608 and 3,000 um\ :sup:`2` in the final layouts of release 1.4's build),
+(3,608 and 2,922 um\ :sup:`2` in the final layouts of release 1.4's build),
 and the distances are those of the final layout to the nearest spare of the
 kind that is furthest. The flow records each cluster's place and the logic
 cells that it serves in its report ``spares.tsv``.
@@ -963,7 +963,7 @@ fails when one of its rules fails or when it cannot read or find an input.
 Rule            Passes when
 ==============  =============================================================
 mix             every cluster holds each kind of the cluster table
-count           at least 49 complete clusters in the partition, 52 at the top
+count           at least 49 complete clusters in the partition, 51 at the top
 rvt             every spare is an RVT cell
 placed          every spare is placed
 connections     every input is on its cluster's tie nets, the flop's clock
@@ -984,7 +984,7 @@ floorplan check pass on both levels, with every scan flop on its chain. The
 placed partition with its spares is equal to the RTL in the equivalence
 check, since no spare output reaches a port or a register. The SLVT share
 stays far below its limit (3.6% and 2.2% of the cells), and every spare is
-RVT. The cell counts include the spares (490 cells in a partition, 520 at the
+RVT. The cell counts include the spares (490 cells in a partition, 510 at the
 top) among the logic and the registers.
 
 Metal-only ECO of release 1.4.1
