@@ -36,6 +36,25 @@ hailar_sched_1_2,setup_slack_ns,0.032726
 hailar_sched_1_2,synth_cells,13951
 hailar_sched_1_2,timed_endpoints,16826
 hailar_sched_1_2,wire_length_um,331387
+hailar_sched_1_4,bench_array_ops_per_cycle,3.991
+hailar_sched_1_4,bench_fetch_latency_cycles,9
+hailar_sched_1_4,bench_fetch_wait_cycles,14
+hailar_sched_1_4,bench_first_read_wait_cycles,31
+hailar_sched_1_4,bench_pick_to_op_cycles,4
+hailar_sched_1_4,bench_ring_response_cycles,5
+hailar_sched_1_4,cell_area_um2,2973.56
+hailar_sched_1_4,core_area_um2,46035.5
+hailar_sched_1_4,die_area_um2,54550.2
+hailar_sched_1_4,excepted_endpoints,2828
+hailar_sched_1_4,exceptions,18
+hailar_sched_1_4,hold_slack_ns,0.009798
+hailar_sched_1_4,max_delays_ns,3.156
+hailar_sched_1_4,period_ns,1.052
+hailar_sched_1_4,power_mw,147.566
+hailar_sched_1_4,setup_slack_ns,0.021957
+hailar_sched_1_4,synth_cells,13754
+hailar_sched_1_4,timed_endpoints,16826
+hailar_sched_1_4,wire_length_um,322347
 hailar_sched_950,bench_array_ops_per_cycle,3.991
 hailar_sched_950,bench_fetch_latency_cycles,9
 hailar_sched_950,bench_fetch_wait_cycles,14
@@ -109,6 +128,42 @@ sched_lane_1_2,setup_slack_ns,0.033271
 sched_lane_1_2,synth_cells,18031
 sched_lane_1_2,timed_endpoints,22928
 sched_lane_1_2,wire_length_um,148841
+sched_lane_1_4,bench_array_ops_per_cycle,3.991
+sched_lane_1_4,bench_fetch_latency_cycles,9
+sched_lane_1_4,bench_fetch_wait_cycles,14
+sched_lane_1_4,bench_first_read_wait_cycles,31
+sched_lane_1_4,bench_pick_to_op_cycles,4
+sched_lane_1_4,bench_ring_response_cycles,5
+sched_lane_1_4,cell_area_um2,3656.94
+sched_lane_1_4,core_area_um2,6492.18
+sched_lane_1_4,die_area_um2,6852.6
+sched_lane_1_4,excepted_endpoints,0
+sched_lane_1_4,exceptions,2
+sched_lane_1_4,hold_slack_ns,0.007823
+sched_lane_1_4,period_ns,1.052
+sched_lane_1_4,power_mw,21.3588
+sched_lane_1_4,setup_slack_ns,0.026071
+sched_lane_1_4,synth_cells,18744
+sched_lane_1_4,timed_endpoints,22928
+sched_lane_1_4,wire_length_um,147486
+sched_lane_1_4_1,bench_array_ops_per_cycle,3.991
+sched_lane_1_4_1,bench_fetch_latency_cycles,9
+sched_lane_1_4_1,bench_fetch_wait_cycles,14
+sched_lane_1_4_1,bench_first_read_wait_cycles,31
+sched_lane_1_4_1,bench_pick_to_op_cycles,4
+sched_lane_1_4_1,bench_ring_response_cycles,5
+sched_lane_1_4_1,cell_area_um2,3656.94
+sched_lane_1_4_1,core_area_um2,6492.18
+sched_lane_1_4_1,die_area_um2,6852.6
+sched_lane_1_4_1,excepted_endpoints,0
+sched_lane_1_4_1,exceptions,2
+sched_lane_1_4_1,hold_slack_ns,0.007835
+sched_lane_1_4_1,period_ns,1.052
+sched_lane_1_4_1,power_mw,21.3589
+sched_lane_1_4_1,setup_slack_ns,0.026073
+sched_lane_1_4_1,synth_cells,18873
+sched_lane_1_4_1,timed_endpoints,22928
+sched_lane_1_4_1,wire_length_um,147530
 sched_lane_950,bench_array_ops_per_cycle,3.991
 sched_lane_950,bench_fetch_latency_cycles,9
 sched_lane_950,bench_fetch_wait_cycles,14
