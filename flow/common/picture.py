@@ -172,11 +172,15 @@ row_layer = add_layer(ROW_COLOR)
 for box in rows:
     canvas.shapes(row_layer).insert(box)
 
-module_layers = {prefix: add_layer(PALETTE[number % len(PALETTE)])
+colors = settings.get("colors", {})
+module_layers = {prefix: add_layer(colors.get(prefix, PALETTE[number % len(PALETTE)]))
                  for number, prefix in enumerate(modules)}
 module_layers["other"] = module_layers[None] = add_layer(OTHER_COLOR)
+# Draw small cells of some modules larger, so that they show
+enlarged = settings.get("enlarge", {})
 for name, box in cells:
-    canvas.shapes(module_layers[module[name]]).insert(box)
+    margin = enlarged.get(module[name], 0)
+    canvas.shapes(module_layers[module[name]]).insert(box.enlarged(margin, margin) if margin else box)
 
 die_layer = add_layer(None, "#808080", 1)
 canvas.shapes(die_layer).insert(die)
