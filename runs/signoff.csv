@@ -55,6 +55,25 @@ hailar_sched_1_4,setup_slack_ns,0.021957
 hailar_sched_1_4,synth_cells,13754
 hailar_sched_1_4,timed_endpoints,16826
 hailar_sched_1_4,wire_length_um,322347
+hailar_sched_1_4_1,bench_array_ops_per_cycle,3.991
+hailar_sched_1_4_1,bench_fetch_latency_cycles,9
+hailar_sched_1_4_1,bench_fetch_wait_cycles,14
+hailar_sched_1_4_1,bench_first_read_wait_cycles,31
+hailar_sched_1_4_1,bench_pick_to_op_cycles,4
+hailar_sched_1_4_1,bench_ring_response_cycles,5
+hailar_sched_1_4_1,cell_area_um2,2973.56
+hailar_sched_1_4_1,core_area_um2,46035.5
+hailar_sched_1_4_1,die_area_um2,54550.2
+hailar_sched_1_4_1,excepted_endpoints,2828
+hailar_sched_1_4_1,exceptions,18
+hailar_sched_1_4_1,hold_slack_ns,0.009798
+hailar_sched_1_4_1,max_delays_ns,3.156
+hailar_sched_1_4_1,period_ns,1.052
+hailar_sched_1_4_1,power_mw,147.566
+hailar_sched_1_4_1,setup_slack_ns,0.021959
+hailar_sched_1_4_1,synth_cells,13754
+hailar_sched_1_4_1,timed_endpoints,16826
+hailar_sched_1_4_1,wire_length_um,322347
 hailar_sched_950,bench_array_ops_per_cycle,3.991
 hailar_sched_950,bench_fetch_latency_cycles,9
 hailar_sched_950,bench_fetch_wait_cycles,14
