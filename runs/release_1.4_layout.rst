@@ -61,6 +61,18 @@ timing at +7.7 ps, ``axi_bid[2]`` at +33.2 and +12.5 ps. t4 gives the top's
 west and scan outputs 30 ps more in a constraints file of the release's own
 (``constraints/hailar_sched_1_4_flow.sdc``), and met both.
 
+Checks changed
+--------------
+
+The project's flat timing failed its parasitic annotation check on t1 with
+1,984 drivers without parasitics: the spares' open outputs, eight a cluster
+over 247 clusters. The check and the hand-off read-back now leave out
+outputs that drive no net and still fail on every driven net without
+parasitics. Run on a copy of the partition's SPEF with 20 nets removed, the
+flat timing failed in every mode and corner::
+
+  FAIL parasitics             80 drivers without parasitics (1976 open outputs left out)
+
 Not run
 -------
 
