@@ -82,6 +82,38 @@ What integration must know
   partition and 51 at the top; the integration notes give the new insertion
   delays (section Clocks).
 
+Before and after
+----------------
+
+``make compare-1.4``, which ``make signoff`` runs after the sign-off runs,
+gives the figures of releases 1.3, 1.4 and 1.4.1 side by side. These are
+from its run on the layouts that recorded the three releases
+(``runs/signoff.csv``); the top of release 1.4.1 is release 1.4's top with
+the ECO partition's views, and leakage is at SS with each level's own
+workload activity. A top's cells, area, hold buffers and leakage are its own,
+and its power and leakage total include its four partitions.
+
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                Lane 1.3    Lane 1.4    Lane 1.4.1  Top 1.3     Top 1.4     Top 1.4.1
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+placed cells          21,702      21,900      21,900      20,613      21,056      21,056
+cell area (um2)       3,627.8     3,656.9     3,656.9     2,919.4     2,973.6     2,973.6
+spare clusters        none        49          49, 2 used  none        51          51
+spare cells, area     none        490, 49.3   490, 49.3   none        510, 51.3   510, 51.3
+power (mW)            21.27       21.36       21.36       147.03      147.57      147.57
+leakage at SS (uW)    379.6       377.7       377.7       1,178.1     1,172.7     1,172.7
+of it in cells (uW)   121.8       119.9       119.9       146.9       141.5       141.5
+hold buffers          547         333         333         431         449         449
+on register paths     19          0           0           0           0           0
+setup at SS (ps)      +28.7       +26.1       +26.1       +36.3       +22.0       +22.0
+hold at FF (ps)       +10.3       +7.8        +7.8        +8.6        +9.8        +9.8
+flat setup, hold      (top)       (top)       (top)       +18, +10    +21, +10    +21, +11
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The ECO cost nothing that the sign-off timing shows: the partition's setup
+slack moved from +26.071 to +26.073 ps and its hold slack from +7.823 to
++7.835 ps.
+
 Release 1.3
 ===========
 

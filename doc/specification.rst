@@ -974,7 +974,8 @@ distance        every logic cell is within the limit of a spare of each kind
 ==============  =============================================================
 
 A copy of the final DEF with one cluster's cells and nets removed fails the
-count and distance rules (17.9 um in the partition, 16.1 um at the top).
+count and distance rules (17.9 um in the partition and 20.1 um at the top,
+in the fault runs of release 1.4's record).
 
 Effects on the other checks
 ---------------------------
