@@ -48,11 +48,16 @@ foreach line [split $annotation_log "\n"] {
   }
 }
 
-# Outputs that drive no net, such as those of spare cells, need none.
+# Outputs that drive no net, such as those of spare cells, need none. A
+# partition read alone from Verilog gives such a pin the net NULL.
+proc ::drives_nothing {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {![llength $net] || $net eq "NULL"}]
+}
 set open 0
 foreach pin $listed {
   set object [get_pins -quiet $pin]
-  if {[llength $object] && ![llength [get_nets -quiet -of_objects $object]]} {
+  if {[llength $object] && [::drives_nothing $object]} {
     incr open
   }
 }
