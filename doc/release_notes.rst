@@ -82,13 +82,22 @@ What integration must know
   partition and 51 at the top; the integration notes give the new insertion
   delays (section Clocks).
 
+Releases 1.4 and 1.4.1 are commit 2735f1a. ``make release`` on a clean clone
+built the six releases at both levels, ran the sign-off command with its
+release bars on all twelve configurations (SIGNOFF PASS at each) and every
+project check, in 9,729 s (``runs/release_1.4.rst``). The netlists and DEF
+of releases 1.0 to 1.3 came out byte-equal to release 1.3's release run,
+and their GDS equal layer by layer. The read-back of release 1.4's and
+1.4.1's hand-off views failed there on the spares' open outputs; with the
+check corrected in commit 147fae8 both passed on the same databases.
+
 Before and after
 ----------------
 
 ``make compare-1.4``, which ``make signoff`` runs after the sign-off runs,
 gives the figures of releases 1.3, 1.4 and 1.4.1 side by side. These are
-from its run on the layouts that recorded the three releases
-(``runs/signoff.csv``); the top of release 1.4.1 is release 1.4's top with
+from the release run, which gave the figures of the runs that recorded
+``runs/signoff.csv``; the top of release 1.4.1 is release 1.4's top with
 the ECO partition's views, and leakage is at SS with each level's own
 workload activity. A top's cells, area, hold buffers and leakage are its own,
 and its power and leakage total include its four partitions.
