@@ -204,3 +204,6 @@ include release_1_4.mk
 include eco_1_4_1.mk
 -include eco_1_4_1_checks.mk
 include handoff_1_4.mk
+include release_2_0.mk
+-include release_2_0_checks.mk
+include handoff_2_0.mk
