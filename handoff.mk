@@ -12,10 +12,18 @@ HANDOFF_MAKEFILES ?= handoff.mk
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_STORE_MACRO ?= fakeram_256x64
+HANDOFF_PLATFORM ?= $(PLATFORM_COPY)
+HANDOFF_ROUTED_LANE_LEF ?= $(TOP_LANE_LEF)
 
 # constraints of a level $(1) in mode $(2), by the grade's tag, such as _950
+# A derivative top keeps the grade's partition, so the partition has a tag of
+# its own.
 HANDOFF_SDC_TAG ?=
-handoff_source_sdc = constraints/$(1)$(HANDOFF_SDC_TAG)_$(2).sdc
+HANDOFF_LANE_SDC_TAG ?= $(HANDOFF_SDC_TAG)
+handoff_sdc_tag_sched_lane = $(HANDOFF_LANE_SDC_TAG)
+handoff_sdc_tag_hailar_sched = $(HANDOFF_SDC_TAG)
+handoff_source_sdc = constraints/$(1)$(handoff_sdc_tag_$(1))_$(2).sdc
 
 HANDOFF := $(BUILD)/$(HANDOFF_NAME)
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
@@ -35,12 +43,13 @@ HANDOFF_MODES := func shift
 # flat slacks, and a view of the other corner misses by up to 200 ps.
 HANDOFF_TOLERANCE_PS := 10
 
-# libraries of a corner: $(1) ss or ff
+# libraries of a corner: $(1) ss or ff, from the hand-off's platform copy
 handoff_corner_name = $(if $(filter ss,$(1)),SS,FF)
-handoff_cells = $(if $(filter ss,$(1)),$(ASAP7_SLOW_CELL_LIBS),$(ASAP7_FAST_CELL_LIBS))
-handoff_macro = $(call asap7_macro_lib,$(1),$(if $(filter ss,$(2)),slow,fast))
-HANDOFF_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+handoff_platform_files = $(subst $(PLATFORM_COPY)/,$(HANDOFF_PLATFORM)/,$(1))
+handoff_cells = $(call handoff_platform_files,$(if $(filter ss,$(1)),$(ASAP7_SLOW_CELL_LIBS),$(ASAP7_FAST_CELL_LIBS)))
+handoff_macro = $(call handoff_platform_files,$(call asap7_macro_lib,$(1),$(if $(filter ss,$(2)),slow,fast)))
+HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # what each level's views hold
 HANDOFF_RESULTS_sched_lane = $(HANDOFF_LANE_RESULTS)
@@ -50,7 +59,7 @@ HANDOFF_GDS_hailar_sched = $(HANDOFF_TOP_GDS)
 HANDOFF_NETLISTS_sched_lane = $(HANDOFF_LANE_RESULTS)/6_final.v
 HANDOFF_NETLISTS_hailar_sched = $(HANDOFF_LANE_RESULTS)/6_final.v $(HANDOFF_TOP_RESULTS)/6_final.v
 handoff_view_libs_sched_lane = $(call handoff_cells,$(1)) $(call handoff_macro,fakeregfile_64x64,$(1))
-handoff_view_libs_hailar_sched = $(call handoff_cells,$(1)) $(call handoff_macro,fakeram_256x64,$(1)) \
+handoff_view_libs_hailar_sched = $(call handoff_cells,$(1)) $(call handoff_macro,$(HANDOFF_STORE_MACRO),$(1)) \
 	$(HANDOFF)/sched_lane_$(1).lib
 HANDOFF_SUPPLY_sched_lane := M6
 HANDOFF_SUPPLY_hailar_sched := M8 M9
@@ -74,7 +83,7 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HAN
 # mean clock arrival at a level's registers: $(1) level, $(2) corner
 handoff_arrivals = ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_LIBS="$(call handoff_view_libs_$(1),$(2))" \
 	ARRIVAL_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb ARRIVAL_SDC=$(call handoff_source_sdc,$(1),func) \
-	ARRIVAL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" ARRIVAL_OUT=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
+	ARRIVAL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" ARRIVAL_OUT=$(HANDOFF_WORK) PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	$(HANDOFF_RUN) flow/handoff/clock_arrivals.tcl 2>&1 | tee $(HANDOFF_WORK)/arrivals_$(1)_$(2).log
 
 # integration constraints: $(1) level, $(2) mode, and the read-back's
@@ -95,7 +104,7 @@ handoff_reference_sdc = $(call handoff_sdc_env,$(1)) INTEGRATION_SDC_REFERENCE_C
 handoff_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call handoff_view_libs_$(1),$(2))" \
 	VIEWS_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb VIEWS_SDC=$(HANDOFF_WORK)/$(1)_model.sdc VIEWS_OUT=$(HANDOFF) \
 	VIEWS_LEF=$(if $(filter ss,$(2)),1,0) \
-	VIEWS_SUPPLY_LAYERS="$(if $(filter hailar_sched,$(1)),$(HANDOFF_SUPPLY_$(1)))" PLATFORM_DIR=$(PLATFORM_COPY) \
+	VIEWS_SUPPLY_LAYERS="$(if $(filter hailar_sched,$(1)),$(HANDOFF_SUPPLY_$(1)))" PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	$(HANDOFF_RUN) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF_WORK)/views_$(1)_$(2).log
 
 handoff-views: $(HANDOFF_AFTER)
@@ -121,7 +130,7 @@ handoff-views: $(HANDOFF_AFTER)
 # with the budgets counted from the register that sign-off counts them from.
 handoff_flat = FLAT_TOP=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUT=$(HANDOFF_WORK) \
 	FLAT_LIBS="$(call handoff_cells,$(2)) $(call handoff_macro,fakeregfile_64x64,$(2)) \
-	$(call handoff_macro,fakeram_256x64,$(2))" FLAT_NETLIST=$(HANDOFF)/$(1).v FLAT_SPEF=$(HANDOFF)/$(1)_$(2).spef \
+	$(call handoff_macro,$(HANDOFF_STORE_MACRO),$(2))" FLAT_NETLIST=$(HANDOFF)/$(1).v FLAT_SPEF=$(HANDOFF)/$(1)_$(2).spef \
 	FLAT_BLOCK_SPEF=$(HANDOFF)/sched_lane_$(2).spef FLAT_BLOCK_INSTANCES="$(HANDOFF_INSTANCES_$(1))" \
 	FLAT_SDC=$(if $(filter reference,$(3)),$(HANDOFF_WORK)/$(1)_$(2)_reference.sdc,$(HANDOFF)/$(1)_$(3).sdc) \
 	$(HANDOFF_RUN) flow/handoff/flat_slacks.tcl >$(HANDOFF_WORK)/flat_$(1)_$(2)_$(3).log 2>&1
@@ -139,7 +148,7 @@ handoff_view_timing = VIEW_TOP=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF_WORK) VI
 handoff_check_gds = $(KLAYOUT) -zz -rd block_gds=$(HANDOFF)/hailar_sched.gds -rd block_lef=$(HANDOFF)/hailar_sched.lef \
 	-rd block_name=hailar_sched -rd partition_gds=$(HANDOFF)/sched_lane.gds -rd partition_lef=$(HANDOFF)/sched_lane.lef \
 	-rd partition_name=sched_lane -rd partition_instances=$(words $(TOP_INSTANCES)) \
-	-rd empty_allowed="fakeram_256x64 fakeregfile_64x64" -rd report=$(HANDOFF_WORK)/gds.rpt \
+	-rd empty_allowed="$(HANDOFF_STORE_MACRO) fakeregfile_64x64" -rd report=$(HANDOFF_WORK)/gds.rpt \
 	-r flow/handoff/check_gds.py >$(HANDOFF_WORK)/gds.log 2>&1
 
 # MANIFEST row: $(1) file, $(2) view, $(3) source
@@ -162,10 +171,10 @@ handoff-readback:
 	  $(call handoff_view_timing,$(level),$(corner)) || failed=1;)) \
 	echo "handoff: GDS of both levels"; \
 	$(handoff_check_gds) || failed=1; \
-	if diff -q <(tail -n +2 $(HANDOFF)/sched_lane.lef) <(tail -n +2 $(TOP_LANE_LEF)) >/dev/null; then \
+	if diff -q <(tail -n +2 $(HANDOFF)/sched_lane.lef) <(tail -n +2 $(HANDOFF_ROUTED_LANE_LEF)) >/dev/null; then \
 	  echo "ok   sched_lane LEF: the view that the top was placed and routed with"; \
 	else \
-	  failed=1; echo "FAIL sched_lane LEF: differs from $(TOP_LANE_LEF), which the top was placed and routed with"; \
+	  failed=1; echo "FAIL sched_lane LEF: differs from $(HANDOFF_ROUTED_LANE_LEF), which the top was placed and routed with"; \
 	fi >$(HANDOFF_WORK)/partition_lef.rpt; \
 	{ echo "$(HANDOFF_TITLE) read-back, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Port slacks are in ps. The views' slacks must lie within $(HANDOFF_TOLERANCE_PS) ps of the flat netlist's with its SPEF,"; \
