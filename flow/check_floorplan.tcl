@@ -1,6 +1,8 @@
 # Floorplan and scan check
 # Settings: CHECK_LEVEL (top or partition), CHECK_DB (a placed database) and
-# CHECK_CONFIG (the level's config.mk). It exits with 1 when a rule fails.
+# CHECK_CONFIG (the level's config.mk). CHECK_STORE_MACRO names the master of
+# a top's store when it stands in two columns. It exits with 1 when a rule
+# fails.
 
 set level $::env(CHECK_LEVEL)
 read_db $::env(CHECK_DB)
@@ -231,10 +233,31 @@ foreach inst $macros {
 report keep-outs [expr {$halo_x > 0 && $halo_y > 0 && ![llength $intruders]}] \
   "halo $halo_x x $halo_y um around [llength $macros] macros; intruding: [lrange $intruders 0 2]"
 
+# Release 2.0 keeps the top's logic out of the far part of the partition
+# channels with soft blockages, each one from TOP_CHANNEL_LOGIC east of the
+# partitions' west edge to their east edge.
+set two_columns [expr {$level eq "top" && [info exists ::env(CHECK_STORE_MACRO)]}]
+set channel_boxes {}
+if {$two_columns} {
+  set reach [setting TOP_CHANNEL_LOGIC]
+  for {set lane 0} {$lane < 3} {incr lane} {
+    set upper [$block findInst u_lane$lane]
+    set lower [$block findInst u_lane[expr {$lane + 1}]]
+    if {$upper eq "NULL" || $lower eq "NULL" || ![string is double -strict $reach]} continue
+    lappend channel_boxes [list [expr {[[$upper getBBox] xMin] + round($reach * $dbu)}] [[$lower getBBox] yMax] \
+      [[$upper getBBox] xMax] [[$upper getBBox] yMin]]
+  }
+}
+
 # placement blockages no wider than the halos
 set wide {}
+set in_channels 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $channel_boxes} {
+    incr in_channels
+    continue
+  }
   set inside 0
   foreach inst $macros {
     set macro [$inst getBBox]
@@ -247,7 +270,12 @@ foreach blockage [$block getBlockages] {
     lappend wide [format "(%.2f %.2f %.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-report blockages [expr {![llength $wide]}] "[llength [$block getBlockages]] placement blockages; beyond a halo: [lrange $wide 0 2]"
+if {$two_columns} {
+  report blockages [expr {![llength $wide] && $in_channels == 3}] \
+    "[llength [$block getBlockages]] placement blockages, $in_channels of 3 in the partition channels; beyond a halo: [lrange $wide 0 2]"
+} else {
+  report blockages [expr {![llength $wide]}] "[llength [$block getBlockages]] placement blockages; beyond a halo: [lrange $wide 0 2]"
+}
 
 # placement density
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
@@ -271,36 +299,161 @@ report "pin layers" [expr {![llength $high]}] "no port above $top_layer; above: 
 set on_chain {}
 if {$level eq "top"} {
 
-  # store column at the west core edge
-  set store {}
+  # partitions by lane
   set lanes {}
   foreach inst $macros {
-    if {[regexp {u_bank([0-3])\W+u_ram_(hi|lo)$} [$inst getName] -> bank half]} {
-      dict set store [expr {2 * $bank + ($half eq "hi" ? 0 : 1)}] $inst
-    } elseif {[regexp {^u_lane([0-3])$} [$inst getName] -> lane]} {
+    if {[regexp {^u_lane([0-3])$} [$inst getName] -> lane]} {
       dict set lanes $lane $inst
     }
   }
-  set wrong {}
-  for {set slot 0} {$slot < 8} {incr slot} {
-    if {![dict exists $store $slot]} {
-      lappend wrong "slot $slot empty"
-      continue
+
+  if {$two_columns} {
+
+    # store macros by bank and slice, found by their master
+    set master_name $::env(CHECK_STORE_MACRO)
+    set store {}
+    set wrong {}
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      incr found
+      if {![regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice]} {
+        lappend wrong "[$inst getName] has no bank and slice"
+      } elseif {[dict exists $store $bank,$slice]} {
+        lappend wrong "bank $bank slice $slice twice"
+      } else {
+        dict set store $bank,$slice $inst
+      }
     }
-    set inst [dict get $store $slot]
-    set box [$inst getBBox]
-    if {[$box xMin] != [$core xMin]} { lappend wrong "[$inst getName] off the west core edge" }
-    if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
-    if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
-    if {$slot > 0 && [$box yMax] > [[[dict get $store [expr {$slot - 1}]] getBBox] yMin]} {
-      lappend wrong "[$inst getName] not below slot [expr {$slot - 1}]"
+    report "store macros" [expr {$found == 16 && [dict size $store] == 16 && ![llength $wrong]}] \
+      "$found of $master_name, 16 expected, [dict size $store] banks and slices; [lrange $wrong 0 3]"
+
+    # two columns of eight at the west core edge, MY, pins east
+    set columns {}
+    set wrong {}
+    dict for {key inst} $store {
+      dict lappend columns [[$inst getBBox] xMin] $inst
+      if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
+      if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
     }
+    set edges [lsort -integer [dict keys $columns]]
+    if {[llength $edges] != 2} {
+      lappend wrong "[llength $edges] columns"
+    } else {
+      if {[lindex $edges 0] != [$core xMin]} { lappend wrong "west column off the west core edge" }
+      foreach x $edges {
+        set pairs [lmap inst [dict get $columns $x] { list [[$inst getBBox] yMin] $inst }]
+        set column [lmap pair [lsort -integer -decreasing -index 0 $pairs] { lindex $pair 1 }]
+        dict set columns $x $column
+        if {[llength $column] != 8} {
+          lappend wrong "[llength $column] macros at x [format %.3f [um $x]]"
+          continue
+        }
+        set slot 0
+        foreach inst $column {
+          regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice
+          if {$bank != $slot / 2} { lappend wrong "[$inst getName] in row $slot" }
+          if {$slot > 0 && [[$inst getBBox] yMax] > [[[lindex $column [expr {$slot - 1}]] getBBox] yMin]} {
+            lappend wrong "[$inst getName] not below row [expr {$slot - 1}]"
+          }
+          incr slot
+        }
+      }
+      if {![llength $wrong]} {
+        foreach west [dict get $columns [lindex $edges 0]] east [dict get $columns [lindex $edges 1]] {
+          if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+            lappend wrong "[$west getName] and [$east getName] not side by side"
+          }
+        }
+      }
+    }
+    report "store columns" [expr {![llength $wrong]}] \
+      "2 columns of 8, bank 0 north, each bank 2 x 2, west column at the core edge, MY, pins east; [lrange $wrong 0 3]"
+
+    # wiring channel between the columns, with no rows and no cells
+    set channel_min [setting TOP_STORE_CHANNEL]
+    set column_right [$core xMin]
+    set column_top [$core yMin]
+    set column_bottom [$core yMax]
+    set west_right [$core xMin]
+    set east_left [$core xMax]
+    dict for {key inst} $store {
+      set box [$inst getBBox]
+      set column_right [expr {max($column_right, [$box xMax])}]
+      set column_top [expr {max($column_top, [$box yMax])}]
+      set column_bottom [expr {min($column_bottom, [$box yMin])}]
+      if {[llength $edges] == 2} {
+        if {[$box xMin] == [lindex $edges 0]} { set west_right [expr {max($west_right, [$box xMax])}] }
+        if {[$box xMin] == [lindex $edges 1]} { set east_left [expr {min($east_left, [$box xMin])}] }
+      }
+    }
+    set column_height [expr {$column_top - $column_bottom}]
+    set channel [um [expr {$east_left - $west_right}]]
+    set intruders {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] < $east_left && [$box xMax] > $west_right && [$box yMin] < $column_top && [$box yMax] > $column_bottom} {
+        lappend intruders "row [$row getName]"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] < $east_left && [$box xMax] > $west_right && [$box yMin] < $column_top && [$box yMax] > $column_bottom} {
+        lappend intruders [$inst getName]
+      }
+    }
+    report "store channel" [expr {[string is double -strict $channel_min] && $channel >= $channel_min - 1e-6
+        && ![llength $intruders]}] \
+      [format "%.3f um between the columns, at least %s; in it: %s" $channel $channel_min [lrange $intruders 0 3]]
+
+    # no standard cell within the halo of a macro
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      foreach macro $macros {
+        set halo [$macro getBBox]
+        if {[$box xMin] < [$halo xMax] + round($halo_x * $dbu) && [$box xMax] > [$halo xMin] - round($halo_x * $dbu)
+            && [$box yMin] < [$halo yMax] + round($halo_y * $dbu) && [$box yMax] > [$halo yMin] - round($halo_y * $dbu)} {
+          lappend intruders "[$inst getName] at [$macro getName]"
+          break
+        }
+      }
+    }
+    report "cells in halos" [expr {![llength $intruders]}] \
+      "no standard cell within $halo_x x $halo_y um of [llength $macros] macros; within: [lrange $intruders 0 2]"
+
+  } else {
+
+    # store column at the west core edge
+    set store {}
+    foreach inst $macros {
+      if {[regexp {u_bank([0-3])\W+u_ram_(hi|lo)$} [$inst getName] -> bank half]} {
+        dict set store [expr {2 * $bank + ($half eq "hi" ? 0 : 1)}] $inst
+      }
+    }
+    set wrong {}
+    for {set slot 0} {$slot < 8} {incr slot} {
+      if {![dict exists $store $slot]} {
+        lappend wrong "slot $slot empty"
+        continue
+      }
+      set inst [dict get $store $slot]
+      set box [$inst getBBox]
+      if {[$box xMin] != [$core xMin]} { lappend wrong "[$inst getName] off the west core edge" }
+      if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
+      if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
+      if {$slot > 0 && [$box yMax] > [[[dict get $store [expr {$slot - 1}]] getBBox] yMin]} {
+        lappend wrong "[$inst getName] not below slot [expr {$slot - 1}]"
+      }
+    }
+    report "store column" [expr {![llength $wrong]}] "8 macros, bank 0 north, MY, pins east; [lrange $wrong 0 3]"
+    set column_right [[[dict get $store 0] getBBox] xMax]
+    set column_height [expr {[[[dict get $store 0] getBBox] yMax] - [[[dict get $store 7] getBBox] yMin]}]
   }
-  report "store column" [expr {![llength $wrong]}] "8 macros, bank 0 north, MY, pins east; [lrange $wrong 0 3]"
 
   # partition stack east of the strip
-  set column_right [[[dict get $store 0] getBBox] xMax]
-  set column_height [expr {[[[dict get $store 0] getBBox] yMax] - [[[dict get $store 7] getBBox] yMin]}]
   set wrong {}
   set channels {}
   for {set lane 0} {$lane < 4} {incr lane} {

@@ -11,9 +11,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", action="append", default=[], metavar="NAME=LABEL",
                     help="a level's configuration and its column label")
 parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
-parser.add_argument("--leakage", required=True, help="folder of the leakage summaries at SS")
-parser.add_argument("--hold", required=True, help="folder of the hold buffer summaries")
+parser.add_argument("--leakage", help="folder of the leakage summaries at SS")
+parser.add_argument("--hold", help="folder of the hold buffer summaries")
 parser.add_argument("--spares", required=True, help="folder of the spare-cell check logs")
+parser.add_argument("--drop", action="store_true", help="add the static IR drop of each level")
+parser.add_argument("--return-wires", action="append", default=[], metavar="NAME=FILE",
+                    help="a level's return path wire lengths, from return_wires.tcl")
 parser.add_argument("--flat", action="append", default=[], metavar="LABEL=FOLDER",
                     help="flat timing summaries of a release")
 parser.add_argument("--out", required=True)
@@ -91,6 +94,16 @@ def spares(level, item):
     return float(found.group(1))
 
 
+return_tables = dict(item.split("=", 1) for item in arguments.return_wires)
+
+
+def return_wires(level, key):
+    if level not in return_tables:
+        return None
+    path = return_tables[level]
+    return table_value(path, lambda f: f[0] == key, 1)
+
+
 levels = [item.split("=", 1) for item in arguments.level]
 rows = [
     ("cells (placed)", lambda level: figure(level, "placed_cells"), "%.0f"),
@@ -99,15 +112,34 @@ rows = [
     ("spare cells", lambda level: spares(level, "cells"), "%.0f"),
     ("spare area (um2)", lambda level: spares(level, "area"), "%.1f"),
     ("power (mW)", lambda level: figure(level, "power_mw"), "%.2f"),
-    ("leakage SS (uW)", lambda level: leakage(level, "total.all"), "%.1f"),
-    ("  cells (uW)", lambda level: leakage(level, "kind.cells"), "%.1f"),
-    ("hold buffers", lambda level: hold_buffers(level, "total"), "%.0f"),
-    ("  register paths", lambda level: hold_buffers(level, "register"), "%.0f"),
+]
+if arguments.drop:
+    rows += [
+        ("IR drop (%)", lambda level: figure(level, "ir_drop_pct"), "%.3f"),
+        ("IR drop (mV)", lambda level: figure(level, "ir_drop_mv"), "%.2f"),
+    ]
+if arguments.leakage:
+    rows += [
+        ("leakage SS (uW)", lambda level: leakage(level, "total.all"), "%.1f"),
+        ("  cells (uW)", lambda level: leakage(level, "kind.cells"), "%.1f"),
+    ]
+if arguments.hold:
+    rows += [
+        ("hold buffers", lambda level: hold_buffers(level, "total"), "%.0f"),
+        ("  register paths", lambda level: hold_buffers(level, "register"), "%.0f"),
+    ]
+rows += [
     ("setup SS (ps)", lambda level: None if figure(level, "setup_slack_ns") is None
         else 1000 * figure(level, "setup_slack_ns"), "%+.1f"),
     ("hold FF (ps)", lambda level: None if figure(level, "hold_slack_ns") is None
         else 1000 * figure(level, "hold_slack_ns"), "%+.1f"),
 ]
+if return_tables:
+    rows += [
+        ("return nets", lambda level: return_wires(level, "return_nets"), "%.0f"),
+        ("return wire (um)", lambda level: return_wires(level, "return_wire_um"), "%.1f"),
+        ("  longest net (um)", lambda level: return_wires(level, "return_longest_um"), "%.1f"),
+    ]
 
 say("%-20s" % "" + "".join(" %11s" % label for _, label in levels))
 for title, read, style in rows:
