@@ -1,18 +1,26 @@
 # Continuous integration
 
-.PHONY: ci ci-function ci-function-eco ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top
+.PHONY: ci ci-function ci-function-eco ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top \
+	synth-top-2.0-boxed
 
 # sign-off groups of the function checks at every landing
-# Coverage joined them at RTL freeze.
+# Coverage joined them at RTL freeze. A partition is tested where it
+# stands, by the top's testbench on the same RTL, so a partition's
+# configuration runs only lock and design here: its bench, coverage and
+# mutants would run the same RTL and testbench as its top's configuration.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_PARTITION_CHECKS ?= lock,design
 
-# function checks of release 1.1's ECO configurations
+# function checks of release 1.1's ECO top
 CI_ECO_CHECKS ?= lock,design,bench,mutants
 
-# function checks of release 1.4, whose RTL and bench are release 1.1's and
-# the 950 MHz grade's, and of release 1.4.1's ECO, with its mutants
-CI_1_4_CHECKS ?= lock,design,bench
-CI_1_4_1_CHECKS ?= lock,design,bench,mutants
+# function checks of release 1.4.1's ECO and of release 2.0
+# Release 1.4 has none here, because its configurations name exactly the RTL,
+# testbench and patches of release 1.1's ECO configurations. Release 1.4.1's
+# top runs without mutants, because release 2.0's top runs the same testbench
+# on the same RTL but for the store bank, and draws its mutants there.
+CI_1_4_1_CHECKS ?= lock,design,bench
+CI_2_0_CHECKS ?= lock,design,bench,mutants
 
 # The four streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-4
@@ -64,43 +72,48 @@ ci: STEP_TAG = ci
 ci-function ci-function-eco ci-lane ci-top: STEP_DIR = $(CI_DIR)
 ci-function ci-function-eco ci-lane ci-top: STEP_TAG = ci
 
-CI_STEPS := lock platform $(foreach level,$(CI_LEVELS),function-$(level)) \
-	eco-sources $(foreach level,$(CI_LEVELS),function-$(level)_eco) \
+CI_STEPS := lock platform eco-sources eco-sources-1.4.1 platform-2.0 \
+	$(foreach level,$(CI_LEVELS),function-$(level)) \
+	$(foreach level,$(CI_LEVELS),function-$(level)_eco) $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
-	early-sched_lane synth-top early-hailar_sched check-floorplan-partition slvt-lane \
-	$(foreach level,$(CI_LEVELS),function-$(level)_1_4) \
+	early-sched_lane synth-top early-hailar_sched synth-top-2.0-boxed early-hailar_sched_2_0 \
+	check-floorplan-partition slvt-lane \
 	place-lane-1.4 timing-lane-1.4 equiv-lane-1.4 early-sched_lane_1_4 check-floorplan-placed-1.4 \
-	eco-sources-1.4.1 $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1)
+	function-hailar_sched_2_0
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
 	@echo "ci: $(words $(CI_STEPS)) steps, function checks $(CI_FUNCTION_CHECKS), logs in $(CI_DIR)"
 	$(call run_step,lock,signoff lock)
 	$(call run_step,platform,$(MAKE) --no-print-directory -j1 platform)
+
+	@# Make the patched sources and release 2.0's platform before the streams
+	@# start, so that no stream waits on another for them.
+	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
+	$(call run_step,eco-sources-1.4.1,$(MAKE) --no-print-directory -j1 eco-sources-1.4.1,eco-sources)
+	$(call run_step,platform-2.0,$(MAKE) --no-print-directory -j1 platform-2.0)
 	@$(MAKE) --no-print-directory -k -j4 ci-function ci-function-eco ci-lane ci-top || true
 	$(call summarize_steps,$(CI_STEPS))
 
 # function checks of both levels
-CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) \
+CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml --only $(2) \
 	--out $(BUILD)/signoff/ci-$(1) -j $(CI_FUNCTION_THREADS)
 ci-function:
-	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane))
-	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched))
+	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane,$(CI_PARTITION_CHECKS)))
+	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched,$(CI_FUNCTION_CHECKS)))
 
-# the same for the ECO configurations, on the patched copy of the sources
-CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_eco.toml --only $(CI_ECO_CHECKS) \
-	--out $(BUILD)/signoff/ci-$(1)_eco -j $(CI_ECO_THREADS)
-CI_1_4_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1)_1_4.toml --only $(CI_1_4_CHECKS) \
-	--out $(BUILD)/signoff/ci-$(1)_1_4 -j $(CI_ECO_THREADS)
+# the same for the ECO configurations, on the patched copy of the sources,
+# then for release 1.4.1's
+CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1).toml --only $(2) \
+	--out $(BUILD)/signoff/ci-$(1) -j $(CI_ECO_THREADS)
 ci-function-eco:
-	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
-	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane),eco-sources)
-	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched),eco-sources)
-	$(call run_step,function-sched_lane_1_4,$(call CI_1_4_RUN,sched_lane),eco-sources)
-	$(call run_step,function-hailar_sched_1_4,$(call CI_1_4_RUN,hailar_sched),eco-sources)
+	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane_eco,$(CI_PARTITION_CHECKS)),eco-sources)
+	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched_eco,$(CI_ECO_CHECKS)),eco-sources)
+	$(call run_step,function-sched_lane_1_4_1,$(call CI_ECO_RUN,sched_lane_1_4_1,$(CI_PARTITION_CHECKS)),eco-sources-1.4.1)
+	$(call run_step,function-hailar_sched_1_4_1,$(call CI_ECO_RUN,hailar_sched_1_4_1,$(CI_1_4_1_CHECKS)),eco-sources-1.4.1)
 
 # partition of releases 1.0 and 1.4 through global placement, its checks, equivalence and early sign-off,
-# then the function checks of release 1.4.1
+# then the function checks of release 2.0
 # Each step makes its targets with -j1, because the flow's stage goals must
 # run in order and would otherwise take the streams' job slots.
 CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
@@ -125,19 +138,39 @@ ci-lane:
 	  --early $(LANE_1_4_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_4-early -j $(CI_LANE_THREADS),timing-lane-1.4)
 	$(call run_step,check-floorplan-placed-1.4,$(CI_LANE_MAKE) check-floorplan-placed-1.4,place-lane-1.4)
 
-	@# function checks of release 1.4.1's ECO, with its mutants
-	$(call run_step,eco-sources-1.4.1,$(CI_LANE_MAKE) eco-sources-1.4.1,eco-sources)
-	$(call run_step,function-sched_lane_1_4_1,$(call CI_1_4_1_RUN,sched_lane),eco-sources-1.4.1)
-	$(call run_step,function-hailar_sched_1_4_1,$(call CI_1_4_1_RUN,hailar_sched),eco-sources-1.4.1)
+	@# function checks of release 2.0's top, with its mutants
+	$(call run_step,function-hailar_sched_2_0,$(CI_2_0_RUN),eco-sources-1.4.1)
 
-CI_1_4_1_RUN = taskset -c $(CI_LANE_CPUS) signoff run signoff/$(1)_1_4_1.toml --only $(CI_1_4_1_CHECKS) \
-	--out $(BUILD)/signoff/ci-$(1)_1_4_1 -j $(CI_LANE_THREADS)
+CI_2_0_RUN = taskset -c $(CI_LANE_CPUS) signoff run signoff/hailar_sched_2_0.toml --only $(CI_2_0_CHECKS) \
+	--out $(BUILD)/signoff/ci-hailar_sched_2_0 -j $(CI_LANE_THREADS)
 
-# The top is not placed in CI, so its early sign-off reads the synthesized netlist.
+# The tops are not placed in CI, so their early sign-off reads the synthesized netlists.
+CI_TOP_MAKE = $(MAKE) --no-print-directory -j1 TOP_CPUS=$(CI_TOP_CPUS) NUM_CORES=$(CI_TOP_THREADS)
+CI_EARLY_2_0_RUN = taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched_2_0.toml \
+	--early $(TOP_2_0_BOXED_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched_2_0-early -j $(CI_TOP_THREADS)
 ci-top:
-	$(call run_step,synth-top,$(MAKE) --no-print-directory -j1 TOP_CPUS=$(CI_TOP_CPUS) NUM_CORES=$(CI_TOP_THREADS) synth-top,platform)
+	$(call run_step,synth-top,$(CI_TOP_MAKE) synth-top,platform)
 	$(call run_step,early-hailar_sched,taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched.toml \
 	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched-early -j $(CI_TOP_THREADS),synth-top)
+	$(call run_step,synth-top-2.0-boxed,$(CI_TOP_MAKE) synth-top-2.0-boxed,platform-2.0 eco-sources-1.4.1)
+	$(call run_step,early-hailar_sched_2_0,$(CI_EARLY_2_0_RUN),synth-top-2.0-boxed)
+
+# release 2.0's top with the partition boxed
+# The partition views that synth-top-2.0 reads come from release 1.4.1's
+# routed partition, which CI does not build. The netlist goes to a folder of
+# its own to avoid replacing the one that the layout reads.
+TOP_2_0_BOXED_SYNTH := $(TOP_BUILD)/synth_2_0_boxed
+TOP_2_0_BOXED_NETLIST := $(TOP_2_0_BOXED_SYNTH)/hailar_sched.v
+synth-top-2.0-boxed: platform-2.0 eco-sources-1.4.1
+	@mkdir -p $(TOP_2_0_BOXED_SYNTH)
+	$(call stage,$(STAMPS)/synth-top-2.0-boxed,$(TOP_2_0_SOURCES) $(TOP_2_0_SDC) $(TOP_2_0_SYNTH_SDC) $(TOP_SYNTH_SCRIPT) \
+	  flow/common/asap7.mk $(PLATFORM_2_0_STAMP) +effort=$(TOP_950_SYNTH_EFFORT) +vts=$(subst $(eval) ,_,$(ASAP7_VTS)) \
+	  +boxed=sched_lane -- $(TOP_2_0_BOXED_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_EFFORT=$(TOP_950_SYNTH_EFFORT) SYNTH_SOURCES="$(TOP_2_0_SOURCES)" \
+	  SYNTH_SDC=$(TOP_2_0_SYNTH_SDC) SYNTH_LIBS="$(TOP_2_0_SLOW_CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(call TOP_2_0_MACRO_LIB,slow)" \
+	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_2_0_BOXED_SYNTH) \
+	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_2_0_BOXED_SYNTH).log)
 
 # placed checks of the partition in every mode and in the layout's constraints
 LANE_PLACED_SDCS := constraints/sched_lane_func.sdc constraints/sched_lane_shift.sdc constraints/sched_lane_flow.sdc
