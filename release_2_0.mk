@@ -2,7 +2,7 @@
 # a top from release 1.4.1's RTL on release 1.4.1's routed partitions
 
 .PHONY: platform-2.0 check-platform-2.0 sinks-lane-1.4.1 pin-boxes-top-1.4 synth-top-2.0 floorplan-top-2.0 \
-	place-top-2.0 cts-top-2.0 route-top-2.0 final-top-2.0 top-2.0 picture-top-2.0
+	place-top-2.0 cts-top-2.0 route-top-2.0 spare-patch-top-2.0 flat-mend-top-2.0 final-top-2.0 top-2.0 picture-top-2.0
 
 # run-time platform copy without the 256x128 and 256x64 views
 PLATFORM_2_0 := $(BUILD)/platform_2_0/asap7
@@ -102,8 +102,22 @@ route-top-2.0: cts-top-2.0
 	  flow/common/route_recover.tcl flow/common/recover.tcl -- $(TOP_2_0_RESULTS)/5_route.odb,\
 	  $(TOP_2_0_ORFS) do-route)
 
-final-top-2.0: route-top-2.0
-	$(call stage,$(STAMPS)/final-top-2.0,$(STAMPS)/route-top-2.0 $(LANE_1_4_1_RESULTS)/6_final.gds \
+# spare clusters beside the logic that legalization, the tree and repair
+# moved out of the lattice's reach
+spare-patch-top-2.0: route-top-2.0
+	$(call stage,$(STAMPS)/spare-patch-top-2.0,$(STAMPS)/route-top-2.0 $(TOP_FLOW)/spare_patch.tcl \
+	  -- $(TOP_2_0_RESULTS)/5_4_spares.odb,\
+	  $(TOP_2_0_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/spare_patch.tcl) RUN_LOG_NAME_STEM=5_4_spares run)
+
+# one repair round under the flat timing's references, then the routes of
+# the touched nets
+flat-mend-top-2.0: spare-patch-top-2.0
+	$(call stage,$(STAMPS)/flat-mend-top-2.0,$(STAMPS)/spare-patch-top-2.0 $(TOP_FLOW)/flat_mend.tcl \
+	  flow/common/route_repair.tcl constraints/hailar_sched_2_0_mend.sdc -- $(TOP_2_0_RESULTS)/5_route.odb,\
+	  $(TOP_2_0_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/flat_mend.tcl) RUN_LOG_NAME_STEM=5_5_mend run)
+
+final-top-2.0: flat-mend-top-2.0
+	$(call stage,$(STAMPS)/final-top-2.0,$(STAMPS)/flat-mend-top-2.0 $(LANE_1_4_1_RESULTS)/6_final.gds \
 	  -- $(TOP_2_0_RESULTS)/6_final.def $(TOP_2_0_RESULTS)/6_final.gds $(TOP_2_0_RESULTS)/6_final.odb,\
 	  $(TOP_2_0_ORFS) do-finish do-gds)
 

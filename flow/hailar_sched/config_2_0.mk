@@ -50,5 +50,13 @@ export PLACE_DENSITY = 0.56
 export ROUTER_SETTINGS_TCL = $(PROJECT_ROOT)/tools/router_settings_2_0.tcl
 
 # The lattice's count follows the placement: 49 clusters in release 2.0's
-# layout, where release 1.4 had 51.
+# layout, where release 1.4 had 51, and the routed top's patch adds more.
 export SPARE_MIN_CLUSTERS = 49
+
+# The routed top gets a cluster beside every logic cell that is further
+# than this from a spare of each kind, half a micrometre inside the rule's
+# 13 um. No cell of the patch's start moves after it.
+export SPARE_PATCH_REACH = 12.5
+
+# constraints of the repair round against the flat timing's references
+export FLAT_MEND_SDC = $(PROJECT_ROOT)/constraints/hailar_sched_2_0_mend.sdc
