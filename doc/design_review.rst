@@ -363,3 +363,140 @@ Spare cells).
      - The spare check of ``make signoff`` on both final DEFs (mix, count,
        distance, ties, area), with a fault that removes one cluster; the
        ECO of release 1.4.1, which used two of the spares in metal only.
+
+Release 2.0
+===========
+
+Release 2.0 builds every store bank from four 256x32 macros as a drop-in for
+release 1.4 (specification, section Release 2.0). Its section of the
+specification was reviewed against the statement of work by a reviewer who
+had no part in it and got only those two documents and the kit's views of
+the macro, and the plan's own findings are listed with the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Sign-off adds ``macro_mw`` to the power that the views give on the
+       workload, about 2.7 mW an instance for either shape. With 2.8 mW for
+       a 256x32 the store is analysed at 88 mW against 57.6 mW in the
+       grade, so its drop would rise by half, not a quarter.
+     - serious
+     - A 256x32 is analysed at 5/8 of a 256x64's 7.2 mW, 4.5 mW, so
+       ``macro_mw`` is 1.8 and the store 72 mW. The limits' comment says
+       that the figure is an adder.
+     - sign-off ``power`` and ``ir`` of ``hailar_sched_2_0``, and the
+       specification's drop derivation against them
+   * - A 170 x 320 um die passes the area goal of 54,551 um\ :sup:`2` and
+       does not drop in where release 1.4 stood.
+     - minor
+     - The limits hold the die's width at 159.84 um and its height at
+       341.28 um, and the frozen table keeps release 1.4's pins, pin order
+       and outline.
+     - sign-off ``goals`` and ``frozen`` of ``hailar_sched_2_0``, and the
+       outline script, which stops on another height
+   * - The derivative inherits the read-port and stall-count fixes, and the
+       bare locked testbench leaves out the first-read cases and the
+       stall-count phase.
+     - minor
+     - The derivative's testbench is release 1.4.1's, the locked testbench
+       with both bench patches applied to a copy.
+     - sign-off ``bench`` of ``hailar_sched_2_0``, with the first-read goal
+       of release 1.1
+   * - The kit's 256x32 model starts at X and ORs each write into the word,
+       so a loaded nop (0x00000013) reads back with 27 unknown bits.
+     - minor
+     - The project's own model of the 256x32, named under the
+       configuration's macro entry.
+     - sign-off ``bench`` and ``gatesim`` of ``hailar_sched_2_0``
+   * - The strip's vertical tracks are not budgeted. By the specification's
+       own rule the 640 bus wires need 35 um of strip, and the 19.96 um
+       strip leaves about 277 of them to the store columns and the
+       channel, where the first plan's quarter denser M5 straps take 22 to
+       43 more tracks. The only routed evidence was the 8.68 um channel's
+       layout, with 6,700 congested edges in the strip.
+     - serious
+     - The channel is the two columns' halos (4.36 um). The store grid
+       keeps release 1.4's pitches once the first layout's drop map showed
+       that the store does not set the drop. The strip's logic may use the
+       first 16 um of each partition channel. The final layout's global
+       route keeps 495 edges over by one track, against 1,749 with 10 um
+       and 19,327 with the 8.68 um channel.
+     - the global route of each layout in the run record of release 2.0's
+       layouts, the router's detailed route with no violation, and sign-off
+       ``routing``
+   * - The drop argument scales only M5 and M6. All of the store's current
+       rises by a quarter, so if half of release 1.4's 1.82% lay above M6
+       at the store the top would read 2.05%.
+     - serious
+     - The first layout's drop map placed the worst nodes over the
+       partitions' supply pins (1.82%, as in release 1.4) and read at most
+       0.79% over the store, so the store grid keeps release 1.4's pitches.
+     - sign-off ``ir`` of ``hailar_sched_2_0`` and ``make drop-sum-2.0``,
+       which holds the top to 2% and both levels to 3% per rail and fails
+       on a partition report raised by one point
+   * - The spare check asks at least 51 clusters at the top, the count of
+       release 1.4's layout, and the derivative's lattice gives fewer.
+     - minor
+     - Release 2.0's settings give its own count, 49 from its lattice, with
+       the reason.
+     - ``make spares-top-2.0`` on the final DEF, and sign-off's fault that
+       removes a cluster
+   * - The routed layout leaves logic cells up to 17.1 um from a spare
+       flop, against the rule's 13 um, because cells and clusters move
+       after the lattice is placed.
+     - minor
+     - A spare patch on the routed database puts a cluster beside every
+       logic cell further than 12.5 um from a spare of some kind (8
+       clusters, 12.28 um at most).
+     - ``make spares-top-2.0`` on the final DEF
+   * - The top's own registers clock about 24 ps later than the mean of
+       all registers, so the flat timing reads the west inputs' hold at
+       -14.3 ps and an output's setup at +5.4 ps where the layout met its
+       own margins.
+     - serious
+     - A repair round on the routed database under constraints that count
+       the budgets from the flat timing's references.
+     - ``make flat-timing-top-2.0`` (+21 ps setup, +11 ps hold), and
+       sign-off's fault ``flat_setup_uncertainty``
+   * - Straps every 4.32 um on M6 stand on tracks that release 1.4's frozen
+       west ports used, about 48 of the 279.
+     - minor
+     - The store grid keeps release 1.4's pitch and positions.
+     - sign-off ``frozen`` (pins and pin order) and ``routing`` of
+       ``hailar_sched_2_0``
+   * - The drop-in claim leaves out the block's power: the store rises from
+       57.6 to 72 mW at 1,052 ps.
+     - minor
+     - The integration notes give the derivative's power as an estimate
+       beside release 1.4's.
+     - the integration notes, section Release 2.0
+   * - The section cites a figures section that does not exist, and calls
+       the mesh M7 to M9 where the power grid section gives M8 and M9.
+     - minor
+     - The figures go to the run record and the README, and the section
+       names release 1.4's store grid and mesh as the power grid section
+       does.
+     - this review
+   * - The named longest return route is not the longest. The read data
+       pins lie in each macro's lower 16.44 um, so bank 3's lower
+       west-column macro to ``u_lane0`` is about 25 um longer than bank 0's
+       to ``u_lane3``.
+     - minor
+     - The return path's budget names the longest route and keeps 330 um
+       of wire, which covers its 322 um.
+     - sign-off ``slack`` and the flat timing of ``hailar_sched_2_0``, and
+       ``make compare-2.0``, which gives the return nets' wire
+
+The review also found sound, with its own figures: the column height
+(336.67 um in a core of 336.96 um), the channel (90 M5 tracks for 75 pins a
+macro row), the M6 tracks over the east column (about 515 free for 110), the
+strip's area (its logic fills 46%), the return path (715 ps of 1,052 ps,
+with at least 312 ps of margin with an RVT bank select), the power
+arithmetic (2.69 mW from the views, 4.5, 1.8 and 72 mW), the drop-in's
+outline, pins, latencies and whole-line access, and scan, resets and
+clocking, which the 16 macros do not change.

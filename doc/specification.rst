@@ -1019,6 +1019,206 @@ the sign-off frozen check holds the base layers and every layer from V5 up.
 A spare flop would be used the same way: its clock pin is already on the
 clock tree, so a fix connects only its D pin and its QN pin, in metal.
 
+Release 2.0: store banks of four 256x32 macros
+==============================================
+
+Release 2.0 is a derivative of release 1.4.1 for a memory supply without the
+256x64 shape. Every store bank is built from four ``fakeram7_256x32`` macros
+(256 words of 32 bits, single port, 8.36 x 42 um, every pin on the west edge
+on M4, obstructions on M1 to M4). The chip sees a drop-in for release 1.4:
+the outline (159.84 x 341.28 um), pins, pin order, ports, clock (the 950 MHz
+grade, 1,052 ps at SS) and every cycle latency are release 1.4's. Only the
+top changes. The four partitions are release 1.4.1's routed partition and its
+views, unchanged.
+
+Bank
+----
+
+The derivative's ``store_bank`` (``rtl/release_2_0/store_bank.sv``) holds four
+macros on one address, with bits 32k+31 to 32k of the line in macro
+``u_ram<k>``. The four share ``clk``, ``ce_in``, ``we_in`` and ``addr_in``, so a
+whole line is still read or written in one access, and line width, fetch
+latency and bank throughput are release 1.4.1's. The rest of the RTL is
+release 1.4.1's, release 1.1's sources with the stall-count patch. The
+derivative has its own file list, so the netlists and layouts of releases
+1.0 to 1.4.1 stay as released.
+
+The kit's behavioural model of the 256x32 starts at X and ORs every write into
+the word, so the testbench uses the project's own model
+(``sim/macros/fakeram7_256x32.sv``): a write stores the word, and a read puts
+it on ``rd_out`` after the clock edge and holds it until the next read.
+
+The build makes a run-time copy of the platform for release 2.0 without the
+views of ``fakeram_256x64`` and ``fakeram_256x128``, so neither can be
+instantiated in the derivative. ``make check-platform-2.0`` fails on a copy
+that still holds either. The earlier releases keep their own copy.
+
+Floorplan
+---------
+
+The 16 store macros form the west strip in two columns of eight, bank 0 at the
+north and each bank a 2 x 2 block. The upper row of a bank holds the upper
+half of the line (slices 3 and 2) and the lower row slices 1 and 0, as the
+two halves stood in release 1.4. The odd slices stand in the east column,
+next to the crossbar. The floorplan script finds the macros by their bank and
+slice names (``u_store.u_bank<b>.u_ram<k>``) and stops unless it finds all
+16. Both columns are mirrored (MY), so every macro's pins face east: the east
+column's pins face the crossbar strip, and the west column's face a channel
+between the columns. The rows of both columns and of the channel are removed,
+so the channel is a wiring channel and holds no logic. The column height is
+release 1.4's:
+
+.. math::
+
+   H = 8 \times 42 + 7 \times 0.096 = 336.7\ \mu m \quad \text{in a core of } 336.96\ \mu m
+
+The channel carries each west-column macro's 75 signal pins (32 outputs, 32
+data inputs, 8 address bits, ``we_in``, ``ce_in`` and ``clk``) from M4 up to
+M6, on which they cross the east column above its M1 to M4 obstructions (M5
+and M7 are vertical). Each wire needs one M5 track in the channel, and 75
+tracks at the M5 pitch of 48 nm take 3.6 um. The channel is the two columns'
+row halos of 2.16 um, 4.32 um, and 4.36 um once the east column's origin is
+put on the 48 nm M4 and M5 grid: 90 M5 tracks, free of straps, because the
+store grid covers only the macros. Every micrometre that the channel takes
+is lost to the strip, whose vertical tracks carry the banks' and the
+crossbar's 128-bit buses (section Return path). A first layout with an
+8.68 um channel found no congested edge in the channel and 6,700 in the
+strip.
+
+Over the east column, each macro row of 42 um has 656 M6 tracks at the
+64 nm pitch. The store grid's M6 pairs (two 0.288 um straps every 5.4 um,
+section Power grid of release 2.0) take about 12 tracks in 84, 94 in a row,
+and leave 562. A row needs 75 of them for the west column's pins and about
+35 for the top's west ports, which cross both columns on M6 as in release
+1.4: 110 tracks, a fifth of those left.
+
+========================  ===========  ============  =================================
+Part                      x (um)       Width (um)    Contents
+========================  ===========  ============  =================================
+west column               2.16         8.36          slices 0 and 2, pins east (MY)
+channel                   10.52        4.36          west column's pins, no rows
+east column               14.88        8.36          slices 1 and 3, pins east (MY)
+halo                      23.24        2.16          no rows
+strip                     25.40        19.96         crossbar, return registers,
+                                                     barrier, write port, ring node
+halo and partitions       45.36        2.16, 101.52  ``u_lane0`` to ``u_lane3``
+east strip                149.04       6.48          lane port buffers
+========================  ===========  ============  =================================
+
+The store is 21.08 um wide against 16.72 um in release 1.4, so the strip
+between the store and the partitions loses 4.36 um and keeps 19.96 um. Its
+logic (about 3,130 um\ :sup:`2` after placement) is placed at a density of
+0.56, and may use the first 16 um of each partition channel beside the
+strip. A soft blockage keeps it out of the rest of the channels, where the
+barrier unit otherwise spreads along their whole 100 um and needs a spare
+cluster every 11 um. The crossbar, the return registers beside their
+partitions and the barrier unit keep release 1.4's places in the strip. The
+vertical buses between the banks and the crossbar also run on M5 and M7 over
+the store columns. The run record of release 2.0's layouts gives the global
+route of each floorplan that was tried.
+
+Return path
+-----------
+
+The longest routes are the fetch returns from the west column's corner
+macros to the return registers of the far partitions. They have no register
+in between. Every macro's read data pins lie in its lower 16.44 um, so bank
+3's lower west-column macro to ``u_lane0``'s register, about 322 um, is the
+longest, about 25 um more than bank 0's to ``u_lane3``'s. From a west-column
+pin the wire also crosses the channel and the east column before it turns
+north or south, about 8 um more than from release 1.4's column. The budget
+below keeps 330 um of wire.
+
+=========================================  ========
+Item                                       ps
+=========================================  ========
+macro clock to output, with derates        252
+wire, about 330 um, buffered               278
+4:1 bank select                            75
+return register setup                      60
+setup uncertainty                          35
+clock OCV                                  15
+total                                      715
+period                                     1,052
+margin                                     337
+=========================================  ========
+
+The macro figures are estimates, because the macro has only a typical-corner
+view. Its clock-to-output (218 ps), setup and hold (50 ps) are the same as
+the 256x64's.
+
+Power grid of release 2.0
+-------------------------
+
+A 256x32 is estimated at 5/8 of a 256x64: of the 256x64's 4 mW at 850 MHz,
+1 mW of decoder and control is kept and 3 mW of columns is halved. Sign-off
+adds the locked ``macro_mw`` to the power that the views give on the
+workload, about 2.7 mW an instance at 1,052 ps for either shape, so the
+grade analyses a 256x64 at 2.7 + 4.5 = 7.2 mW and the derivative a 256x32 at
+5/8 of that:
+
+.. math::
+
+   P_{256x32} = \tfrac{5}{8} \times 7.2 = 4.5\ mW = 2.7 + 1.8, \qquad
+   P_{store} = 16 \times 4.5 = 72\ mW \ \text{against}\ 8 \times 7.2 = 57.6\ mW
+
+The store draws a quarter more current over the same area. The top's share
+of the static drop stays 2%, against 1.82% in release 1.4's sign-off. The store grid was derived from the first layout's drop map.
+That layout gave the macros' own M5 and M6 straps pitches a quarter shorter
+than release 1.4's (1.44 and 4.32 um), in case the worst drop lay over the
+store. Sign-off's drop analysis of it read 1.82% on VDD and 1.80% on VSS,
+with the worst nodes over the partitions' supply pins, as in release 1.4,
+and at most 5.5 mV (0.79%) over the store. The store's extra current
+therefore does not set the top's drop, and the macros keep release 1.4's
+store grid (M5 every 1.8 um, M6 every 5.4 um), which leaves more M5 and M6
+tracks over the columns to the west column's pins and the buses. The core's
+straps on M5 to M7 and the M8 and M9 mesh are release 1.4's (section Power
+grid). With the partition's 0.55% the levels add to at most about 2.4% per
+rail, under the 3% of the statement of work.
+
+Spares and scan
+---------------
+
+The top carries spare clusters by release 1.4's rule: every logic cell within
+13 um of a spare of each kind, at 1% to 2% of the top's other cell area. The
+lattice is 11 um, as in release 1.4, and gave 49 clusters. Legalization, the
+tree and repair then moved cells and clusters, and left logic cells up to
+17.1 um from a spare flop, in the write port's corner of the strip and at
+the mouths of the partition channels. A 10 um lattice met the rule but moved
+the layout's timing 44 ps, so the release keeps the 11 um lattice and adds a
+spare patch on the routed database. For each logic cell further than
+12.5 um from a spare of some kind, the patch puts a whole cluster of ten
+beside it, each cell in the nearest span of fill, whose fill cells it takes
+out. The spare flop joins the nearest leaf of the clock tree, whose wires are
+routed again with the tie nets, and no cell of the routed layout moves. It
+added 8 clusters: 57 in all (1.73%), and every logic cell within 12.28 um
+of a spare of each kind.
+
+The store macros hold no flops, so the scan chains, their ports and the
+resets are release 1.4's. The macros' clock pins are clocked from the top's
+tree as in release 1.4.
+
+Flat timing
+-----------
+
+The layout's constraints count the port budgets from the top's own
+registers, with release 1.4's floor on the views' reference (section Port
+budgets of the 950 MHz grade). In release 2.0's layout those registers clock
+24.8 ps later than the mean of all registers, the partitions' included, at
+SS and 24 ps later at FF, so the flat timing, which counts from that mean,
+gives every input that much less hold and every output that much less
+setup. The first routed layout read +5.4 ps of flat setup (a statistics
+register to ``scan_out[19]``) and -14.3 ps of flat hold (the west inputs).
+After the spare patch a repair round runs on the routed database under
+``constraints/hailar_sched_2_0_mend.sdc``, whose input budgets take the
+earlier reference of the fast corner for hold and whose outputs keep the
+slow corner's shift on top of release 1.4's 30 ps. It adds delay cells on
+the inputs and routes the touched nets again. The flat timing then reads
++21 ps of setup and +11 ps of hold, and sign-off's +30.9 ps and +10.9 ps.
+Reading the mend constraints before the routed parasitics gives a wrong
+reference, because the constraints place the budgets by the clock
+arrivals when they are read, so the round extracts first.
+
 RTL freeze
 ==========
 
