@@ -491,6 +491,43 @@ release 1.2, with the macros' estimates scaled by 950/850 (2.8 mW for each
 fetch-buffer macro and 4.5 mW for each store macro). These figures are from
 the sign-off runs that recorded release 1.3 (commit f625766).
 
+Release 2.0
+===========
+
+Release 2.0 builds every store bank from four ``fakeram7_256x32`` macros,
+16 at the top, for a memory supply without the 256x64 shape. It drops in
+where release 1.4 stood: the die (159.84 by 341.28 um), pins, pin order,
+ports, clocks, modes and cycle latencies are release 1.4's, and the
+partitions are release 1.4.1's routed partition with its views. ``make
+handoff-2.0`` writes its views into ``build/handoff_2_0`` with the file names
+above, from the grade's constraints of the partition and release 2.0's of
+the top, and reads them back.
+
+==============================  ====================  ====================
+Figure                          Release 1.4           Release 2.0
+==============================  ====================  ====================
+store macros                    8 ``fakeram_256x64``  16 ``fakeram7_256x32``
+power on the workload, TT       147.57 mW             162.19 mW
+static drop at the top          1.817%                1.819% (VDD),
+                                                      1.797% (VSS)
+drop of both levels, per rail   at most 2.37%         2.333% (VDD),
+                                                      2.349% (VSS)
+clock latency of the top's      368.6 ps at SS,       365.8 ps at SS,
+registers                       206.8 ps at FF        224.4 ps at FF
+==============================  ====================  ====================
+
+The power and drop are estimates: each 256x32 is analysed at 4.5 mW, 5/8 of
+a 256x64's 7.2 mW in the grade (specification, Power grid of release 2.0),
+so the store draws about 72 mW against 57.6 mW. Your bumps feed the same
+M8 and M9 straps as in release 1.4, at the places given under Power. The
+release 2.0 figures are from its sign-off run on the layout of commit
+3ee7d16, and release 1.4's from its release run.
+
+The top's own registers clock 17.6 ps later at FF than in release 1.4, and
+its internal layout (two store columns, a narrower crossbar strip, 57 spare
+clusters) is new, so its timing models, netlist, SPEF and GDS are new. The
+abstract's supply pins and obstructions keep release 1.4's layers.
+
 Estimates
 =========
 

@@ -12,6 +12,100 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.4.1 in which every store bank is
+built from four ``fakeram7_256x32`` macros in place of two 256x64, for a
+memory supply without the 256x64 shape. The bank's wrapper
+(``rtl/release_2_0/store_bank.sv``) puts bits 32k+31 to 32k of the line in
+macro ``u_ram<k>`` on one address, so the line width, fetch latency, bank
+throughput and every cycle latency are release 1.4.1's. Only the top is laid
+out again; the four partitions are release 1.4.1's routed partition and its
+views. The 16 macros stand in two mirrored columns of eight with a 4.36 um
+wiring channel between them, and the crossbar strip keeps 19.96 um of its
+24.32 um (specification, Release 2.0).
+
+What integration must know
+--------------------------
+
+* The block drops in for release 1.4: the same die, pins, pin order, ports,
+  clocks and modes. The views are built by ``make handoff-2.0`` into
+  ``build/handoff_2_0``.
+* The top holds 16 store macros, ``fakeram7_256x32``, which have only
+  typical views and no layout, like the earlier macros. The chip's DRC and
+  LVS need the real memory layouts.
+* Power on the workload is 162.19 mW against release 1.4's 147.57 mW, an
+  estimate with each 256x32 at 4.5 mW. The top's static drop is 1.819% on
+  VDD and 1.797% on VSS, and with the partition's both levels add to 2.333%
+  and 2.349%.
+* The top's registers clock at 365.8 ps at SS and 224.4 ps at FF, against
+  368.6 ps and 206.8 ps in release 1.4. The integration notes, section
+  Release 2.0, give the figures beside release 1.4's.
+
+Targets and results of release 2.0
+----------------------------------
+
+The figures are from the sign-off run and the project's checks on the
+layout that the flow of commit 3ee7d16 builds, in the incremental build
+(``signoff/reports/hailar_sched_2_0.txt``,
+``signoff/reports/own_checks_2_0.txt``). No release run of release 2.0 was
+made.
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 2.0
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_2_0``       SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+                                                             ``sched_lane_1_4_1`` as its level
+setup at SS, sign-off                  at least +20 ps       +30.9 ps
+hold at FF, sign-off                   at least +5 ps        +10.9 ps
+flat timing, both modes                +10 ps setup, +5 ps   +21 ps setup, +11 ps hold
+                                       hold
+SLVT share of the top                  at most 25%           3.64%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.819% (VDD), 1.797% (VSS)
+drop of both levels                    at most 3% per rail   2.333%, 2.349%
+die                                    159.84 x 341.28 um    159.84 x 341.28 um, pins, pin
+                                                             order and ports kept
+spares at the top                      within 13 um, 1-2%    57 clusters, 12.28 um, 1.73%
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+power on the workload (estimate)       none                  162.19 mW (1.4: 147.57 mW)
+=====================================  ====================  ==================================
+
+``make compare-2.0`` puts the two tops side by side: 27,060 placed cells
+against 21,056, of which about 1,800 delay cells against about 1,000, most
+of them on the input ports from the flat-timing repair round; 112,573 um of
+wire on the fetch return's 3,536 nets against 101,334 um on 2,684, the
+longest net 154.4 um against 129.9 um.
+
+Open items of release 2.0
+-------------------------
+
+* ``make release`` with the thirteen configurations was not run on a clean
+  clone. The sign-off of ``hailar_sched_2_0`` ran once in the incremental
+  build, without the release bars, and the earlier releases' stages stayed
+  unchanged there (their stamps kept), but no run shows releases 1.0 to
+  1.4.1 byte-equal to release 1.4's run after these commits.
+* The frozen table keeps ports, pins and pin order. Its outline item also
+  compares the core as the rows span it, which the wider store moves 4.37 um
+  east, so the die is held by the locked width, height and area goals.
+* The store grid was derived from the first layout's drop map, not the
+  final one's; the final layout's sign-off drop is given above.
+* The layout's timing moved by 20 to 44 ps from one floorplan to the next.
+  The final layout keeps the 11 um spare lattice for that reason and adds
+  the spare patch and the flat-timing repair round as stages on the routed
+  database (``runs/release_2.0_layout.rst``).
+* The global route of the final layout keeps 495 edges over capacity by one
+  track (6 short of tracks), against 12 in release 1.4; the detailed router
+  routed it with no violation.
+* The four-state reset run is on the 2.0 RTL, as for the earlier releases;
+  on netlists the testbench reads the scan outputs, which have no reset.
+* The mutant drawn in the new bank wrapper (an address bit of one macro
+  inverted) was set aside as equivalent by the sign-off command; none
+  survived.
+
 Release 1.4.1
 =============
 
@@ -40,6 +134,59 @@ What integration must know
   stall register.
 * The stall count is the only change of function. Software that relied on a
   disabled lane's count rising must read it again from release 1.4.1.
+
+Targets and results of release 1.4.1
+------------------------------------
+
+Release 1.4.1 includes the grade's locked limits. The figures are from the
+release run on commit 2735f1a, which gave the same figures as the runs that
+recorded ``runs/signoff.csv``.
+
+==============================================  ==================  ===========================  ======================
+Target                                          Limit               Release 1.4.1 (1.4)          From
+==============================================  ==================  ===========================  ======================
+stall count of a disabled lane                  enabled cycles      the bench's case passes;     bench, own stall case
+                                                only                fails on 1.4's RTL and
+                                                                    netlist
+equivalence to the patched RTL                  proved              proved                       sign-off equiv
+cells added, removed, moved, resized            0                   0, 0, 0, 0                   sign-off frozen, goals
+base layers, pins, outline, ports, V5 and up    as 1.4              kept                         sign-off frozen
+masks that change                               M1 to M5, V1 to V4  V1, M2, V2, M3, V3, M4, V4,  own layer comparison
+                                                                    M5
+setup at SS, sign-off                           >= 0                +26.1 and +22.0 ps (the      sign-off slack
+                                                                    same)
+hold at FF, sign-off                            >= 0                +7.8 and +9.8 ps (the same)  sign-off slack
+flat setup and hold                             >= 0                +21 and +11 ps (+21, +10)    own flat-timing-top-1.4.1
+top's own GDS cell                              as 1.4              equal                        own GDS comparison
+==============================================  ==================  ===========================  ======================
+
+The ECO routed six nets again with the stage's own edits, and the sign-off
+frozen check counts 34 nets rerouted, the router having moved 28
+neighbours' wires. The partition's workload power is 21.36 mW in both
+releases (1.3: 21.27 mW) and the array's 147.57 mW (1.3: 147.03 mW).
+
+Commands and build folders of release 1.4.1
+-------------------------------------------
+
+===========================  ======================================================
+Command                      What it does
+===========================  ======================================================
+``make eco-lane-1.4.1``      the metal-only ECO of release 1.4.1 on release 1.4's
+                             routed partition, to its GDS
+``make final-top-1.4.1``     release 1.4's top with the ECO partition merged, and
+                             its comparison with release 1.4's GDS
+``make handoff-1.4.1``       the hand-off views of release 1.4.1 in
+                             ``build/handoff_1_4_1``
+``make picture-lane-1.4.1``  the area of the ECO with the two spares that it used
+                             and the two registers that it joins
+                             (``doc/images/sched_lane_1_4_1_eco_area.png``)
+===========================  ======================================================
+
+Release 1.4.1 writes its partition in the flow variant ``1_4_1``, its
+patched sources to ``build/eco_1_4_1/src``, their synthesis to
+``build/eco_1_4_1/sched_lane/synth``, its views to
+``build/eco_1_4_1/sched_lane/abstract`` and the top's merged GDS to
+``build/eco_1_4_1/hailar_sched/6_final.gds``.
 
 Release 1.4
 ===========
@@ -82,6 +229,9 @@ What integration must know
   partition and 51 at the top; the integration notes give the new insertion
   delays (section Clocks).
 
+Release run
+-----------
+
 Releases 1.4 and 1.4.1 are commit 2735f1a. ``make release`` on a clean clone
 built the six releases at both levels, ran the sign-off command with its
 release bars on all twelve configurations (SIGNOFF PASS at each) and every
@@ -90,6 +240,45 @@ of releases 1.0 to 1.3 came out byte-equal to release 1.3's release run,
 and their GDS equal layer by layer. The read-back of release 1.4's and
 1.4.1's hand-off views failed there on the spares' open outputs; with the
 check corrected in commit 147fae8 both passed on the same databases.
+
+The run also built the hand-off views of all six releases, and all 120
+steps of ``make signoff`` passed, every configuration in SIGNOFF PASS. The
+spares' open outputs were counted by the partition's parasitic check, and
+the corrected read-backs ran in the same clone. A whole release run of
+147fae8 was not run. The clean clone had no reference lock beside it, so the
+lock check was not applicable there; ``signoff lock`` in the project
+passes.
+
+==========================  ===========  =========================================
+Configuration               Release      Verdict with the release bars
+==========================  ===========  =========================================
+``sched_lane``              1.0          SIGNOFF PASS, 29 checks
+``hailar_sched``            1.0          SIGNOFF PASS, 30 checks
+``sched_lane_eco``          1.1.1        SIGNOFF PASS, 30 checks
+``hailar_sched_eco``        1.1.1        SIGNOFF PASS, 31 checks
+``sched_lane_1_2``          1.2          SIGNOFF PASS, 30 checks
+``hailar_sched_1_2``        1.2          SIGNOFF PASS, 31 checks
+``sched_lane_950``          1.3          SIGNOFF PASS, 29 checks
+``hailar_sched_950``        1.3          SIGNOFF PASS, 31 checks
+``sched_lane_1_4``          1.4          SIGNOFF PASS, 30 checks
+``hailar_sched_1_4``        1.4          SIGNOFF PASS, 31 checks
+``sched_lane_1_4_1``        1.4.1        SIGNOFF PASS, 30 checks
+``hailar_sched_1_4_1``      1.4.1        SIGNOFF PASS, 31 checks
+==========================  ===========  =========================================
+
+Release 1.4 is the 950 MHz grade with spare cells designed in at both
+levels: 49 clusters of ten spare cells in each partition and 51 at the top,
+every logic cell within 13 um of a spare of each kind, at 1.4% and 1.8% of
+the standard-cell area (specification, Spare cells). It is laid out again
+from the grade's netlists inside release 1.3's outlines, macro places, pins
+and pin order, as a drop-in for release 1.3. Release 1.4.1 fixes the stall
+count of a disabled lane as a metal-only ECO of release 1.4's partition on
+two of those spares, with no cell added, removed, moved or resized
+(release 1.4.1 above, ``runs/eco_stall_count.rst``). The runs that
+decided release 1.4's layouts are in ``runs/release_1.4_layout.rst`` and
+``runs/release_1.4_hold.rst``. Releases 1.0 to 1.3 stay buildable as
+released: ``make`` rebuilds every database of the six releases from the
+committed files.
 
 Before and after
 ----------------
@@ -122,6 +311,176 @@ flat setup, hold      (top)       (top)       (top)       +18, +10    +21, +10  
 The ECO cost nothing that the sign-off timing shows: the partition's setup
 slack moved from +26.071 to +26.073 ps and its hold slack from +7.823 to
 +7.835 ps.
+
+Layout pictures of release 1.4
+------------------------------
+
+.. image:: images/hailar_sched_1_4.png
+   :width: 200
+   :alt: routed top of release 1.4: the store column at the west edge, four partitions stacked north to south, spare cells in white
+
+The picture shows the routed top of release 1.4, the 950 MHz grade with
+spare cells: the eight store macros in one column at the west edge, the
+strip beside them with the crossbar, the return registers and the barrier
+unit, and ``u_lane0`` (north) to ``u_lane3`` (south). Cells are colored by
+their module, the spare cells are white and drawn larger than they are, and
+the wiring is not drawn. ``make picture-top-1.4`` draws it from the final
+DEF, and ``make picture-lane-1.4`` the partition
+(``doc/images/sched_lane_1_4.png``). ``make picture-lane-1.4.1`` draws the
+area of release 1.4.1's ECO with the two spares that it used and the two
+registers that it joins (``doc/images/sched_lane_1_4_1_eco_area.png``). The
+pictures of release 1.3 (``doc/images/hailar_sched_950.png``,
+``doc/images/sched_lane_950.png``, ``make picture-top-950`` and ``make
+picture-lane-950``), release 1.2 (``doc/images/hailar_sched_1_2.png``,
+``doc/images/sched_lane_1_2.png``), release 1.0
+(``doc/images/hailar_sched.png``, ``doc/images/sched_lane.png``) and of the
+release 1.1 partition (``doc/images/sched_lane_eco.png``) stay beside them.
+Every picture is generated by the command named and committed.
+
+Sign-off configurations of releases 1.4 and 1.4.1
+-------------------------------------------------
+
+Release 1.4's configurations keep the block's edge by a frozen table that
+starts at release 1.3's final DEF of each level and keeps ports, pins, pin
+order and outline, and include the grade's locked limits. Release 1.4.1's
+partition configuration starts at release 1.4's final DEF and keeps its base
+layers, pins, pin order, outline and ports, and every layer from V5 up; its
+top configuration keeps release 1.4's top netlist, ports and clock tree, as
+release 1.1.1 did. Their spare-cell check, flat timing, layer comparison,
+stall case and the comparison with release 1.3 are the project's own in
+``make signoff`` (``release_1_4_checks.mk``, ``eco_1_4_1_checks.mk``).
+
+Targets and results of release 1.4
+----------------------------------
+
+Both releases include the grade's locked limits. The figures are from the
+release run on commit 2735f1a, which gave the same figures as the runs that
+recorded ``runs/signoff.csv``.
+
+==============================================  ==================  ===========================  ======================
+Target                                          Limit               Release 1.4 (1.3)            From
+==============================================  ==================  ===========================  ======================
+setup at SS, sign-off                           >= +20 ps           +26.1 and +22.0 ps (+28.7    sign-off goal
+                                                                    and +36.3)
+hold at FF, sign-off                            >= +5 ps            +7.8 and +9.8 ps (+10.3      sign-off goal
+                                                                    and +8.6)
+flat setup at SS and hold at FF, both modes     >= +10, >= +5 ps    +21 and +10 ps (+18, +10)    own flat-timing-top-1.4
+SLVT share                                      <= 25%              3.60% and 2.68%              own SLVT share
+static drop                                     1% and 2%           0.55% and 1.82%              sign-off ir
+spare clusters, each kind within 13 um          mix, count,         49 and 51 clusters, at most  own spare check
+                                                distance, 1-2%      10.6 and 12.1 um, 1.37% and
+                                                                    1.76%
+hold buffers on register paths                  at their cause      0 and 0 (19 and 0)           own cell-counts
+bench goals                                     as 1.3              4, 9, 3.991, 31              bench goals
+outline, pins, pin order, ports                 as 1.3              kept                         sign-off frozen
+==============================================  ==================  ===========================  ======================
+
+Open items of releases 1.4 and 1.4.1
+------------------------------------
+
+* Releases 1.4 and 1.4.1 meet every target and list nothing in
+  ``signoff/pending``. Their hand-off read-back passed only after the
+  release run, with the corrected parasitic check (``runs/release_1.4.rst``).
+* Release 1.4.1's new wires run on M1 to M3, but M4, M5 and their vias
+  changed too: the two rewired nets ran on M4 and M5, and the router moved
+  28 neighbouring nets' wires (``runs/eco_stall_count.rst``). Holding every
+  other net's wires as special nets and splicing the new routes into the DEF
+  was not tried. The specification names M1 to M5 and V1 to V4 as the masks
+  that the release may change.
+* A NAND2, NOR2 or AOI22 spare at the 13 um limit adds 39 to 41 ps, more than
+  327 of the partition's endpoints and 4 of the top's keep in release 1.3's
+  sign-off timing; a fix on such a path needs a nearer cluster, the
+  inverter, or a path with more slack (specification, Spare cells).
+* The top's spare-cluster count follows its placement (51 in the final
+  layout, 52 in an earlier one); the check asks for 51.
+* The hold repair on a miss was applied to the partition only. Release 1.4's
+  top has 449 hold buffers (release 1.3: 431), none on register paths.
+* The stall case does not show whether the cycle right after a disable would
+  be counted without a pick in it, since its lane picks there
+  (``tb/README.rst``).
+* The project's hold-buffer counts take only cells named ``hold`` with a
+  number, so the mend's delay cells and the input buffers that the hold
+  repair resizes to delay cells are left out (157 such buffers in a replay of
+  the partition); ``hold_paths.tcl`` reads the constraints before the
+  parasitics, which moved one replay's worst setup by 8 ps and no count.
+* The flat timing and the hand-off read-back leave outputs that drive no
+  net, the spares', out of their parasitic annotation check.
+
+Cell counts of releases 1.4 and 1.4.1
+-------------------------------------
+
+By the same count as releases 1.0 to 1.3 (every cell but the macros, less
+taps and fill), release 1.4 places 21,900 cells in each partition and 21,056
+at the top, the spares included (490 and 510), from the same netlists;
+release 1.4.1 keeps every cell.
+
+``make cell-counts`` counts the hold buffers of every level by the worst
+hold path at FF through each, the way release 1.2's targets count them. The
+top of release 1.4.1 is release 1.4's, timed with the 1.4.1 partition's
+views. No hold buffer of any level lies on a path from a macro. The figures
+are from ``make cell-counts`` on the layouts that recorded releases 1.4 and
+1.4.1, which rebuild those of the earlier releases' release runs.
+
+==================  ========  ========  ========  ========  ==========  ==========
+Hold buffers        Lane 1.3  Top 1.3   Lane 1.4  Top 1.4   Lane 1.4.1  Top 1.4.1
+==================  ========  ========  ========  ========  ==========  ==========
+``input_port``      261       335       180       336       180         336
+``scan_port``       5         2         4         2         4           2
+``into_macro``      191       83        126       107       126         107
+``into_partition``  0         2         0         1         0           1
+``from_partition``  0         0         0         0         0           0
+``scan_shift``      69        9         20        3         20          3
+``register``        19        0         0         0         0           0
+``output_port``     1         0         1         0         1           0
+``no_path``         1         0         2         0         2           0
+total               547       431       333       449       333         449
+==================  ========  ========  ========  ========  ==========  ==========
+
+Commands and build folders of release 1.4
+-----------------------------------------
+
+=========================  ======================================================
+Command                    What it does
+=========================  ======================================================
+``make lane-1.4``          release 1.4's partition with spares to GDS (flow
+                           variant ``1_4``)
+``make top-1.4``           release 1.4's top to GDS, with the 1.4 partition's
+                           views and GDS
+``make stall-case-1.4``    the bench's stall case on release 1.4's RTL and
+                           netlist (must fail) and 1.4.1's RTL (must pass)
+``make compare-1.4``       the figures of releases 1.3, 1.4 and 1.4.1 side by
+                           side, after the sign-off runs
+``make handoff-1.4``       the hand-off views of release 1.4 in
+                           ``build/handoff_1_4``
+``make picture-top-1.4``   the picture of the routed top from its final DEF
+                           (``doc/images/hailar_sched_1_4.png``)
+``make picture-lane-1.4``  the picture of the partition
+                           (``doc/images/sched_lane_1_4.png``)
+=========================  ======================================================
+
+Release 1.4 writes both levels in the flow variant ``1_4`` from the grade's
+netlists and the partition's views to
+``build/flow/sched_lane/abstract_1_4``.
+
+Continuous integration at releases 1.4 and 1.4.1
+------------------------------------------------
+
+The test command is ``make ci``. It runs the lock, design, bench and mutant
+checks of the four configurations of releases 1.0 and 1.1 and the coverage
+of release 1.0's two, the lock, design and bench checks of release 1.4's two
+(whose RTL and bench are release 1.1's and the grade's, so they stand for
+release 1.3's as well), and the lock, design, bench and mutant checks of
+release 1.4.1's two; the partition flow of release 1.0 through global
+placement with its placed-database checks, the equivalence of that netlist
+with the RTL, the early sign-off of both levels, the floorplan check and the
+SLVT share; and release 1.4's partition, spare cells included, through
+global placement at the grade's clock, with the equivalence of the placed
+netlist to the release 1.1 RTL, the early sign-off and the floorplan check.
+The placements of releases 1.2 and 1.3's partitions left CI to make room. It
+closes with one ``N passed, N failed`` line. On a fresh clone of commit
+ac2eb34 with an empty ``HOME`` (``.ci/run``) it ended with 28 passed, 0
+failed in 1,348 s, while a sign-off run of release 1.4.1's top ran on four
+of the same CPUs.
 
 Release 1.3
 ===========
@@ -227,6 +586,115 @@ budget groups (``rst_n`` and the scan ports) miss their budgets when each
 level is counted on its own and pass the flat timing, which is the check
 there (specification, Port budgets of the 950 MHz grade).
 
+* Release 1.3 meets every target of its own and lists nothing in
+  ``signoff/pending``. Three of the grade partition's budget groups
+  (``rst_n``, ``scan_in`` and ``scan_out``) miss their budgets by 16 to
+  133 ps when each level is counted on its own, and pass the flat timing by
+  18 ps or more, which is their check (specification, Port budgets of the
+  950 MHz grade). The partition's earliest scan input of 20 ps after its mean
+  clock arrival, in place of 0, is a budget taken from the top's wires
+  (at least 26 ps in the grade's flat timing); it is a judgement to review.
+* Release 1.3's partition has 19 hold buffers on register paths (release
+  1.2: none), and 547 and 431 hold buffers in all at the two levels against
+  349 and 302; release 1.4 removes the 19 at their cause
+  (``runs/release_1.4_hold.rst``).
+
+Status of release 1.3
+---------------------
+
+Release 1.3 is the grade without spares (1.052 ns at SS), laid out again
+from the release 1.1 RTL inside release 1.2's outlines, macro places, pins
+and pin order, as a drop-in replacement for release 1.2 with the same
+ports and cycle latencies. It needed no RTL
+change: the partition synthesized at the grade's clock, the top
+synthesized with every threshold voltage and a 50 ps synthesis margin and
+placed by timing, a routing repair in rounds, partition scan chains that
+start and end beside their ports, and partition port budgets derived from
+the top's flat timing closed every class of path. The baseline and the runs
+that decided each setting are in ``runs/release_1.3_baseline.rst`` and
+``runs/release_1.3_layout.rst``, and its release run on commit f625766 in
+``runs/release_1.3.rst``.
+
+Sign-off configurations of release 1.3
+--------------------------------------
+
+The grade's configurations of release 1.3 keep the block's edge by a frozen table that
+starts at release 1.2's final DEF of each level and keeps ports, pins, pin
+order and outline, and include the grade's locked limits. Its flat timing,
+SLVT share, scan chains, floorplan and clock checks are the project's own
+in ``make signoff`` (``release_950_checks.mk``).
+
+Targets and results of release 1.3
+----------------------------------
+
+Release 1.3 is the 950 MHz grade, with the locked limits of its own
+configurations (``signoff/sched_lane_950.limits.toml`` and
+``signoff/hailar_sched_950.limits.toml``). Its figures are from the whole
+sign-off runs that recorded it (commit f625766) and the project's checks on
+the same layouts; the release run's are in ``runs/release_1.3.rst``.
+
+==============================================  ==================  ===========================  ======================
+Target                                          Limit               Release 1.3 (1.2 at 850)     From
+==============================================  ==================  ===========================  ======================
+SIGNOFF PASS of both grade configurations       every check         partition 29 checks, top     sign-off, release run
+                                                                    31 in the release run
+setup at SS, 1.052 ns, 35 ps uncertainty        slack >= 0          +0.029 and +0.036 ns         sign-off slack
+                                                                    (+0.033 and +0.033)
+hold at FF, 8 ps uncertainty                    slack >= 0          +0.010 and +0.009 ns         sign-off slack
+flat setup at SS and hold at FF, both modes     slack >= 0          +0.018 and +0.010 ns         own flat-timing-top-950
+SLVT share                                      <= 25%              3.54% and 2.74%              own SLVT share
+port budgets, layers, IR shares                 as the limits       met; drop 0.55% and 1.81%    sign-off sdc, routing,
+                                                                                                 ir
+bench goals                                     pick 5, fetch 9,    4, 9, 3.991, 31              bench goals
+                                                3.5 ops, first 31
+outline, pins, pin order, ports                 as 1.2              kept                         sign-off frozen
+scan chains, shift at 100 MHz                   complete            5,530 and 3,297 flops, 21    own final chains, scan
+                                                                    chains shifted               shift
+floorplan and scan targets, clock insertion     as other releases   met                          own checks
+==============================================  ==================  ===========================  ======================
+
+Reported, not targets: the highest clock that each level's sign-off timing
+supports is 977 MHz for the partition and 985 MHz for the top's own paths
+(967 MHz by the flat timing of the assembled block); the grade draws
+21.27 mW per partition and 147.03 mW for the array, 12% more than release
+1.2. Leakage at SS and TT, power by group and the Vt mix against release
+1.2 are in the run record of release 1.3.
+
+Cell counts of release 1.3
+--------------------------
+
+By the same count as releases 1.0 to 1.2 (every cell but the macros, less
+taps and fill), the 950 MHz grade has 107,421 (21,702 in each partition and
+20,613 at the top, by the sign-off placement check of the release run),
+2,619 of them hold buffers; its partition synthesizes to 18,744 cells and
+its top to 13,754.
+
+Commands and build folders of release 1.3
+-----------------------------------------
+
+=========================  ======================================================
+Command                    What it does
+=========================  ======================================================
+``make lane-950``          the 950 MHz grade's partition to GDS (flow variant
+                           ``950``)
+``make top-950``           the grade's top to GDS, with the grade partition's
+                           views and GDS
+``make handoff-950``       the hand-off views of the grade in
+                           ``build/handoff_950``, read back
+``make pin-budgets-950``   the top's share of the cycle at each partition pin
+                           group, from the grade's flat timing, against the
+                           partition's budgets (a report)
+``make picture-top-950``   the picture of the grade's routed top
+                           (``doc/images/hailar_sched_950.png``)
+``make picture-lane-950``  the picture of the grade's partition
+                           (``doc/images/sched_lane_950.png``)
+=========================  ======================================================
+
+The 950 MHz grade writes both levels in the flow variant ``950``, the
+partition's netlist to ``build/flow/sched_lane/synth_950``, its views to
+``build/flow/sched_lane/abstract_950`` and the top's netlist to
+``build/flow/hailar_sched/synth_950``.
+
 Release 1.2
 ===========
 
@@ -303,6 +771,124 @@ the partition's outlines, pins, pin order and LEF abstracts are release
 models and the power figures change with the new layouts, and the block's
 mean clock arrival is earlier (integration notes, sections Clocks and Power).
 
+Sign-off configurations of release 1.2
+--------------------------------------
+
+The release 1.2 configurations keep the block's edge by a frozen table that
+starts at release 1.1.1's final DEF of each level and keeps ports, pins, pin
+order and outline. Their power, area, leakage and hold-buffer targets are the
+project's own checks in ``make signoff`` (``release_1_2_checks.mk``); a
+target that stays open after three attempts is listed in
+``signoff/pending`` with its best figure and cause, and the check reports it
+as open instead of failing. Excerpts of the sign-off reports are in
+``signoff/reports/``.
+
+Targets and results of release 1.2
+----------------------------------
+
+Release 1.2's targets stand against release 1.1.1's figures in
+``runs/signoff.csv``. Its figures are from the release run on commit
+ccac8c2. Every target of release 1.1.1's table holds for release 1.2 too, with
+the slacks below and the bench goals unchanged (first read 31, fetch 9, pick
+to operation 4, 3.991 ops/cycle).
+
+==============================================  ==================  ===========================  ======================
+Target                                          Limit               Release 1.2 (1.1.1)          From
+==============================================  ==================  ===========================  ======================
+hold buffers on register paths                  <= 190, <= 150      0 and 0 (1 and 1)            own cell-counts-1.2
+hold buffers of all classes                     < half of 1.1.1's   partition 349 (909), top     own cell-counts-1.2
+                                                                    302 (862)
+workload power                                  <= 18.40 mW,        19.00 (19.37) and 131.27     own release-targets,
+                                                <= 126.1 mW         (132.78) mW, open            pending
+leakage at SS, whole level                      30% below 1.1.1's   -9.9% and -1.1%, open        own leakage-1.2,
+                                                                                                 pending
+leakage at SS, standard cells                   30% below 1.1.1's   -35.1% and -18.9% (top       own leakage-1.2,
+                                                                    open)                        pending
+cell area                                       <= 3,653 and        3,564.5 (3,728.0) and        own release-targets
+                                                <= 2,852 um2        2,811.1 (2,909.9) um2
+setup at SS, sign-off                           >= +20 ps           +33 and +33 ps               sign-off goal
+hold at FF, sign-off                            >= +5 ps            +9 and +6 ps                 sign-off goal
+flat setup and hold of the top                  >= +10, >= +5 ps    +16 and +8 ps                own flat-timing-top-1.2
+SLVT share                                      <= 25%              0.91% and 0%                 own SLVT share
+static drop                                     1% and 2%           0.49% and 1.62%              sign-off ir
+outline, pins, pin order, ports                 as 1.1.1            kept                         sign-off frozen
+==============================================  ==================  ===========================  ======================
+
+Cell counts of releases 1.0 to 1.2
+----------------------------------
+
+Counts are those of the release run's routed databases (``make
+cell-counts``, ``make cell-counts-eco`` and ``make cell-counts-1.2``, which
+``make signoff`` runs), in the release run on commit f625766. The sign-off
+placement check counts every cell but the macros, less taps and fill. The
+block has about 107,000 such cells in release 1.0 and 111,000 in release
+1.1, against the statement of work's 124,000, because the partition
+synthesizes to 18,000 cells at ``THREADS = 32`` (the specification's
+structure section), and its hold buffers fell from 4,040 to 879 when the
+scan chains were stitched along the clock tree (``runs/hold_by_class.rst``).
+The ECO partition's synthesized count is that of the patched RTL, which the
+sign-off command's equivalence check compares with the ECO netlist. Release
+1.2 has 102,000 such cells, 1,698 of them hold buffers, and its top
+synthesizes to 13,951 cells at high effort.
+
+==================  ===========  =========  =========  ==========  ======  =======  =======
+Level               Synthesized  Placed,    Placed,    Placed,     Taps    Fill     Hold
+                                 all        sign-off   less taps,                   buffers
+                                                       fill, hold
+==================  ===========  =========  =========  ==========  ======  =======  =======
+``sched_lane``      18,015       39,255     21,468     20,589      739     17,048   879
+ECO ``sched_lane``  18,031       40,260     22,515     21,606      739     17,006   909
+``hailar_sched``    15,102       83,698     21,328     20,466      5,109   57,261   862
+block 1.0 (4 + 1)   87,162       240,718    107,200    102,822     8,065   125,453  4,378
+block 1.1 (4 + 1)   87,226       244,738    111,388    106,890     8,065   125,285  4,498
+1.2 ``sched_lane``  18,031       39,567     20,694     20,345      739     18,134   349
+1.2 top             13,951       80,299     19,648     19,346      5,109   55,542   302
+block 1.2 (4 + 1)   86,075       238,567    102,424    100,726     8,065   128,078  1,698
+==================  ===========  =========  =========  ==========  ======  =======  =======
+
+``make cell-counts`` counts the hold buffers of every level by the worst
+hold path at FF through each, the way release 1.2's targets count them. The
+top of release 1.1.1 is the release 1.0 top, timed with the 1.1.1
+partition's views. No hold buffer of any level lies on a path from a macro.
+The figures are from ``make cell-counts`` on the layouts that recorded
+releases 1.4 and 1.4.1, which rebuild those of the earlier releases' release
+runs.
+
+==================  ========  ========  ==========  ==========  ========  ========
+Hold buffers        Lane 1.0  Top 1.0   Lane 1.1.1  Top 1.1.1   Lane 1.2  Top 1.2
+==================  ========  ========  ==========  ==========  ========  ========
+``input_port``      515       635       540         635         193       267
+``scan_port``       10        3         10          3           5         1
+``into_macro``      283       188       283         188         130       33
+``into_partition``  0         23        0           23          0         0
+``from_partition``  0         6         0           6           0         0
+``scan_shift``      68        6         73          6           20        1
+``register``        1         1         1           1           0         0
+``output_port``     0         0         0           0           0         0
+``no_path``         2         0         2           0           1         0
+total               879       862       909         862         349       302
+==================  ========  ========  ==========  ==========  ========  ========
+
+Commands and build folders of release 1.2
+-----------------------------------------
+
+====================  ======================================================
+Command               What it does
+====================  ======================================================
+``make lane-1.2``     the release 1.2 partition to GDS (flow variant
+                      ``1_2``)
+``make top-1.2``      the release 1.2 top to GDS, with the 1.2 partition's
+                      views and GDS
+``make handoff-1.2``  the hand-off views of release 1.2 in
+                      ``build/handoff_1_2``, read back
+====================  ======================================================
+
+Release 1.2 writes both levels in the flow variant ``1_2``
+(``results/asap7/LEVEL/1_2``), the partition's views to
+``build/flow/sched_lane/abstract_1_2`` and the top's netlist to
+``build/flow/hailar_sched/synth_1_2``. The pictures of release 1.2 are
+``doc/images/hailar_sched_1_2.png`` and ``doc/images/sched_lane_1_2.png``.
+
 Open items of release 1.2
 -------------------------
 
@@ -319,6 +905,27 @@ with its best figure and cause:
 
 The open and estimated items of release 1.1.1 still hold, but for the ECO's
 setup margin, which release 1.2 does not inherit.
+
+The open and estimated items of release 1.2 stood as below at the release of 1.4.
+
+* Release 1.2's workload power is 19.00 mW per partition (target 18.40) and
+  131.27 mW for the array (target 126.1). The macros' power (their views at
+  the workload's clock activity plus the fixed estimate) and the registers'
+  are set by the function and make up 90% of the partition's figure; at the
+  array the four partitions and the store macros alone exceed the target.
+* Leakage at SS fell 35% in the partition's standard cells and 19% in the
+  top's, but 10% and 1.1% for whole levels, against 30%: the macros' typical
+  views give the same leakage at every corner, 258 uW a partition and
+  1,031 uW for the store column. The top's cells keep LVT on paths that the
+  flat timing's setup margin needs.
+* The hold-buffer target on register paths is judged by the path each buffer
+  protects (``hold_paths.tcl``): none in either 1.2 level, against one at
+  each level of releases 1.0 and 1.1.1. Every release is counted this way
+  (table under Cell counts of releases 1.0 to 1.2). The older table of neighbour classes is
+  printed beside it for comparison only, because its class ``functional``
+  also holds input-port and macro-pin paths behind a buffer or logic.
+* The 1.2 top keeps 6 ps of hold slack at FF in sign-off (goal 5 ps) and
+  16 ps of flat setup (goal 10 ps).
 
 Release 1.1.1
 =============
@@ -383,6 +990,71 @@ The figures of release 1.1 below hold for 1.1.1 unchanged, but for the
 bench's worst first-read wait (31 in place of 12). ``signoff/pending`` is
 empty at the release commit. The open and estimated items are those of
 release 1.1 below, less the two that 1.1.1 corrects.
+
+Targets and results of release 1.1.1
+------------------------------------
+
+The figures of release 1.1.1 are from its release run on commit cadbf6a,
+and those of release 1.0 from the same run, which gave them as the release
+1.0 run did. The last column names the sign-off check, or the project's own
+check that the same ``make signoff`` ran.
+
+==============================================  ==================  ===========================  ======================
+Target                                          Limit               Release 1.1.1 (1.0)          From
+==============================================  ==================  ===========================  ======================
+first instruction read of a running thread      none stated in      at most 31 cycles, 31 in     bench goal, 31
+behind the other threads of its lane            1.0                 the bench (no bound)
+setup at SS, 1.176 ns, 35 ps uncertainty        slack >= 0          partition +0.028 (+0.057),   sign-off slack
+                                                                    top +0.042 (+0.042) ns
+hold at FF and SS, 8 ps uncertainty             slack >= 0          partition +0.010, top        sign-off slack
+                                                                    +0.010 ns (the same)
+setup and hold, top flat with routed            slack >= 0          setup +0.016 (+0.034),       own flat timing
+partitions                                                          hold +0.010 ns at FF
+port budgets (west 600, east 470 and 530 ps,    as the limits       every port within            sign-off sdc
+ring 5 ns), drivers and loads
+SLVT cells                                      <= 25%              partition 2.6% (0.8%),       own SLVT share
+                                                                    top 0%
+signal layers                                   M1-M5, M1-M7        met                          sign-off routing
+static drop per rail                            1% + 2% of 3%       partition 0.49%, top 1.65%   sign-off ir
+                                                                    (1.63%)
+pick to decoded operation at the east port      <= 5 cycles         4                            bench goal
+fetch request to line in the fetch buffer       <= 9 cycles         9                            bench goal
+array throughput, eight ready threads a lane    >= 3.5 ops/cycle    3.991 (3.987)                bench goal
+partition outline                               1.5:1, 52%          1.504:1, 52.0%               own floorplan check
+die area (goal)                                 6,853 and           6,852.6 and 54,550 um2       sign-off goals
+                                                54,551 um2
+channels between partitions                     <= 12 um            10.26 um                     own floorplan check
+scan chains                                     <= 2,000 flops      at most 1,383                own final chains
+placed cells, macros                            about 124,000, 16   111,388 (107,200), 16        sign-off placement
+DRC and LVS                                     no marker           0 and clean                  sign-off drc, lvs
+coverage, lines and branches                    >= 90%              partition 100% and 99.4%,    sign-off coverage
+                                                                    top 99.8% and 99.3%
+mutants caught, all and control                 26/30, 14/20        28/30 and 20/20 at each      sign-off mutants
+                                                                    level
+ECO: released cells moved or resized            none                0 and 0                      sign-off frozen
+ECO: the top's own netlist, ports, clock tree   as released         kept                         sign-off frozen
+ECO: the top's own layout                       as released         its released DEF; GDS top    own GDS comparison
+                                                                    cell equal
+==============================================  ==================  ===========================  ======================
+
+Power on the workload is 19.4 mW per partition and 132.8 mW for the array
+(19.2 and 132.1 in release 1.0), an estimate because the macros' power is
+the specification's figure for each macro.
+
+Open items of release 1.1.1
+---------------------------
+
+* The store and fetch-buffer macros have only typical abstract views, so
+  their power, the static drop and every path through a macro are
+  estimates. Their GDS cells are empty, so the chip's DRC and LVS need the
+  real memory layouts.
+* Two of the 30 mutants survive at each level, with their reasons in
+  ``tb/README.rst``. One of them marks a case that the design never reaches.
+* The ECO of release 1.1 met setup with 11 ps to spare in its flow (+0.028
+  ns in sign-off), short of the 20 ps asked for; release 1.2 has +0.033 ns.
+* The bench checks the yield cases with a read-port wait above 0 only where
+  every thread of a lane waits at once (the bound case, *w* = 27); the
+  cases with one other waiting thread are checked at *w* = 0.
 
 Release 1.1
 ===========
@@ -508,6 +1180,27 @@ Open and estimated items of release 1.1
   released or paced thread only with *w* = 0, and no run reached the bound
   of 31 (worst wait 12). Release 1.1.1 adds the bound case.
 
+Commands and build folders of release 1.1
+-----------------------------------------
+
+======================  ======================================================
+Command                 What it does
+======================  ======================================================
+``make eco-lane``       the ECO of release 1.1 on the released partition
+                        database, to its GDS
+``make final-top-eco``  the released top with the ECO partition merged, and
+                        its comparison with the released GDS
+``make handoff-eco``    the hand-off views of release 1.1 in
+                        ``build/handoff_eco``, read back
+======================  ======================================================
+
+The ECO writes the partition of release 1.1 to
+``build/flow/sched_lane/results/asap7/sched_lane/eco``, its views for the
+top to ``build/eco/sched_lane/abstract``, and the top's merged GDS to
+``build/eco/hailar_sched/6_final.gds``. The patched sources are in
+``build/eco/src``. The picture of the release 1.1 partition is
+``doc/images/sched_lane_eco.png``.
+
 Release 1.0
 ===========
 
@@ -536,8 +1229,9 @@ clock insertion and skew             PASS
 read-back of the hand-off views      PASS
 ===================================  ========================================
 
-The targets and the measured figures of the release are in the README's
-table, which is refreshed from the same run.
+The targets and the measured figures of the release are in the table of
+release 1.1.1, in parentheses, from the release run of 1.1.1, which gave
+them as this run did.
 
 Hand-off views
 --------------
@@ -566,3 +1260,27 @@ Open and estimated items
 * What sign-off does not cover on ASAP7 (no device extraction in LVS, DRC on
   a sample of windows, no metal fill) is listed in the integration notes,
   section What was not run or checked.
+
+Commands and build folders of release 1.0
+-----------------------------------------
+
+===================  ======================================================
+Command              What it does
+===================  ======================================================
+``make lane``        partition from synthesis to the routed database
+``make final-lane``  partition GDS
+``make top``         top through placement, timing and the floorplan check
+``make final-top``   top GDS with the partitions merged
+``make handoff``     the hand-off views of both levels in
+                     ``build/handoff``, read back
+===================  ======================================================
+
+The routed databases are built, never committed. ``make route-lane`` and
+``make route-top`` write each level's ``5_route.odb`` (routed and repaired),
+and ``make final-lane`` and ``make final-top`` its ``6_final.odb``, DEF,
+netlist, SPEF and GDS, all in ``build/flow/LEVEL/results/asap7/LEVEL/base``.
+The partition's timing views for the top are in
+``build/flow/sched_lane/abstract`` (``make abstract-lane``), and the
+sign-off command writes its reports to ``build/signoff/CONFIGURATION``. The
+pictures of release 1.0 are ``doc/images/hailar_sched.png`` and
+``doc/images/sched_lane.png``.

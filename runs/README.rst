@@ -62,6 +62,11 @@ only on a miss
 1.4 top t3, budget floor    GDS         +0.024    0         +0.010     0         0      54,550      ``release_1.4_layout.rst``
 1.4 top t4, output margin   GDS         +0.022    0         +0.010     0         0      54,550      ``release_1.4_layout.rst``
 1.4.1 ECO on two spares     GDS         +0.021    0         +0.010     0         0      6,853       ``eco_stall_count.rst``
+2.0 top r1, wide channel    global rt   n/a       n/a       n/a        2,285     n/a    54,550      ``release_2.0_layout.rst``
+2.0 top r2, narrow channel  GDS         -0.008    -0.035    +0.012     248       0      54,550      ``release_2.0_layout.rst``
+2.0 top ve, channel logic   GDS         +0.031    0         +0.009     6         0      54,550      ``release_2.0_layout.rst``
+2.0 top vi, 10 um spares    GDS         -0.013    -0.029    +0.012     151       0      54,550      ``release_2.0_layout.rst``
+2.0 top, patch and round    GDS         +0.031    0         +0.011     6         0      54,550      ``release_2.0_layout.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -96,3 +101,13 @@ faults ``spare_cluster_removed`` (a DEF with one cluster removed) and
 ``gds_cell_moved`` (a partition GDS with a moved cell), and the stall case
 by its failure on release 1.4's RTL and netlist.
 
+The release 2.0 runs were judged by the sign-off command's timing with an
+output folder of their own and by the project's flat timing and spare
+check (``release_2.0_layout.rst``, whose own table counts every edge over
+capacity, 495 in the final layout). The detailed router routed every
+routed layout with no violation. The new checks of release 2.0 are shown to
+fail by ``make fault-floorplan-top-2.0`` (a macro turned to R0),
+``make fault-platform-2.0`` (a copy with the 256x64's LEF) and
+``make fault-drop-sum-2.0`` (a partition report raised by one point), and by
+the configuration's faults ``flat_setup_uncertainty`` and
+``spare_cluster_removed``.

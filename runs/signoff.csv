@@ -74,6 +74,25 @@ hailar_sched_1_4_1,setup_slack_ns,0.021959
 hailar_sched_1_4_1,synth_cells,13754
 hailar_sched_1_4_1,timed_endpoints,16826
 hailar_sched_1_4_1,wire_length_um,322347
+hailar_sched_2_0,bench_array_ops_per_cycle,3.991
+hailar_sched_2_0,bench_fetch_latency_cycles,9
+hailar_sched_2_0,bench_fetch_wait_cycles,14
+hailar_sched_2_0,bench_first_read_wait_cycles,31
+hailar_sched_2_0,bench_pick_to_op_cycles,4
+hailar_sched_2_0,bench_ring_response_cycles,5
+hailar_sched_2_0,cell_area_um2,3454.48
+hailar_sched_2_0,core_area_um2,44561.6
+hailar_sched_2_0,die_area_um2,54550.2
+hailar_sched_2_0,excepted_endpoints,2828
+hailar_sched_2_0,exceptions,18
+hailar_sched_2_0,hold_slack_ns,0.010944
+hailar_sched_2_0,max_delays_ns,3.156
+hailar_sched_2_0,period_ns,1.052
+hailar_sched_2_0,power_mw,162.19
+hailar_sched_2_0,setup_slack_ns,0.030908
+hailar_sched_2_0,synth_cells,13748
+hailar_sched_2_0,timed_endpoints,16986
+hailar_sched_2_0,wire_length_um,383411
 hailar_sched_950,bench_array_ops_per_cycle,3.991
 hailar_sched_950,bench_fetch_latency_cycles,9
 hailar_sched_950,bench_fetch_wait_cycles,14
