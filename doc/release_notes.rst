@@ -85,9 +85,12 @@ Open items of release 2.0
 
 * ``make release`` with the thirteen configurations was not run on a clean
   clone. The sign-off of ``hailar_sched_2_0`` ran once in the incremental
-  build, without the release bars, and the earlier releases' stages stayed
-  unchanged there (their stamps kept), but no run shows releases 1.0 to
-  1.4.1 byte-equal to release 1.4's run after these commits.
+  build, without the release bars. ``make`` on commit 4a6aa4f in that build
+  rebuilt every stage whose inputs had changed since its last run there,
+  and the netlists and DEF of releases 1.0 to 1.4.1 then matched release
+  1.4's release run byte for byte, and their GDS layer by layer
+  (``runs/release_2.0_layout.rst``). That is not a clean clone, and no
+  sign-off of the earlier releases ran on these commits.
 * The frozen table keeps ports, pins and pin order. Its outline item also
   compares the core as the rows span it, which the wider store moves 4.37 um
   east, so the die is held by the locked width, height and area goals.

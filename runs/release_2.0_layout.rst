@@ -115,3 +115,23 @@ spare clusters                      49           57           57
 
 A first run of the patch with a reach of 12 um had added 11 clusters. The whole sign-off run of the final
 layout is in the release notes and ``signoff/reports/hailar_sched_2_0.txt``.
+
+Earlier releases
+----------------
+
+Release 2.0 adds its own files and leaves the earlier releases' flow as it
+was. ``make`` on commit 4a6aa4f in the incremental build rebuilt every stage
+whose inputs had changed since its last run there (release 1.0's and 1.1's
+tops, the 1.1 partition, the 950 MHz grade's top and release 1.2's levels,
+all from the previous session's change of the routing repair), and the
+release 2.0 top, whose settings file had changed in its comments only. The
+results were then compared with release 1.4's release run, and release 2.0's
+with its signed-off layout::
+
+  byte-equal  flow/hailar_sched/results/asap7/hailar_sched/950/6_final.def
+  byte-equal  flow/sched_lane/results/asap7/sched_lane/1_4_1/6_final.v
+  compare_gds_layers: hailar_sched PASS  (eco_1_4_1/hailar_sched/6_final.gds)
+  (all 21 netlists and DEF of releases 1.0 to 1.4.1 byte-equal, all 12 GDS equal layer by layer)
+  release 2.0: 6_final.def and 6_final.v byte-equal, GDS equal layer by layer
+
+This is no clean clone, so it does not stand for ``make release``.
