@@ -49,13 +49,14 @@ Targets and results of release 2.0
 The figures are from the sign-off run and the project's checks on the
 layout that the flow of commit 3ee7d16 builds, in the incremental build
 (``signoff/reports/hailar_sched_2_0.txt``,
-``signoff/reports/own_checks_2_0.txt``). No release run of release 2.0 was
-made.
+``signoff/reports/own_checks_2_0.txt``), and the sign-off verdict is that of
+a run with the release bars on the same layout rebuilt by commit 539c708. No
+release run of release 2.0 was made.
 
 =====================================  ====================  ==================================
 Target                                 Limit                 Release 2.0
 =====================================  ====================  ==================================
-sign-off of ``hailar_sched_2_0``       SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+sign-off of ``hailar_sched_2_0``       SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
                                                              ``sched_lane_1_4_1`` as its level
 setup at SS, sign-off                  at least +20 ps       +30.9 ps
 hold at FF, sign-off                   at least +5 ps        +10.9 ps
@@ -84,8 +85,8 @@ Open items of release 2.0
 -------------------------
 
 * ``make release`` with the thirteen configurations was not run on a clean
-  clone. The sign-off of ``hailar_sched_2_0`` ran once in the incremental
-  build, without the release bars. ``make`` on commit 4a6aa4f in that build
+  clone. The sign-off of ``hailar_sched_2_0`` ran in the incremental build,
+  once with ``--record`` and once with the release bars. ``make`` on commit 4a6aa4f in that build
   rebuilt every stage whose inputs had changed since its last run there,
   and the netlists and DEF of releases 1.0 to 1.4.1 then matched release
   1.4's release run byte for byte, and their GDS layer by layer
