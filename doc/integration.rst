@@ -521,7 +521,8 @@ a 256x64's 7.2 mW in the grade (specification, Power grid of release 2.0),
 so the store draws about 72 mW against 57.6 mW. Your bumps feed the same
 M8 and M9 straps as in release 1.4, at the places given under Power. The
 release 2.0 figures are from its sign-off run on the layout of commit
-3ee7d16, and release 1.4's from its release run.
+3ee7d16, which the release run on commit 06bca80 rebuilt byte for byte with
+the same figures, and release 1.4's from its release run.
 
 The top's own registers clock 17.6 ps later at FF than in release 1.4, and
 its internal layout (two store columns, a narrower crossbar strip, 57 spare

@@ -46,12 +46,16 @@ What integration must know
 Targets and results of release 2.0
 ----------------------------------
 
-The figures are from the sign-off run and the project's checks on the
-layout that the flow of commit 3ee7d16 builds, in the incremental build
-(``signoff/reports/hailar_sched_2_0.txt``,
-``signoff/reports/own_checks_2_0.txt``), and the sign-off verdict is that of
-a run with the release bars on the same layout rebuilt by commit 539c708. No
-release run of release 2.0 was made.
+Release 2.0 is commit 06bca80. ``make release`` on a clean clone of it
+built and signed off all thirteen configurations, every one in SIGNOFF PASS
+with the release bars, and read back every release's hand-off views
+(``runs/release_2.0.rst``). Releases 1.0 to 1.4.1 came out byte-equal in
+netlists and DEF and equal in GDS to release 1.4's release run, and release
+2.0's routed database, netlist and DEF byte-equal to those of the
+incremental build on which its sign-off was recorded. The figures
+below are from that release run (``signoff/reports/hailar_sched_2_0.txt``,
+``signoff/reports/own_checks_2_0.txt``), and equal those of the recorded
+run.
 
 =====================================  ====================  ==================================
 Target                                 Limit                 Release 2.0
@@ -84,14 +88,6 @@ longest net 154.4 um against 129.9 um.
 Open items of release 2.0
 -------------------------
 
-* ``make release`` with the thirteen configurations was not run on a clean
-  clone. The sign-off of ``hailar_sched_2_0`` ran in the incremental build,
-  once with ``--record`` and once with the release bars. ``make`` on commit 4a6aa4f in that build
-  rebuilt every stage whose inputs had changed since its last run there,
-  and the netlists and DEF of releases 1.0 to 1.4.1 then matched release
-  1.4's release run byte for byte, and their GDS layer by layer
-  (``runs/release_2.0_layout.rst``). That is not a clean clone, and no
-  sign-off of the earlier releases ran on these commits.
 * The frozen table keeps ports, pins and pin order. Its outline item also
   compares the core as the rows span it, which the wider store moves 4.37 um
   east, so the die is held by the locked width, height and area goals.

@@ -67,6 +67,7 @@ only on a miss
 2.0 top ve, channel logic   GDS         +0.031    0         +0.009     6         0      54,550      ``release_2.0_layout.rst``
 2.0 top vi, 10 um spares    GDS         -0.013    -0.029    +0.012     151       0      54,550      ``release_2.0_layout.rst``
 2.0 top, patch and round    GDS         +0.031    0         +0.011     6         0      54,550      ``release_2.0_layout.rst``
+release 2.0, release run    GDS         +0.031    0         +0.011     6         0      54,550      ``release_2.0.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD

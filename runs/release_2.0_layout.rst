@@ -134,4 +134,6 @@ with its signed-off layout::
   (all 21 netlists and DEF of releases 1.0 to 1.4.1 byte-equal, all 12 GDS equal layer by layer)
   release 2.0: 6_final.def and 6_final.v byte-equal, GDS equal layer by layer
 
-This is no clean clone, so it does not stand for ``make release``.
+This is no clean clone, so it does not stand for ``make release``. The
+release run on a clean clone of commit 06bca80 is recorded in
+``runs/release_2.0.rst``.
