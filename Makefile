@@ -185,25 +185,25 @@ clean-lane:
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/flow $(BUILD)/platform
 
-include ci.mk
-include signoff.mk
-include handoff.mk
-include release.mk
-include release_1_2.mk
-include eco.mk
--include eco_top.mk
--include eco_checks.mk
-include handoff_eco.mk
-include handoff_1_2.mk
--include release_1_2_checks.mk
-include release_950.mk
-include handoff_950.mk
--include release_950_checks.mk
-include release_1_4.mk
--include release_1_4_checks.mk
-include eco_1_4_1.mk
--include eco_1_4_1_checks.mk
-include handoff_1_4.mk
-include release_2_0.mk
--include release_2_0_checks.mk
-include handoff_2_0.mk
+include mk/ci.mk
+include mk/signoff.mk
+include mk/handoff.mk
+include mk/release.mk
+include mk/release_1_2.mk
+include mk/eco.mk
+-include mk/eco_top.mk
+-include mk/eco_checks.mk
+include mk/handoff_eco.mk
+include mk/handoff_1_2.mk
+-include mk/release_1_2_checks.mk
+include mk/release_950.mk
+include mk/handoff_950.mk
+-include mk/release_950_checks.mk
+include mk/release_1_4.mk
+-include mk/release_1_4_checks.mk
+include mk/eco_1_4_1.mk
+-include mk/eco_1_4_1_checks.mk
+include mk/handoff_1_4.mk
+include mk/release_2_0.mk
+-include mk/release_2_0_checks.mk
+include mk/handoff_2_0.mk

@@ -205,7 +205,7 @@ What changed
 
 Both levels are laid out again in the flow variant ``1_4``
 (``flow/sched_lane/config_1_4.mk``, ``flow/hailar_sched/config_1_4.mk``,
-``release_1_4.mk``) from the grade's synthesized netlists.
+``mk/release_1_4.mk``) from the grade's synthesized netlists.
 
 * The spare step (``flow/common/spares.tcl``) places the clusters after
   global placement and keeps them out of repair; the spare flops are clocked
@@ -348,7 +348,7 @@ layers, pins, pin order, outline and ports, and every layer from V5 up; its
 top configuration keeps release 1.4's top netlist, ports and clock tree, as
 release 1.1.1 did. Their spare-cell check, flat timing, layer comparison,
 stall case and the comparison with release 1.3 are the project's own in
-``make signoff`` (``release_1_4_checks.mk``, ``eco_1_4_1_checks.mk``).
+``make signoff`` (``mk/release_1_4_checks.mk``, ``mk/eco_1_4_1_checks.mk``).
 
 Targets and results of release 1.4
 ----------------------------------
@@ -498,7 +498,7 @@ What changed
 
 Both levels are laid out again from the release 1.1 RTL in the flow variant
 ``950`` (``flow/sched_lane/config_950.mk``, ``flow/hailar_sched/config_950.mk``,
-``release_950.mk``), under constraints of their own (``constraints/*_950_*.sdc``).
+``mk/release_950.mk``), under constraints of their own (``constraints/*_950_*.sdc``).
 
 * The partition is synthesized at the grade's clock. Its fetch request path,
   which the baseline found 31 levels deep and short by 90 ps in the release
@@ -622,7 +622,7 @@ The grade's configurations of release 1.3 keep the block's edge by a frozen tabl
 starts at release 1.2's final DEF of each level and keeps ports, pins, pin
 order and outline, and include the grade's locked limits. Its flat timing,
 SLVT share, scan chains, floorplan and clock checks are the project's own
-in ``make signoff`` (``release_950_checks.mk``).
+in ``make signoff`` (``mk/release_950_checks.mk``).
 
 Targets and results of release 1.3
 ----------------------------------
@@ -725,7 +725,7 @@ What changed
   pin elsewhere in the first layout.
 
 The settings live in the flow variant ``1_2`` (``flow/sched_lane/config_1_2.mk``,
-``flow/hailar_sched/config_1_2.mk``, ``release_1_2.mk``), so no change reaches
+``flow/hailar_sched/config_1_2.mk``, ``mk/release_1_2.mk``), so no change reaches
 the databases of releases 1.0 and 1.1.1, which ``make`` rebuilds as
 released. The runs that decided each setting, and those that were dropped,
 are in ``runs/release_1.2_layout.rst``.
@@ -777,7 +777,7 @@ Sign-off configurations of release 1.2
 The release 1.2 configurations keep the block's edge by a frozen table that
 starts at release 1.1.1's final DEF of each level and keeps ports, pins, pin
 order and outline. Their power, area, leakage and hold-buffer targets are the
-project's own checks in ``make signoff`` (``release_1_2_checks.mk``); a
+project's own checks in ``make signoff`` (``mk/release_1_2_checks.mk``); a
 target that stays open after three attempts is listed in
 ``signoff/pending`` with its best figure and cause, and the check reports it
 as open instead of failing. Excerpts of the sign-off reports are in

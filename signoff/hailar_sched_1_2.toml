@@ -307,7 +307,7 @@ reason = "release 1.2 lays the top out again inside the released outline, pins a
 
 # margins of release 1.2
 # Its power, area, leakage and hold-buffer targets are the project's own
-# checks in make signoff (release_1_2_checks.mk), where a target that stays
+# checks in make signoff (mk/release_1_2_checks.mk), where a target that stays
 # open is listed in signoff/pending.
 [[goal]]
 figure = "setup_slack_ns"

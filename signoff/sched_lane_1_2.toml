@@ -63,7 +63,7 @@ reason = "release 1.2 lays the partition out again from the release 1.1 RTL insi
 
 # margins of release 1.2
 # Its power, area, leakage and hold-buffer targets are the project's own
-# checks in make signoff (release_1_2_checks.mk), where a target that stays
+# checks in make signoff (mk/release_1_2_checks.mk), where a target that stays
 # open is listed in signoff/pending.
 [[goal]]
 figure = "setup_slack_ns"

@@ -5,7 +5,7 @@
 # Both levels of the grade, with its constraints, in folders and stamps of
 # their own
 HANDOFF_950_SETTINGS = HANDOFF_NAME=handoff_950 HANDOFF_TITLE="Hailar-SCHED release 1.3 hand-off, 950 MHz grade" \
-	HANDOFF_AFTER="final-lane-950 final-top-950" HANDOFF_MAKEFILES="handoff.mk handoff_950.mk" \
+	HANDOFF_AFTER="final-lane-950 final-top-950" HANDOFF_MAKEFILES="mk/handoff.mk mk/handoff_950.mk" \
 	HANDOFF_LANE_RESULTS=$(LANE_950_RESULTS) HANDOFF_TOP_RESULTS=$(TOP_950_RESULTS) HANDOFF_SDC_TAG=_950
 
 handoff-950:
