@@ -500,3 +500,91 @@ with at least 312 ps of margin with an RVT bank select), the power
 arithmetic (2.69 mW from the views, 4.5, 1.8 and 72 mW), the drop-in's
 outline, pins, latencies and whole-line access, and scan, resets and
 clocking, which the 16 macros do not change.
+
+Release 3.0
+===========
+
+Release 3.0 lays the top out again in an outline of at most 176 x 300 um,
+with the store in two columns of four 256x64 macros (specification, section
+Release 3.0). Its section of the specification was reviewed against the
+statement of work by a reviewer who had no part in it and got only those two
+documents and the kit's views of the macro. The rows of the architecture's
+own review of the derivative come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A plan that shrinks the partition to 96.4 x 64.3 um to reach 300 um
+       moves its starting utilization to 57.7% against the required 52%.
+     - serious
+     - The partitions are release 1.4.1's, unchanged, with channels of
+       8.10 um, since 4 x 67.50 + 3c + 4.32 <= 300 allows up to 8.56 um.
+       The derivative has no partition level of its own.
+     - the project's floorplan check (52%, 1.5:1, channels at most 12 um)
+       and sign-off's goals of ``hailar_sched_3_0`` (width, height, area)
+   * - West pins of a shrunk partition would pass its fetch-buffer macros on
+       172 M4 tracks for 225 signals.
+     - minor
+     - None needed, because the partition is not changed.
+     - release 1.4.1's partition, which is reused
+   * - A plan that also puts west ports on M4 north and south of the store
+       breaks release 1.4's pin layers, and the frozen pin order would not
+       show it.
+     - minor
+     - Every west port stays on M6, spread over the whole west edge.
+     - the project's floorplan check of pin sides and layers on the final
+       DEF, and its fault that moves a west port to M4
+   * - The longest return route was put at 195 um. From bank 0's row to
+       ``u_lane3`` it is about 200 um south and 45 um east.
+     - minor
+     - The specification budgets the longest return with its true length.
+     - sign-off ``slack`` of ``hailar_sched_3_0`` and the comparison table's
+       longest return net
+   * - With the store centred, bank 3's return north to ``u_lane0`` is the
+       longest, about 269 um, because the read data pins lie in each
+       macro's lower 18.2 um. The budget covered bank 0's route south.
+     - minor
+     - The store's bottom edge is put where both returns run 219.4 um north
+       or south (77.04 um), and the budget keeps about 260 um of wire.
+     - sign-off ``slack`` of ``hailar_sched_3_0`` and the comparison table's
+       longest return net
+   * - The store's y was not stated on the M4 grid, so the macros' pins
+       could fall off their tracks.
+     - minor
+     - The floorplan puts the store's y on the 48 nm grid and derives it in
+       the script from the read pins' place.
+     - sign-off ``routing`` of ``hailar_sched_3_0``
+   * - The channel gives every west-column pin an M5 track of its own
+       (6.75 um). A pin rises to M6 beside its own y, so the pins share the
+       channel's tracks, and the strip loses 4.6 um that its buses need.
+     - minor
+     - The channel is the two columns' row halos, 2.192 um and 45 M5
+       tracks, and the strip keeps 21.39 um. The first layout with 140
+       tracks left 5,943 global-route edges over capacity, the halos 244.
+     - the run record of release 3.0's layouts, and sign-off ``routing``
+       of ``hailar_sched_3_0``
+   * - The RTL freeze section fixes the top's die at 159.84 x 341.28 um, and
+       the floorplan check holds the layout to it.
+     - minor
+     - The RTL freeze section names release 3.0's own outline, and the
+       check of release 3.0 holds its own outline, columns, channel, pins
+       and layers.
+     - ``make check-floorplan-top-3.0``
+
+The review also found sound, with its own figures: the stack (8.10 um
+channels on the 2.16 um grid, a core of 294.30 um in 1,090 rows), the width
+and area (175.824 um and 52,505 um\ :sup:`2`), the macro's 139 pins on M4 and
+its M1 to M4 obstructions, about 383 free M6 tracks over an east-column bank
+row, the west ports' spacing (at least 11 M6 pitches), the return budget's
+wire rate, the store's power (57.6 mW), scan (43 ports over the strip, 126
+M6 tracks in each partition channel and 33 over ``u_lane0`` for its 9 scan
+wires), the logic's area (a density of about 0.33) and the spare lattice
+(about 44 clusters in the strip and up to 29 north and south, under the 2%
+share's 72). It noted that ``u_lane0``'s scan input wire, much shorter than
+before, may use up its hold margin at the fast corner, which the flat
+timing's repair round covers.

@@ -1219,16 +1219,236 @@ Reading the mend constraints before the routed parasitics gives a wrong
 reference, because the constraints place the budgets by the clock
 arrivals when they are read, so the round extracts first.
 
+Release 3.0: a lower outline
+============================
+
+Release 3.0 is a derivative of release 1.4.1 for an array whose four lanes
+stand closer together. The block is at most 300 um tall and 176 um wide,
+against release 1.4's 159.84 x 341.28 um. Function, RTL, store (eight
+``fakeram_256x64``, two a bank), ports, clocks, modes, the 950 MHz grade
+(1,052 ps at SS), its budgets, every cycle latency and the spare-cell rule are
+release 1.4.1's. Only the top changes. The four partitions are release
+1.4.1's routed partition and its views, unchanged, at 52% and 1.5:1. The RTL
+is release 1.4.1's (release 1.1's sources with the stall-count patch), and
+the testbench is release 1.4.1's. The netlists and layouts of releases 1.0 to
+2.0 stay as released.
+
+The derivative is not a drop-in. The top's pins keep their edges, layers and
+order, and their places follow the new edges (section Pins of release 3.0).
+
+Outline
+-------
+
+The die's height is set by the partition stack. With four partitions of
+67.50 um, channels of *c* and the 2.16 um die margin at each end:
+
+.. math::
+
+   4 \times 67.50 + 3c + 2 \times 2.16 \le 300 \quad\Rightarrow\quad c \le 8.56\ \mu m
+
+The partitions stand on the 2.16 um row grid of the earlier releases, so
+that their rows and tracks line up with the top's, and the largest pitch on
+that grid is 75.60 um: channels of 8.10 um (30 rows), within the 12 um
+limit, a core of 294.30 um and a die of 298.62 um. The stack fills the core,
+``u_lane0`` against its north edge and ``u_lane3`` against its south edge.
+
+One column of eight 256x64 macros (336.7 um) no longer fits, so the store is
+two columns of four, bank 0 at the north and each bank a row of two macros.
+The lower half of the line (``u_bank<b>.u_ram_lo``, bits 63:0) stands in the
+west column and the upper half (``u_bank<b>.u_ram_hi``, bits 127:64) in the
+east column, next to the crossbar. Both columns are mirrored (MY), so every
+macro's pins, which all lie on one edge on M4, face east. The column is as
+tall as four macros with release 1.4's 0.096 um gaps:
+
+.. math::
+
+   H_{store} = 4 \times 42 + 3 \times 0.096 = 168.29\ \mu m
+
+A 256x64 has 139 signal pins (64 outputs, 64 data inputs, 8 address bits,
+``we_in``, ``ce_in`` and ``clk``), at least 0.288 um apart on M4. The west
+column's pins face a wiring channel between the columns, rise there from M4
+to M6 and cross the east column on M6 above its M1 to M4 obstructions (M5
+and M7 are vertical). A wire rises beside its own pin, within about 0.03 um
+of its y, so the pins of one macro share the channel's M5 tracks, and a few
+tracks serve the jogs around the store grid's M6 straps. The channel is
+therefore the two columns' row halos, 4.32 um, and 2.192 um once the east
+column's x is put on the 48 nm grid: 45 M5 tracks. A first layout with a
+track for every pin (140 tracks, 6.75 um) left the strip 16.8 um, and global
+routing found 5,943 edges over capacity there against 244 with the halos
+(run record of release 3.0's layouts). The channel and the columns have no
+rows, so no logic is placed there.
+
+The width is set from west to east, with release 1.4's 2.16 um halos and
+east strip and the core on the 0.432 um grid of eight sites:
+
+========================  ===========  ============  =================================
+Part                      x (um)       Width (um)    Contents
+========================  ===========  ============  =================================
+west column               2.160        16.720        ``u_ram_lo`` of each bank, pins east
+channel                   18.880       2.192         west column's pins, no rows
+east column               21.072       16.720        ``u_ram_hi`` of each bank, pins east
+halo                      37.792       2.160         no rows beside the store
+strip                     39.952       21.392        crossbar, return registers,
+                                                     barrier unit
+halo and partitions       61.344       2.16, 101.52  ``u_lane0`` to ``u_lane3``
+halo and east strip       165.024      2.16, 6.48    lane port buffers
+========================  ===========  ============  =================================
+
+.. math::
+
+   W_{core} = 397 \times 0.432 = 171.504\ \mu m, \qquad
+   W_{die} = 175.824\ \mu m, \qquad A_{die} = 175.824 \times 298.62 = 52{,}505\ \mu m^2
+
+The strip keeps 21.39 um, against 19.96 um in release 2.0 and 24.32 um in
+release 1.4, and the partition channels are 2.16 um narrower than release
+1.4's 10.26 um.
+
+The fetch returns set the store's height in the core. Every macro's read
+data pins lie in its lower 18.22 um, and mirroring about the y axis keeps
+them there, so with the store centred bank 3's route north to ``u_lane0``
+would be about 24 um longer than bank 0's south to ``u_lane3``. The store's
+bottom edge is put where the two are equal, on the 48 nm M4 grid:
+
+.. math::
+
+   y_{0} = \frac{296.46 + 2.16 - 3 \times 42.096 - 18.22}{2} = 77.07
+   \ \rightarrow\ 77.040\ \mu m, \qquad y_{top} = 245.328\ \mu m
+
+Bank 3 then spans 77.04 to 119.04 um and bank 0 203.33 to 245.33 um. North
+of the store, 48.97 um tall, and south of it, 72.72 um tall, the rows stay
+over the store's 37.79 um of width. The west ports of the thread launch and
+the AXI write address enter there in the north, and those of the write
+response and the register ring in the south, so the launch port and the
+ring node can stand beside them, and the AXI write port beside the east
+column, whose data pins its 128-bit write data feeds. The crossbar, the
+return registers beside their partitions and the barrier unit keep the
+strip. As in release 2.0, the logic may use the first 16 um of each
+partition channel beside the strip, and a soft blockage keeps it out of the
+rest.
+
+The top's logic, about 2,900 um\ :sup:`2` after routing, has the strip's
+6,300 um\ :sup:`2` and the 4,600 um\ :sup:`2` north and south of the store.
+It is placed at a density of 0.75. At release 2.0's 0.56 the placer spread
+a thin layer of cells over the rows north and south of the store, each of
+whose spare clusters then served a few cells, and the spares took 2.16% of
+the other cells' area against the rule's 2%. At 0.75 the placer keeps the
+crossbar, the barrier unit and the AXI write port in the strip beside banks
+0 to 2, the launch port beside ``u_lane0`` north of the store and the ring
+node at the store's south-east corner, and leaves most rows north and south
+of the store free (run record of release 3.0's layouts).
+
+Over a bank row of the east column, 42 um of M6 give 656 tracks at the 64 nm
+pitch. The store grid's M6 pairs take about 94 of them (section Power grid of
+release 3.0), the west column's pins 139, and the west ports that cross the
+row about 40, since 279 ports spread over 298.6 um put 157 of them beside
+the store's 168.3 um: 273 tracks of 656.
+
+Pins of release 3.0
+-------------------
+
+The pins are written from release 1.4's routed top, in its order, onto the
+new edges by ``flow/hailar_sched/pins_3_0.tcl``:
+
+=========  =====  ======  ==========================================================
+Pins       Edge   Layer   Place
+=========  =====  ======  ==========================================================
+west       west   M6      release 1.4's y scaled by 298.62 / 341.28, so that the
+                          279 pins keep their order and spread over the whole
+                          edge (0.73 um apart at the least)
+east       east   M4      release 1.4's y moved with the pin's partition, so that
+                          each lane's 98 pins stay beside its partition
+scan       north  M5      release 1.4's x mapped from release 1.4's strip
+                          (21.04 to 45.36 um) onto this strip, 0.46 um apart at
+                          the least
+=========  =====  ======  ==========================================================
+
+Each place is put on the nearest track of its layer, and the script stops on
+two pins on one track, on a port without a place and on a place without a
+port. Every west port stays on M6, as in release 1.4: M2 and M4 are blocked
+over the macros, so a west port on M4 north or south of the store would
+follow a rule of its own, and the frozen check of the pin order would not see
+it. The project's floorplan check holds every west port on M6.
+
+The partitions' scan pins lie on their north edges on M5. Those of
+``u_lane1`` to ``u_lane3`` are reached through the 8.10 um channels, and
+those of ``u_lane0`` through the 2.16 um die margin above it, which carries
+M5 and M6 wires but no rows.
+
+Return path of release 3.0
+--------------------------
+
+The longest routes are the fetch returns from bank 3's west-column macro to
+``u_lane0``'s return registers and from bank 0's to ``u_lane3``'s. From the
+read data pins to the partition's far edge they run 219.4 um north or south,
+and about 40 um east from the west column through the channel and over the
+east column into the strip: about 260 um, against about 320 um in release
+1.4. At the wire rate of release 1.4's budget (about 0.84 ps a micrometre,
+buffered):
+
+=========================================  ========
+Item                                       ps
+=========================================  ========
+macro clock to output, with derates        252
+wire, about 260 um, buffered               219
+4:1 bank select                            75
+return register setup                      60
+setup uncertainty                          35
+clock OCV                                  15
+total                                      656
+period                                     1,052
+margin                                     396
+=========================================  ========
+
+The macro figures are estimates from the 256x64's typical-corner view. The
+comparison table of releases 1.4, 2.0 and 3.0 gives the longest return net
+and its wire from the routed layouts.
+
+Power grid of release 3.0
+-------------------------
+
+The eight macros keep the grade's power, about 7.2 mW each (2.7 mW from the
+views on the workload and the locked 4.5 mW adder), 57.6 mW in all, in an
+area of the same size as release 1.4's column, arranged as two columns of
+four. The top's mesh (M5 to M7 straps, M8 and M9 at 6 um) and its bumps on a
+50 um pitch are release 1.4's, over the new die. The shares stay 1% in the
+partition and 2% at the top.
+
+The store grid was derived from the first layout's drop map. That layout
+took release 1.4's store grid (M5 every 1.8 um and M6 every 5.4 um over each
+macro), and sign-off's drop analysis of it read 1.08% on VDD, worst over
+bank 1's east macro (7.56 mV), and 1.10% on VSS, worst over ``u_lane0``
+(7.70 mV, 7.38 mV over the store). The store's worst node is thus 0.9
+points under the top's 2% share, and denser straps would take M5 and M6
+tracks that the west column's pins use over the east column, so the store
+keeps release 1.4's grid. Release 1.4's top read 1.82%; the reason for the
+lower figure was not analysed.
+
+Spares, scan and flat timing of release 3.0
+-------------------------------------------
+
+The top carries spare clusters by release 1.4's rule (section Spare cells)
+on an 11 um lattice, and the routed top gets release 2.0's spare patch for
+any logic cell further than 12.5 um from a spare of some kind. The 2% share
+allows about 56 clusters of 1.0 um\ :sup:`2` for the top's 2,840
+um\ :sup:`2` of other cells. The layout's lattice has 46 clusters and the
+patch adds 7: 53 clusters, 1.88% of the other cells, with every logic cell
+within 12.45 um of a spare of each kind. The store macros hold no flops, so the scan chains, their ports and
+the resets are release 1.4's. The flat timing of the top with the four
+routed partitions gets release 2.0's repair round on the routed database,
+under ``constraints/hailar_sched_3_0_mend.sdc``, which differs from release
+2.0's only in the store macro's derates.
+
 RTL freeze
 ==========
 
 RTL freeze is declared with the commit that adds this paragraph, after the
 first layout of both levels reached GDS and a whole sign-off run. The outlines
 are fixed from here on: the partition's die is 101.52 x 67.50 um (1.504:1, 52%
-starting utilization), and the top's die is 159.84 x 341.28 um. Coverage now
-runs in CI with the other function checks. A later RTL change needs a reason
-from a report, a review or a failing test, and a change asked for as an ECO
-leaves the frozen RTL and scripts as they are.
+starting utilization), and the top's die is 159.84 x 341.28 um. Release 3.0
+is the one derivative with an outline of its own (section Release 3.0).
+Coverage now runs in CI with the other function checks. A later RTL change
+needs a reason from a report, a review or a failing test, and a change asked
+for as an ECO leaves the frozen RTL and scripts as they are.
 
 Verification
 ============
