@@ -537,8 +537,9 @@ own review of the derivative come first.
        show it.
      - minor
      - Every west port stays on M6, spread over the whole west edge.
-     - the project's floorplan check of pin sides and layers on the final
-       DEF, and its fault that moves a west port to M4
+     - the project's floorplan check of pin sides and layers on the placed
+       database, whose pins the later stages do not move, and its fault
+       that moves a west port to M4
    * - The longest return route was put at 195 um. From bank 0's row to
        ``u_lane3`` it is about 200 um south and 45 um east.
      - minor

@@ -529,6 +529,62 @@ its internal layout (two store columns, a narrower crossbar strip, 57 spare
 clusters) is new, so its timing models, netlist, SPEF and GDS are new. The
 abstract's supply pins and obstructions keep release 1.4's layers.
 
+Release 3.0
+===========
+
+Release 3.0 lays the top out again in a lower outline, 175.824 by 298.62 um,
+for an array whose lanes stand closer together. It is not a drop-in for
+release 1.4. The ports, port names, clocks, modes, cycle latencies and the
+partitions (release 1.4.1's routed partition with its views) are release
+1.4.1's. ``make handoff-3.0`` writes its views into ``build/handoff_3_0``
+with the file names above, from the grade's constraints at both levels, and
+reads them back. Its pin table ``hailar_sched_pins.tsv`` gives every pin's
+layer and place.
+
+The pins keep release 1.4's edges, layers and order along each edge, and
+their places follow the new edges (specification, Pins of release 3.0):
+
+=========  =====  =====  =======================================================
+Pins       Edge   Layer  Place
+=========  =====  =====  =======================================================
+west, 279  west   M6     release 1.4's y times 298.62 / 341.28, on the nearest
+                         M6 track
+east, 392  east   M4     release 1.4's y moved with the partition beside them:
+                         ``lane0_*`` -25.92 um, ``lane1_*`` -23.76 um,
+                         ``lane2_*`` -21.60 um, ``lane3_*`` -19.44 um
+scan, 43   north  M5     release 1.4's x mapped from 21.04 to 45.36 um onto
+                         39.95 to 61.34 um, on the nearest M5 track
+=========  =====  =====  =======================================================
+
+The partitions stand at x 63.504 um and y 228.96, 153.36, 77.76 and 2.16 um
+(``u_lane0`` to ``u_lane3``), 8.10 um apart. The supply bumps keep the
+50 um pitch over the new die:
+
+=======  ===========================  ===================  =====
+Rail     x (um)                       y (um)               Bumps
+=======  ===========================  ===================  =====
+``VDD``  8.16, 62.16, 116.16, 170.16  25 to 275, every 50  24
+``VSS``  5.16, 59.16, 113.16, 167.16  50 to 250, every 50  20
+=======  ===========================  ===================  =====
+
+==============================  ====================  ====================
+Figure                          Release 1.4           Release 3.0
+==============================  ====================  ====================
+die                             159.84 x 341.28 um    175.824 x 298.62 um
+power on the workload, TT       147.57 mW             147.44 mW
+static drop at the top          1.817%                1.094% (VDD),
+                                                      1.107% (VSS)
+drop of both levels, per rail   at most 2.37%         1.608% (VDD),
+                                                      1.659% (VSS)
+clock latency of the top's      368.6 ps at SS        367.3 ps at SS
+registers
+==============================  ====================  ====================
+
+Power and drop are estimates, as for the earlier releases. The release 3.0
+figures are from its sign-off run in the incremental build
+(``signoff/reports/hailar_sched_3_0.txt``); no release run of 3.0 has been
+made yet.
+
 Estimates
 =========
 

@@ -12,6 +12,106 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 3.0
+===========
+
+Release 3.0 is a derivative of release 1.4.1 in a lower outline, for an
+array whose four lanes stand closer together: 175.824 x 298.62 um against
+release 1.4's 159.84 x 341.28 um. Its RTL, testbench, store (eight
+``fakeram_256x64``, two a bank), ports, clocks, modes, the 950 MHz grade and
+every cycle latency are release 1.4.1's, and the four partitions are release
+1.4.1's routed partition and its views. Only the top is laid out again, in
+flow variant ``3_0`` (``flow/hailar_sched/config_3_0.mk``,
+``mk/release_3_0.mk``): the store stands in two mirrored columns of four,
+bank 0 at the north, with a 2.192 um wiring channel between them, the
+partitions 8.10 um apart, and the crossbar strip keeps 21.39 um
+(specification, Release 3.0).
+
+What integration must know
+--------------------------
+
+* The block is not a drop-in. Its die is 175.824 x 298.62 um. The pins keep
+  release 1.4's edges, layers and order, and their places follow the new
+  edges (integration notes, section Release 3.0). The views are built by
+  ``make handoff-3.0`` into ``build/handoff_3_0``, with the pin table
+  ``hailar_sched_pins.tsv``.
+* Power on the workload is 147.44 mW, an estimate, against release 1.4's
+  147.57 mW. The top's static drop is 1.094% on VDD and 1.107% on VSS, and
+  with the partition's both levels add to 1.608% and 1.659%.
+
+Targets and results of release 3.0
+----------------------------------
+
+The figures are from the whole sign-off run of the layout that ``make
+final-top-3.0`` builds from the committed flow, in the incremental build
+(``signoff/reports/hailar_sched_3_0.txt``), and from the project's checks
+of that layout (``signoff/reports/own_checks_3_0.txt``). No release run of
+3.0 has been made yet.
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 3.0
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_3_0``       SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+                                                             ``sched_lane_1_4_1`` as its level
+setup at SS, sign-off                  at least +20 ps       +33.3 ps
+hold at FF, sign-off                   at least +5 ps        +12.1 ps
+flat timing, both modes                +10 ps setup, +5 ps   +21 ps setup, +11 ps hold
+                                       hold
+SLVT share of the top                  at most 25%           1.95%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.094% (VDD), 1.107% (VSS)
+drop of both levels                    at most 3% per rail   1.608%, 1.659%
+die                                    at most 176 x 300 um  175.824 x 298.62 um, 52,505 um2;
+                                                             ports and pin order kept
+spares at the top                      within 13 um, 1-2%    53 clusters, 12.45 um, 1.88%
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+power on the workload (estimate)       none                  147.44 mW (1.4: 147.57 mW)
+=====================================  ====================  ==================================
+
+``make compare-3.0`` puts releases 1.4, 2.0 and 3.0 side by side: 20,636
+placed cells at the top against 21,056 and 27,060, and 86,690 um of wire on
+the fetch return's 2,339 nets against 101,334 um and 112,573 um. Its
+longest return net is 180.1 um against 129.9 um and 154.4 um: bank 3's
+east macro drives ``rd_out[33]`` about 100 um north, unbuffered, to bank
+select gates beside bank 1 (net ``_03825_``).
+
+Commands and build folders of release 3.0
+-----------------------------------------
+
+==================================  ============================================
+Command                             What it does
+==================================  ============================================
+``make top-3.0``                    the top to GDS in ``build/flow/hailar_sched``,
+                                    flow variant ``3_0``
+``make picture-top-3.0``            the layout picture
+                                    (``doc/images/hailar_sched_3_0.png``)
+``make check-floorplan-top-3.0``    the floorplan and scan check of the placed
+                                    top; ``make fault-floorplan-top-3.0``
+                                    shows it failing on a west port on M4
+``make compare-3.0``                the table of releases 1.4, 2.0 and 3.0
+``make handoff-3.0``                the hand-off views, read back
+==================================  ============================================
+
+Open items of release 3.0
+-------------------------
+
+* No ``make release`` of release 3.0 has been run yet.
+* The frozen table keeps ports and pin order; the die and pin places differ
+  from release 1.4's by design and are held by the locked width, height and
+  area goals and the project's floorplan check.
+* The store grid was derived from the first layout's drop map, not the
+  final one's; the final layout's sign-off drop is given above.
+* The global route of the final layout keeps 331 edges over capacity, none
+  short of tracks; the detailed router routed it with no violation.
+* The rows north and south of the store hold few cells: at the density that
+  keeps the spares within 2%, the placer kept the AXI write port in the
+  strip.
+* The same two mutants as in release 1.4.1 survive (``tb/README.rst``).
+* The four-state reset run is on the 3.0 RTL; on netlists the testbench
+  reads the scan outputs, which have no reset.
+
 Release 2.0
 ===========
 

@@ -1354,11 +1354,11 @@ Pins       Edge   Layer   Place
 =========  =====  ======  ==========================================================
 west       west   M6      release 1.4's y scaled by 298.62 / 341.28, so that the
                           279 pins keep their order and spread over the whole
-                          edge (0.73 um apart at the least)
+                          edge (0.70 um apart at the least)
 east       east   M4      release 1.4's y moved with the pin's partition, so that
                           each lane's 98 pins stay beside its partition
 scan       north  M5      release 1.4's x mapped from release 1.4's strip
-                          (21.04 to 45.36 um) onto this strip, 0.46 um apart at
+                          (21.04 to 45.36 um) onto this strip, 0.38 um apart at
                           the least
 =========  =====  ======  ==========================================================
 
@@ -1415,8 +1415,8 @@ partition and 2% at the top.
 
 The store grid was derived from the first layout's drop map. That layout
 took release 1.4's store grid (M5 every 1.8 um and M6 every 5.4 um over each
-macro), and sign-off's drop analysis of it read 1.08% on VDD, worst over
-bank 1's east macro (7.56 mV), and 1.10% on VSS, worst over ``u_lane0``
+macro), and sign-off's drop analysis of it read 1.09% on VDD, worst over
+bank 1's east macro (7.56 mV), and 1.11% on VSS, worst over ``u_lane0``
 (7.70 mV, 7.38 mV over the store). The store's worst node is thus 0.9
 points under the top's 2% share, and denser straps would take M5 and M6
 tracks that the west column's pins use over the east column, so the store

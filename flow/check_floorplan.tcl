@@ -1,8 +1,9 @@
 # Floorplan and scan check
 # Settings: CHECK_LEVEL (top or partition), CHECK_DB (a placed database) and
 # CHECK_CONFIG (the level's config.mk). CHECK_STORE_MACRO names the master of
-# a top's store when it stands in two columns. It exits with 1 when a rule
-# fails.
+# a top's store when it stands in two columns, and CHECK_STORE_ROWS the
+# macros in a column when they are not eight (release 3.0's four). It exits
+# with 1 when a rule fails.
 
 set level $::env(CHECK_LEVEL)
 read_db $::env(CHECK_DB)
@@ -309,66 +310,136 @@ if {$level eq "top"} {
 
   if {$two_columns} {
 
-    # store macros by bank and slice, found by their master
-    set master_name $::env(CHECK_STORE_MACRO)
-    set store {}
-    set wrong {}
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master_name} continue
-      incr found
-      if {![regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice]} {
-        lappend wrong "[$inst getName] has no bank and slice"
-      } elseif {[dict exists $store $bank,$slice]} {
-        lappend wrong "bank $bank slice $slice twice"
-      } else {
-        dict set store $bank,$slice $inst
-      }
-    }
-    report "store macros" [expr {$found == 16 && [dict size $store] == 16 && ![llength $wrong]}] \
-      "$found of $master_name, 16 expected, [dict size $store] banks and slices; [lrange $wrong 0 3]"
+    set column_rows [expr {[info exists ::env(CHECK_STORE_ROWS)] ? $::env(CHECK_STORE_ROWS) : 8}]
+    if {$column_rows == 4} {
 
-    # two columns of eight at the west core edge, MY, pins east
-    set columns {}
-    set wrong {}
-    dict for {key inst} $store {
-      dict lappend columns [[$inst getBBox] xMin] $inst
-      if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
-      if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
-    }
-    set edges [lsort -integer [dict keys $columns]]
-    if {[llength $edges] != 2} {
-      lappend wrong "[llength $edges] columns"
+      # store macros by bank and half, found by their master
+      set master_name $::env(CHECK_STORE_MACRO)
+      set store {}
+      set wrong {}
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        incr found
+        if {![regexp {u_bank([0-3])\W+u_ram_(lo|hi)$} [$inst getName] -> bank half]} {
+          lappend wrong "[$inst getName] has no bank and half"
+        } elseif {[dict exists $store $bank,$half]} {
+          lappend wrong "bank $bank half $half twice"
+        } else {
+          dict set store $bank,$half $inst
+        }
+      }
+      report "store macros" [expr {$found == 8 && [dict size $store] == 8 && ![llength $wrong]}] \
+        "$found of $master_name, 8 expected, [dict size $store] banks and halves; [lrange $wrong 0 3]"
+
+      # two columns of four at the west core edge, MY, pins east, the lower
+      # half of each line in the west column
+      set columns {}
+      set wrong {}
+      dict for {key inst} $store {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+        if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
+        if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
+      }
+      set edges [lsort -integer [dict keys $columns]]
+      if {[llength $edges] != 2} {
+        lappend wrong "[llength $edges] columns"
+      } else {
+        if {[lindex $edges 0] != [$core xMin]} { lappend wrong "west column off the west core edge" }
+        foreach x $edges half {lo hi} {
+          set pairs [lmap inst [dict get $columns $x] { list [[$inst getBBox] yMin] $inst }]
+          set column [lmap pair [lsort -integer -decreasing -index 0 $pairs] { lindex $pair 1 }]
+          dict set columns $x $column
+          if {[llength $column] != 4} {
+            lappend wrong "[llength $column] macros at x [format %.3f [um $x]]"
+            continue
+          }
+          set slot 0
+          foreach inst $column {
+            regexp {u_bank([0-3])\W+u_ram_(lo|hi)$} [$inst getName] -> bank inst_half
+            if {$bank != $slot} { lappend wrong "[$inst getName] in row $slot" }
+            if {$inst_half ne $half} { lappend wrong "[$inst getName] in the $half column" }
+            if {$slot > 0 && [[$inst getBBox] yMax] > [[[lindex $column [expr {$slot - 1}]] getBBox] yMin]} {
+              lappend wrong "[$inst getName] not below row [expr {$slot - 1}]"
+            }
+            incr slot
+          }
+        }
+        if {![llength $wrong]} {
+          foreach west [dict get $columns [lindex $edges 0]] east [dict get $columns [lindex $edges 1]] {
+            if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+              lappend wrong "[$west getName] and [$east getName] not side by side"
+            }
+          }
+        }
+      }
+      report "store columns" [expr {![llength $wrong]}] \
+        "2 columns of 4, bank 0 north, each bank a row, bits 63:0 west, west column at the core edge, MY, pins east; [lrange $wrong 0 3]"
+
     } else {
-      if {[lindex $edges 0] != [$core xMin]} { lappend wrong "west column off the west core edge" }
-      foreach x $edges {
-        set pairs [lmap inst [dict get $columns $x] { list [[$inst getBBox] yMin] $inst }]
-        set column [lmap pair [lsort -integer -decreasing -index 0 $pairs] { lindex $pair 1 }]
-        dict set columns $x $column
-        if {[llength $column] != 8} {
-          lappend wrong "[llength $column] macros at x [format %.3f [um $x]]"
-          continue
-        }
-        set slot 0
-        foreach inst $column {
-          regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice
-          if {$bank != $slot / 2} { lappend wrong "[$inst getName] in row $slot" }
-          if {$slot > 0 && [[$inst getBBox] yMax] > [[[lindex $column [expr {$slot - 1}]] getBBox] yMin]} {
-            lappend wrong "[$inst getName] not below row [expr {$slot - 1}]"
-          }
-          incr slot
+
+      # store macros by bank and slice, found by their master
+      set master_name $::env(CHECK_STORE_MACRO)
+      set store {}
+      set wrong {}
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        incr found
+        if {![regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice]} {
+          lappend wrong "[$inst getName] has no bank and slice"
+        } elseif {[dict exists $store $bank,$slice]} {
+          lappend wrong "bank $bank slice $slice twice"
+        } else {
+          dict set store $bank,$slice $inst
         }
       }
-      if {![llength $wrong]} {
-        foreach west [dict get $columns [lindex $edges 0]] east [dict get $columns [lindex $edges 1]] {
-          if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
-            lappend wrong "[$west getName] and [$east getName] not side by side"
+      report "store macros" [expr {$found == 16 && [dict size $store] == 16 && ![llength $wrong]}] \
+        "$found of $master_name, 16 expected, [dict size $store] banks and slices; [lrange $wrong 0 3]"
+
+      # two columns of eight at the west core edge, MY, pins east
+      set columns {}
+      set wrong {}
+      dict for {key inst} $store {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+        if {[$inst getOrient] ne "MY"} { lappend wrong "[$inst getName] [$inst getOrient]" }
+        if {[macro_pin_side $inst] ne "east"} { lappend wrong "[$inst getName] pins [macro_pin_side $inst]" }
+      }
+      set edges [lsort -integer [dict keys $columns]]
+      if {[llength $edges] != 2} {
+        lappend wrong "[llength $edges] columns"
+      } else {
+        if {[lindex $edges 0] != [$core xMin]} { lappend wrong "west column off the west core edge" }
+        foreach x $edges {
+          set pairs [lmap inst [dict get $columns $x] { list [[$inst getBBox] yMin] $inst }]
+          set column [lmap pair [lsort -integer -decreasing -index 0 $pairs] { lindex $pair 1 }]
+          dict set columns $x $column
+          if {[llength $column] != 8} {
+            lappend wrong "[llength $column] macros at x [format %.3f [um $x]]"
+            continue
+          }
+          set slot 0
+          foreach inst $column {
+            regexp {u_bank([0-3])\W+u_ram([0-3])$} [$inst getName] -> bank slice
+            if {$bank != $slot / 2} { lappend wrong "[$inst getName] in row $slot" }
+            if {$slot > 0 && [[$inst getBBox] yMax] > [[[lindex $column [expr {$slot - 1}]] getBBox] yMin]} {
+              lappend wrong "[$inst getName] not below row [expr {$slot - 1}]"
+            }
+            incr slot
+          }
+        }
+        if {![llength $wrong]} {
+          foreach west [dict get $columns [lindex $edges 0]] east [dict get $columns [lindex $edges 1]] {
+            if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+              lappend wrong "[$west getName] and [$east getName] not side by side"
+            }
           }
         }
       }
+      report "store columns" [expr {![llength $wrong]}] \
+        "2 columns of 8, bank 0 north, each bank 2 x 2, west column at the core edge, MY, pins east; [lrange $wrong 0 3]"
+
     }
-    report "store columns" [expr {![llength $wrong]}] \
-      "2 columns of 8, bank 0 north, each bank 2 x 2, west column at the core edge, MY, pins east; [lrange $wrong 0 3]"
 
     # wiring channel between the columns, with no rows and no cells
     set channel_min [setting TOP_STORE_CHANNEL]
@@ -468,8 +539,21 @@ if {$level eq "top"} {
     }
   }
   set stack_height [expr {[[[dict get $lanes 0] getBBox] yMax] - [[[dict get $lanes 3] getBBox] yMin]}]
-  if {$stack_height > $column_height} { lappend wrong "stack taller than the store column" }
+  if {$two_columns && $column_rows == 4} {
+    if {$column_height > $stack_height} { lappend wrong "store column taller than the stack" }
+  } elseif {$stack_height > $column_height} {
+    lappend wrong "stack taller than the store column"
+  }
   report "partition stack" [expr {![llength $wrong]}] "u_lane0 north to u_lane3 south, channels $channels um; [lrange $wrong 0 3]"
+
+  # Release 3.0's outline within its limits
+  if {$two_columns && $column_rows == 4} {
+    set width_max [setting TOP_DIE_WIDTH_MAX]
+    set height_max [setting TOP_DIE_HEIGHT_MAX]
+    report outline [expr {[string is double -strict $width_max] && [string is double -strict $height_max]
+        && [um [$die dx]] <= $width_max && [um [$die dy]] <= $height_max}] \
+      [format "die %.3f x %.3f um, at most %s x %s" [um [$die dx]] [um [$die dy]] $width_max $height_max]
+  }
 
   # pin sides
   check_pins {axi_* launch_* ring_* clk rst_n} west M6

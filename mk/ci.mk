@@ -1,7 +1,7 @@
 # Continuous integration
 
 .PHONY: ci ci-function ci-function-eco ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top \
-	synth-top-2.0-boxed
+	synth-top-2.0-boxed synth-top-3.0-boxed
 
 # sign-off groups of the function checks at every landing
 # Coverage joined them at RTL freeze. A partition is tested where it
@@ -21,6 +21,10 @@ CI_ECO_CHECKS ?= lock,design,bench,mutants
 # on the same RTL but for the store bank, and draws its mutants there.
 CI_1_4_1_CHECKS ?= lock,design,bench
 CI_2_0_CHECKS ?= lock,design,bench,mutants
+
+# Release 3.0's top runs release 1.4.1's RTL and testbench, whose mutants
+# release 2.0's configuration draws, so it runs without them here.
+CI_3_0_CHECKS ?= lock,design,bench
 
 # The four streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-4
@@ -77,9 +81,10 @@ CI_STEPS := lock platform eco-sources eco-sources-1.4.1 platform-2.0 \
 	$(foreach level,$(CI_LEVELS),function-$(level)_eco) $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
 	early-sched_lane synth-top early-hailar_sched synth-top-2.0-boxed early-hailar_sched_2_0 \
+	synth-top-3.0-boxed early-hailar_sched_3_0 \
 	check-floorplan-partition slvt-lane \
 	place-lane-1.4 timing-lane-1.4 equiv-lane-1.4 early-sched_lane_1_4 check-floorplan-placed-1.4 \
-	function-hailar_sched_2_0
+	function-hailar_sched_2_0 function-hailar_sched_3_0
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -101,6 +106,7 @@ CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml -
 ci-function:
 	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane,$(CI_PARTITION_CHECKS)))
 	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched,$(CI_FUNCTION_CHECKS)))
+	$(call run_step,function-hailar_sched_3_0,$(call CI_FUNCTION_RUN,hailar_sched_3_0,$(CI_3_0_CHECKS)),eco-sources-1.4.1)
 
 # the same for the ECO configurations, on the patched copy of the sources,
 # then for release 1.4.1's
@@ -148,12 +154,16 @@ CI_2_0_RUN = taskset -c $(CI_LANE_CPUS) signoff run signoff/hailar_sched_2_0.tom
 CI_TOP_MAKE = $(MAKE) --no-print-directory -j1 TOP_CPUS=$(CI_TOP_CPUS) NUM_CORES=$(CI_TOP_THREADS)
 CI_EARLY_2_0_RUN = taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched_2_0.toml \
 	--early $(TOP_2_0_BOXED_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched_2_0-early -j $(CI_TOP_THREADS)
+CI_EARLY_3_0_RUN = taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched_3_0.toml \
+	--early $(TOP_3_0_BOXED_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched_3_0-early -j $(CI_TOP_THREADS)
 ci-top:
 	$(call run_step,synth-top,$(CI_TOP_MAKE) synth-top,platform)
 	$(call run_step,early-hailar_sched,taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched.toml \
 	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched-early -j $(CI_TOP_THREADS),synth-top)
 	$(call run_step,synth-top-2.0-boxed,$(CI_TOP_MAKE) synth-top-2.0-boxed,platform-2.0 eco-sources-1.4.1)
 	$(call run_step,early-hailar_sched_2_0,$(CI_EARLY_2_0_RUN),synth-top-2.0-boxed)
+	$(call run_step,synth-top-3.0-boxed,$(CI_TOP_MAKE) synth-top-3.0-boxed,platform eco-sources-1.4.1)
+	$(call run_step,early-hailar_sched_3_0,$(CI_EARLY_3_0_RUN),synth-top-3.0-boxed)
 
 # release 2.0's top with the partition boxed
 # The partition views that synth-top-2.0 reads come from release 1.4.1's
@@ -171,6 +181,20 @@ synth-top-2.0-boxed: platform-2.0 eco-sources-1.4.1
 	  SYNTH_MACRO_LIBS="$(call TOP_2_0_MACRO_LIB,slow)" \
 	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_2_0_BOXED_SYNTH) \
 	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_2_0_BOXED_SYNTH).log)
+
+# release 3.0's top with the partition boxed, for the same reason
+TOP_3_0_BOXED_SYNTH := $(TOP_BUILD)/synth_3_0_boxed
+TOP_3_0_BOXED_NETLIST := $(TOP_3_0_BOXED_SYNTH)/hailar_sched.v
+synth-top-3.0-boxed: platform eco-sources-1.4.1
+	@mkdir -p $(TOP_3_0_BOXED_SYNTH)
+	$(call stage,$(STAMPS)/synth-top-3.0-boxed,$(TOP_3_0_SOURCES) $(TOP_950_SDC) $(TOP_3_0_SYNTH_SDC) $(TOP_SYNTH_SCRIPT) \
+	  flow/common/asap7.mk $(PLATFORM_STAMP) +effort=$(TOP_950_SYNTH_EFFORT) +vts=$(subst $(eval) ,_,$(ASAP7_VTS)) \
+	  +boxed=sched_lane -- $(TOP_3_0_BOXED_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_EFFORT=$(TOP_950_SYNTH_EFFORT) SYNTH_SOURCES="$(TOP_3_0_SOURCES)" \
+	  SYNTH_SDC=$(TOP_3_0_SYNTH_SDC) SYNTH_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call asap7_macro_lib,$(m),slow))" \
+	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_3_0_BOXED_SYNTH) \
+	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_3_0_BOXED_SYNTH).log)
 
 # placed checks of the partition in every mode and in the layout's constraints
 LANE_PLACED_SDCS := constraints/sched_lane_func.sdc constraints/sched_lane_shift.sdc constraints/sched_lane_flow.sdc

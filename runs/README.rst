@@ -68,6 +68,12 @@ only on a miss
 2.0 top vi, 10 um spares    GDS         -0.013    -0.029    +0.012     151       0      54,550      ``release_2.0_layout.rst``
 2.0 top, patch and round    GDS         +0.031    0         +0.011     6         0      54,550      ``release_2.0_layout.rst``
 release 2.0, release run    GDS         +0.031    0         +0.011     6         0      54,550      ``release_2.0.rst``
+3.0 top vA, 6.75 um         global rt   n/a       n/a       n/a        259       n/a    52,505      ``release_3.0_layout.rst``
+channel
+3.0 top run 1, 2.19 um      GDS         +0.037    0         +0.011     0         0      52,505      ``release_3.0_layout.rst``
+channel
+3.0 top vE, density 0.75    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
+3.0 top, final              GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -111,4 +117,12 @@ fail by ``make fault-floorplan-top-2.0`` (a macro turned to R0),
 ``make fault-platform-2.0`` (a copy with the 256x64's LEF) and
 ``make fault-drop-sum-2.0`` (a partition report raised by one point), and by
 the configuration's faults ``flat_setup_uncertainty`` and
+``spare_cluster_removed``.
+
+The release 3.0 runs were judged in the same way (``release_3.0_layout.rst``,
+whose own table counts every edge over capacity: 5,943 with the first
+channel, 331 in the final layout). Its new checks are shown to fail by
+``make fault-floorplan-top-3.0`` (a west port moved to M4) and ``make
+fault-drop-sum-3.0`` (a partition report raised by two points), and by the
+configuration's faults ``flat_setup_uncertainty`` and
 ``spare_cluster_removed``.

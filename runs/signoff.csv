@@ -93,6 +93,25 @@ hailar_sched_2_0,setup_slack_ns,0.030908
 hailar_sched_2_0,synth_cells,13748
 hailar_sched_2_0,timed_endpoints,16986
 hailar_sched_2_0,wire_length_um,383411
+hailar_sched_3_0,bench_array_ops_per_cycle,3.991
+hailar_sched_3_0,bench_fetch_latency_cycles,9
+hailar_sched_3_0,bench_fetch_wait_cycles,14
+hailar_sched_3_0,bench_first_read_wait_cycles,31
+hailar_sched_3_0,bench_pick_to_op_cycles,4
+hailar_sched_3_0,bench_ring_response_cycles,5
+hailar_sched_3_0,cell_area_um2,2891.37
+hailar_sched_3_0,core_area_um2,50473.6
+hailar_sched_3_0,die_area_um2,52504.6
+hailar_sched_3_0,excepted_endpoints,2828
+hailar_sched_3_0,exceptions,18
+hailar_sched_3_0,hold_slack_ns,0.012139
+hailar_sched_3_0,max_delays_ns,3.156
+hailar_sched_3_0,period_ns,1.052
+hailar_sched_3_0,power_mw,147.439
+hailar_sched_3_0,setup_slack_ns,0.033261
+hailar_sched_3_0,synth_cells,13810
+hailar_sched_3_0,timed_endpoints,16826
+hailar_sched_3_0,wire_length_um,288028
 hailar_sched_950,bench_array_ops_per_cycle,3.991
 hailar_sched_950,bench_fetch_latency_cycles,9
 hailar_sched_950,bench_fetch_wait_cycles,14

@@ -230,6 +230,19 @@ for name, box in list(blocks.items()) + list(macros.items()):
     if name not in placed:
         label(name, box)
 
+# Name some modules where most of their cells stand: over the middle half of
+# their cells in x and in y, upright where that box is tall
+for prefix, text in settings.get("module_labels", {}).items():
+    xs = sorted(box.center().x for name, box in cells if module[name] == prefix)
+    ys = sorted(box.center().y for name, box in cells if module[name] == prefix)
+    if not xs:
+        raise SystemExit(f"picture: no cell of {prefix} to label in {def_path}")
+    box = db.DBox(xs[len(xs) // 4], ys[len(ys) // 4], xs[3 * len(xs) // 4], ys[3 * len(ys) // 4])
+    across = text_height * 1.7
+    along = text_length(text, text_height * 0.8) / 0.9
+    width, height = (across, along) if box.height() > box.width() * 1.5 else (along, across)
+    label(text, box.enlarged(max(0, width - box.width()) / 2, max(0, height - box.height()) / 2))
+
 # List the module colors below the die
 x = die.left
 y = die.bottom - text_height

@@ -15,6 +15,7 @@ parser.add_argument("--leakage", help="folder of the leakage summaries at SS")
 parser.add_argument("--hold", help="folder of the hold buffer summaries")
 parser.add_argument("--spares", required=True, help="folder of the spare-cell check logs")
 parser.add_argument("--drop", action="store_true", help="add the static IR drop of each level")
+parser.add_argument("--outline", action="store_true", help="add the die's width, height and area")
 parser.add_argument("--return-wires", action="append", default=[], metavar="NAME=FILE",
                     help="a level's return path wire lengths, from return_wires.tcl")
 parser.add_argument("--flat", action="append", default=[], metavar="LABEL=FOLDER",
@@ -105,7 +106,14 @@ def return_wires(level, key):
 
 
 levels = [item.split("=", 1) for item in arguments.level]
-rows = [
+rows = []
+if arguments.outline:
+    rows += [
+        ("die width (um)", lambda level: figure(level, "die_width_um"), "%.3f"),
+        ("die height (um)", lambda level: figure(level, "die_height_um"), "%.3f"),
+        ("die area (um2)", lambda level: figure(level, "die_area_um2"), "%.0f"),
+    ]
+rows += [
     ("cells (placed)", lambda level: figure(level, "placed_cells"), "%.0f"),
     ("cell area (um2)", lambda level: figure(level, "cell_area_um2"), "%.1f"),
     ("spare clusters", lambda level: spares(level, "clusters"), "%.0f"),
