@@ -1401,7 +1401,11 @@ margin                                     396
 
 The macro figures are estimates from the 256x64's typical-corner view. The
 comparison table of releases 1.4, 2.0 and 3.0 gives the longest return net
-and its wire from the routed layouts.
+and its wire from the routed layouts. In the routed layout the bank select
+stands beside bank 1, so bank 3's returns run north to it and back south:
+the worst return runs from bank 3's west macro to ``u_return3`` with 275 ps
+of slack at SS, and bank 0's to ``u_return3`` keeps 376 ps (run record of
+release 3.0's layouts).
 
 Power grid of release 3.0
 -------------------------

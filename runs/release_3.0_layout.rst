@@ -113,6 +113,20 @@ global route edges over capacity    244          331
 router violations                   0            0
 ==================================  ===========  ===========
 
+The fetch returns' worst ends, timed at SS under the functional
+constraints with the flow's parasitics of the final layout (a scratch
+script in laypnr, ``find_timing_paths`` through each west-column macro's
+``rd_out`` to each partition's return registers)::
+
+  return: bank 0 lo to u_return0, slack 446.8 ps
+  return: bank 3 lo to u_return0, slack 340.5 ps
+  return: bank 0 lo to u_return3, slack 375.9 ps
+  return: bank 3 lo to u_return3, slack 275.1 ps, arrival 701.4 ps
+
+The worst is not the longest straight route of the budget: the bank select
+stands beside bank 1, so bank 3's data runs north to it and back south to
+``u_lane3``. It keeps 275 ps, against the budget's 396 ps of margin.
+
 The project's checks of the final layout all passed
 (``signoff/reports/own_checks_3_0.txt``). The drop check's fault first
 raised the partition's drop by release 2.0's one point and did not fail,
