@@ -581,9 +581,9 @@ registers
 ==============================  ====================  ====================
 
 Power and drop are estimates, as for the earlier releases. The release 3.0
-figures are from its sign-off run in the incremental build
-(``signoff/reports/hailar_sched_3_0.txt``); no release run of 3.0 has been
-made yet.
+figures are from its release run on commit fb285ec
+(``runs/release_3.0.rst``), which rebuilt the recorded layout byte for byte
+with the same figures.
 
 Estimates
 =========

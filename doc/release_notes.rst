@@ -42,16 +42,21 @@ What integration must know
 Targets and results of release 3.0
 ----------------------------------
 
-The figures are from the whole sign-off run of the layout that ``make
-final-top-3.0`` builds from the committed flow, in the incremental build
-(``signoff/reports/hailar_sched_3_0.txt``), and from the project's checks
-of that layout (``signoff/reports/own_checks_3_0.txt``). No release run of
-3.0 has been made yet.
+Release 3.0 is commit fb285ec. ``make release`` on a clean clone of it
+built and signed off all fourteen configurations, every one in SIGNOFF PASS
+with the release bars, and read back every release's hand-off views
+(``runs/release_3.0.rst``). Releases 1.0 to 2.0 came out byte-equal in
+netlists and DEF and equal in GDS to release 2.0's release run, and release
+3.0's routed database, netlist and DEF byte-equal to those of the
+incremental build on which its sign-off was recorded. The figures below are
+from that release run (``signoff/reports/hailar_sched_3_0.txt``,
+``signoff/reports/own_checks_3_0.txt``), and equal those of the recorded
+run.
 
 =====================================  ====================  ==================================
 Target                                 Limit                 Release 3.0
 =====================================  ====================  ==================================
-sign-off of ``hailar_sched_3_0``       SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+sign-off of ``hailar_sched_3_0``       SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
                                                              ``sched_lane_1_4_1`` as its level
 setup at SS, sign-off                  at least +20 ps       +33.3 ps
 hold at FF, sign-off                   at least +5 ps        +12.1 ps
@@ -94,10 +99,21 @@ Command                             What it does
 ``make handoff-3.0``                the hand-off views, read back
 ==================================  ============================================
 
+Repository
+----------
+
+The make fragments of every release (``release_*.mk``, ``handoff_*.mk``,
+``eco*.mk``, ``ci.mk``, ``signoff.mk``) moved from the root into ``mk/``
+(commit b4badfc). ``make -n`` of each of the 93 targets that the documents
+name gave the same commands and exit codes before and after the move, once
+the fragments' paths were rewritten, and so did all 247 targets in make's
+database; each dry run started from an empty build folder with the stage
+decision held at keep. The hand-off stages run once more after the move,
+because their stamps include the fragments' paths.
+
 Open items of release 3.0
 -------------------------
 
-* No ``make release`` of release 3.0 has been run yet.
 * The frozen table keeps ports and pin order; the die and pin places differ
   from release 1.4's by design and are held by the locked width, height and
   area goals and the project's floorplan check.

@@ -74,6 +74,7 @@ channel
 channel
 3.0 top vE, density 0.75    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
 3.0 top, final              GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
+release 3.0, release run    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD

@@ -98,6 +98,10 @@ netlist. Its whole sign-off run (``signoff run --record``, in
   PASS  faults       2 of 2 items passed
   SIGNOFF PASS hailar_sched_3_0: 31 passed; not applicable: antenna, rebuilt, record
 
+The release run on commit fb285ec rebuilt this layout byte for byte and
+signed it off with the release bars, 32 checks with the record check
+(``runs/release_3.0.rst``).
+
 ==================================  ===========  ===========
 Figure                              run 1        final
 ==================================  ===========  ===========
