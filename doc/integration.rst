@@ -195,6 +195,13 @@ asynchronous to it. Both run at 100 MHz during scan shift. Both clocks must
 run whenever either reset is asserted, because the reset synchronizers retime
 assertion as well as release, and every other register resets synchronously.
 
+The block's sign-off times the crossings between ``clk`` and ``ring_clk`` with
+maximum delays and no hold check: one ``clk`` period into each synchronizer
+and on the resets, and two for the ring request's fields and the response.
+Your chip-level constraints must keep these maximum delays and must not
+declare ``clk`` and ``ring_clk`` as asynchronous clock groups, because that
+removes the bounds that the block's sign-off relied on.
+
 Each level has one clock tree per clock, and the block's tree drives the
 partitions' ``clk`` pins early enough that their registers meet the block's
 own. The project's clock-tree check (``make clocks-lane clocks-top``, tables

@@ -185,13 +185,15 @@ The AXI port writes whole lines into the kernel store. It accepts INCR bursts
 of 16-byte beats. Beat *k* of a burst writes line ``awaddr[13:4]`` + *k*, and
 the burst has ``axi_awlen`` + 1 beats whatever ``axi_wlast`` says. The master
 must not cross a 4 KB boundary, as AXI requires, so a burst never runs past
-the end of the store. The port handles one burst at a time and takes no new
-address until the previous response has transferred. ``axi_awready`` and
-``axi_wready`` can be low in any cycle, are never high in two consecutive
-cycles, and are low throughout a core reset.
+the end of the store. The port handles one burst at a time. A new address can
+transfer at the earliest at the edge after the previous response transfers,
+and a burst's first beat at the earliest at the edge after its address.
+``axi_awready`` and ``axi_wready`` can be low in any cycle, are never high in
+two consecutive cycles, and are low throughout a core reset.
 
 A burst is answered with SLVERR in these cases, and every SLVERR sets the
-error flag AXI_SLVERR.
+error flag AXI_SLVERR at the edge at which ``axi_bvalid`` of that response
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,8 @@ Partial strobes are not merged, because the store has no read-modify-write
 path.
 
 The response comes after the last beat has been written into its bank, with
-``axi_bid`` equal to the burst's ``axi_awid``. ``axi_bvalid`` stays high until
+``axi_bid`` equal to the burst's ``axi_awid``. ``axi_bvalid`` rises at most 7
+cycles after the burst's last beat transfers. ``axi_bvalid`` stays high until
 an edge at which ``axi_bready`` is also high, the response transfers at that
 edge, and ``axi_bvalid`` falls after it. Every burst gets exactly one
 response. A fetch whose bank read comes after the write returns the new line,
@@ -366,7 +369,9 @@ registers that it uses are not busy, its lane is enabled, and a credit is free
 or the operation is handled in the partition. The picker rotates its priority,
 so a thread that stays ready is picked within 32 picks of its lane. Which ready
 thread of a lane goes first is not part of the interface. The operations of one
-thread leave the port in program order.
+thread leave the port in program order. A thread whose JAL, JALR, BRANCH, exit
+or blocking ``bar.wait`` is picked in the cycle that starts at edge *e*, or
+whose next line is missing at that pick, leaves RUN at edge *e* + 2.
 
 A running thread whose instruction register is empty (after a launch or a
 redirect, for example) gets its instruction read from the fetch buffer ahead
@@ -435,8 +440,8 @@ A write of word 3 of group *g* then commits all four staging words to the
 mask of *g* in one ``clk`` cycle.
 Write all four words of a group, words 0 to 2 in any order and word 3 last,
 because a staging word that you leave out holds whatever was last written to
-it for any group. A read gives the committed word. A group with an empty mask
-never fires.
+it for any group. A core reset clears the staging words to 0. A read gives the
+committed word. A group with an empty mask never fires.
 
 Rules
 -----

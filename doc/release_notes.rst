@@ -1212,6 +1212,37 @@ clock tree and the scan chains are those of release 1.0. The top keeps its
 released netlist, placement and routing, with the ECO partition's views and
 its GDS merged. The run record is ``runs/eco_read_port.rst``.
 
+The added refill path is the module ``lane_refill_port``
+(``eco/lane_refill_port.sv``), synthesized on its own and placed by the ECO.
+Every input whose name ends in ``_n`` is the inverted output (the QN pin) of
+the register that it names. Thread state RUN is code 3'd1.
+
+====================  ===  =====  ===============================================
+Port                  Dir  Width  Meaning
+====================  ===  =====  ===============================================
+``state_n``           in   32x3   each thread's state register (``state_q``)
+``present_n``         in   32     each thread's instruction-present flag
+                                  (``present_q``)
+``pick_onehot_n``     in   32     the picker's registered one-hot pick
+                                  (``pick_onehot_q``)
+``read_valid_n``      in   1      the read port's valid register (``read_valid_q``)
+``read_thread_n``     in   5      the thread of that read (``read_thread_q``)
+``after_n``           in   31     the refill pointer (``after_q``, threads 31 to
+                                  1): bit *t* is set for a thread above the last
+                                  refill granted
+``cur_slot_n``        in   32     each thread's current line slot (``cur_q``)
+``pc_word_n``         in   32x2   each thread's word in its line (``pc_q[1:0]``)
+``reset_n_n``         in   1      the partition's reset register (``reset_n``)
+``old_address``       in   6      the read address of release 1.0's port select
+``old_word``          in   2      the read word of release 1.0's port select
+``read_address``      out  6      the read port's address, the refill's when one
+                                  is requested, and the D inputs of the read
+                                  thread register
+``read_word``         out  2      the D input of the read word register
+``after_next``        out  31     the D input of the refill pointer, cleared in
+                                  reset
+====================  ===  =====  ===============================================
+
 =====================================  ===================  ===================
 Figure                                 Release 1.0          Release 1.1
 =====================================  ===================  ===================

@@ -359,10 +359,14 @@ periods on the crossings and resets become 1,052 ps and 2,104 ps, and every
 port budget of the statement of work stays in nanoseconds, since the lanes'
 own timing does not change with the grade.
 
-The two clocks are timed as asynchronous groups. Every crossing is a two-flop
-synchronizer behind the ``sync_2ff`` wrapper, or a data bus that the handshake
-holds stable. That bus has a maximum delay of one ``clk`` period, so it
-settles before the synchronized request is seen.
+The constraints declare no clock groups. Every crossing between ``clk`` and
+``ring_clk`` is a two-flop synchronizer behind the ``sync_2ff`` wrapper, a
+reset, or a data bus that the handshake holds stable, and each has a maximum
+delay with no hold check. The synchronizer inputs and the resets are bounded
+to one ``clk`` period. The ring request's fields (write flag, index and data)
+and the response (error and data) are bounded to two ``clk`` periods, because
+the handshake holds them for longer than that, so they settle before the
+synchronized request or acknowledge is seen.
 
 Each level has one clock tree per clock, built after the scan flops are
 placed. Registers on port paths are placed near the mean clock arrival.
@@ -388,15 +392,16 @@ Core reset alone
 
 ``rst_n`` resets all ``clk`` logic except the ``clk`` side of the ring
 handshake. Every thread becomes idle, the scoreboard, fetch state, crossbar
-slots, AXI port, barrier arrivals, release flags, group masks, lane enables,
-error flags, counters and fetch figures take their reset values, and every
-lane's credit count returns to 8. The kernel store and fetch-buffer contents
-are kept, but every line valid bit is cleared, so no old line is used. An AXI
-burst in progress is dropped without a response. While the core is in reset,
-``axi_awready``, ``axi_wready`` and ``launch_ready`` are low, no operation
-leaves the east port, and credits and writebacks are ignored. The ring keeps
-working, and an access that reaches a core register during the reset
-completes with an error response and changes nothing.
+slots, AXI port, barrier arrivals, release flags, group masks, mask staging
+words (cleared to 0), lane enables, error flags, counters and fetch figures
+take their reset values, and every lane's credit count returns to 8. The
+kernel store and fetch-buffer contents are kept, but every line valid bit is
+cleared, so no old line is used. An AXI burst in progress is dropped without a
+response. While the core is in reset, ``axi_awready``, ``axi_wready`` and
+``launch_ready`` are low, no operation leaves the east port, and credits and
+writebacks are ignored. The ring keeps working, and an access that reaches a
+core register during the reset completes with an error response and changes
+nothing.
 
 Ring reset alone
 ----------------
