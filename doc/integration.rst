@@ -370,8 +370,9 @@ Reset           Minimum time low at the pin                ``func``     ``shift`
 ==============  =========================================  ===========  ===========
 ``rst_n``       the longer of 8 ``clk`` cycles and 3       30 ns        80 ns
                 ``ring_clk`` periods
-``ring_rst_n``  the longer of 4 ``ring_clk`` periods and   40 ns        60 ns
-                6 ``clk`` cycles
+``ring_rst_n``  4 ``ring_clk`` periods (release 3.0.1)     40 ns        40 ns
+``ring_rst_n``  before release 3.0.1, the longer of 4      40 ns        60 ns
+                ``ring_clk`` periods and 6 ``clk`` cycles
 ==============  =========================================  ===========  ===========
 
 The core reset must empty the credit loop, so that no credit or writeback for
@@ -386,8 +387,12 @@ During a core reset the core stops, every thread becomes idle, every lane's
 credits return to 8, ``axi_awready``, ``axi_wready`` and ``launch_ready`` are
 low and no operation leaves the east port. The ring keeps working and answers
 accesses to core registers with an error. During a ring reset an access in
-flight is lost without a response, and the core keeps running with its
-register values.
+flight is lost, except for response words that leave at the first two
+``ring_clk`` edges after the pin falls, and the core keeps running with its
+register values. Release 3.0.1 sends those words correct. Earlier releases
+can send them with the error bit and the read data cleared, so a host on
+those releases must discard any word that arrives after it has asserted
+``ring_rst_n``.
 
 =================================  ==========================================================
 Port                               Accepts again, edges of its clock after the pin rises

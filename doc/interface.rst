@@ -468,6 +468,10 @@ Rules
      - arrival cleared, release to that thread
    * - mask commit leaves every remaining member arrived
      - *g* fires as if the last member had just arrived
+   * - mask commit in the cycle in which *g* is found complete under the old
+       mask (release 3.0.1)
+     - *g* fires with the old mask, and every thread with an arrival naming
+       *g* gets one release, at a fire's latency, a removed member included
 
 Several groups can fire in one cycle, because their arrivals are distinct. A
 release reaches the thread's partition as a one-cycle pulse. If the thread is
@@ -632,7 +636,10 @@ whose read-ahead yielded, the released thread is refilled after its release,
 so the release register to its earliest pick takes 5 + *w* cycles instead of
 3, and the last member's ``bar.arrive`` to its first operation 16 + *w*
 instead of 14. A commit that leaves every remaining member arrived releases
-the group two cycles after the new mask takes effect, as an arrival would.
+the group two cycles after the new mask takes effect, as an arrival would. In
+release 3.0.1 a group that fires with its old mask in the cycle of its commit
+releases every member, a removed one included, with the fire: 2 cycles after
+the last arrival is recorded and 3 after the write of word 3 is applied.
 
 At the ports the testbench checks the barrier by order. No member's operation
 after its ``bar.wait`` may leave the port before every member's operation
@@ -659,8 +666,12 @@ ring (``ring_in_*``)                 words sampled from ``ring_clk`` edge 6 are
                                      and a word at edge 5 may go either way
 ===================================  ===========================================
 
-During a core reset ``op_valid`` and ``axi_bvalid`` are low. During a ring
-reset ``ring_out_valid`` is low. The lane has no operation outstanding after
+During a core reset ``op_valid`` and ``axi_bvalid`` are low. After
+``ring_rst_n`` falls, words of a response in flight can leave at the first two
+``ring_clk`` edges, and ``ring_out_valid`` is low from the third edge until
+the ring leaves reset. In release 3.0.1 those words are correct. Earlier
+releases can send them with the error bit and the read data cleared (release
+notes, section Release 3.0.1). The lane has no operation outstanding after
 a core reset and must not return credits or writebacks for operations sent
 before it.
 
@@ -706,7 +717,8 @@ Where requests meet
      - the arrival is judged against the new mask
    * - mask commit and a fire of that group in one cycle
      - the fire uses the old mask, and every thread with an arrival naming the
-       group gets exactly one release
+       group gets exactly one release (release 3.0.1; earlier releases lose
+       the fire, see the release notes, section Release 3.0.1)
    * - launch of a slot that is not idle
      - ignored, LAUNCH_BUSY
    * - launch in the cycle in which the slot's exit completes
@@ -724,7 +736,9 @@ Where requests meet
      - a normal response if the core handled it out of reset, else an error
        response
    * - ring access in flight when the ring reset starts
-     - no response, and a write is applied whole or not at all
+     - only the response words that leave at the first two ``ring_clk`` edges
+       after the pin falls, none or some, and a write is applied whole or not
+       at all
    * - clear of a counter, figure or error flag in the cycle of its event
      - counters and figures may or may not count it, but a flag stays set
    * - credit and pick in one cycle

@@ -294,7 +294,9 @@ so it gets no release. A mask is written as four ring words into one staging
 register, which the eight groups share, and takes effect as a whole, in one
 ``clk`` cycle, with the last word. A thread that the new mask removes from the
 group, and whose arrival named the group, has its arrival cleared and receives
-a release. The exact rules and the cycle timing are in the interface
+a release. A group that is complete in the cycle in which its new mask is
+committed fires with the old mask, from release 3.0.1 (section Release
+3.0.1). The exact rules and the cycle timing are in the interface
 specification, sections Barrier and Fixed latencies.
 
 Thread life
@@ -383,6 +385,9 @@ asynchronously at the pins. Each passes through a ``reset_sync`` of its own
 domain: two flops with asynchronous reset, then two plain flops, so that both
 assertion and release reach the logic synchronously. The ring reset has a
 second ``reset_sync`` in ``clk`` for the ``clk`` side of the ring handshake.
+In release 3.0.1 that synchronizer takes the ring node's synchronized reset
+instead of the pin, so the ``clk`` side clears a response only after the
+node's last active edge (section Release 3.0.1).
 Every other register uses the synchronized reset synchronously, because the
 ASAP7 scan flops have no asynchronous reset. The top passes the synchronized
 core reset to the partitions, which register it once more.
@@ -406,12 +411,16 @@ nothing.
 Ring reset alone
 ----------------
 
-``ring_rst_n`` resets the ring node and the ``clk`` side of its handshake. An
-access in flight is dropped without a response. A write in flight is either
-applied whole or not at all, and you must read the register back to learn
-which. The core keeps running, and its registers (masks, enables, counters)
-keep their values. While the ring is in reset, words on ``ring_in`` are
-ignored and ``ring_out_valid`` is low.
+``ring_rst_n`` resets the ring node and the ``clk`` side of its handshake. The
+node enters reset at the third ``ring_clk`` edge after the pin falls, so
+words of a response in flight can still leave at the first two. In release
+3.0.1 those words are correct, and the rest of the response is dropped.
+Earlier releases can send them with the error bit and the read data
+cleared, because the ``clk`` side can enter reset first. A write in flight is
+either applied whole or not at all, and you must read the register back to
+learn which. The core keeps running, and its registers (masks, enables,
+counters) keep their values. While the node is in reset, words on
+``ring_in`` are ignored and ``ring_out_valid`` is low.
 
 Minimum lengths
 ---------------
@@ -420,11 +429,14 @@ Minimum lengths
 Reset              Minimum time low at the pin
 =================  ============================================================
 ``rst_n``          the longer of 8 ``clk`` cycles and 3 ``ring_clk`` periods
-``ring_rst_n``     the longer of 4 ``ring_clk`` periods and 6 ``clk`` cycles
+``ring_rst_n``     4 ``ring_clk`` periods in release 3.0.1, and the longer of
+                   4 ``ring_clk`` periods and 6 ``clk`` cycles before it
 =================  ============================================================
 
 In ``func`` the core reset's minimum is 30 ns and the ring reset's 40 ns, and
-the testbench holds either reset for 40 ns. The minima are derived as follows.
+the testbench holds either reset for 40 ns. In ``shift`` the ring reset's is
+40 ns in release 3.0.1 and 60 ns before it. The minima are derived as
+follows.
 
 The core reset reaches every register within four ``clk`` edges of the pin
 falling: two edges through the retiming flops, one through the partition's
@@ -444,7 +456,14 @@ falls (two retiming flops and the edge that applies it), and a pin falling
 just after an edge costs a fourth period. Both sides of the handshake are
 then in reset together. The ``clk`` side needs six edges: two retiming flops,
 the applying edge, the two-flop request synchronizer and the acknowledge
-register. This part governs only in ``shift``, where ``clk`` is also 10 ns.
+register. Before release 3.0.1 its synchronizer takes the pin, so this part
+governs in ``shift``, where ``clk`` is also 10 ns. In release 3.0.1 it takes
+the node's synchronized reset, which falls at the second ``ring_clk`` edge
+after the pin and rises four or five edges after the pin, so it is low for at
+least the pin's time and one ``ring_clk`` period. The ``clk`` side's reset
+then lasts at least that long and two ``clk`` periods more, 70 ns in
+``shift`` for a 40 ns pin, and the 4 ``ring_clk`` periods suffice in both
+modes.
 
 After release, the synchronizer adds four or five edges of its domain,
 depending on where the pin rises. The partitions leave reset one ``clk`` edge
@@ -1446,6 +1465,56 @@ the resets are release 1.4's. The flat timing of the top with the four
 routed partitions gets release 2.0's repair round on the routed database,
 under ``constraints/hailar_sched_3_0_mend.sdc``, which differs from release
 2.0's only in the store macro's derates.
+
+Release 3.0.1: barrier and ring reset mends
+===========================================
+
+Release 3.0.1 is release 3.0 with two mends in the top's own logic. The
+partitions, floorplan, pins, power grid, constraints, budgets and layout
+settings are release 3.0's, and every latency of the interface specification
+holds. The top is synthesized from the mended RTL and laid out again, so it
+is a drop-in for release 3.0. The RTL change is ``eco/commit_fire_rtl.patch``
+and ``eco/ring_reset_rtl.patch`` on release 1.4.1's sources, and the
+testbench's is ``eco/commit_ring_bench.patch``. Releases 1.0 to 3.0 keep both
+faults and stay as released.
+
+Mask commit and fire
+--------------------
+
+A group is detected complete one cycle before it fires. In releases 1.0 to
+3.0 a group found complete in the cycle in which its mask commit is
+registered does not fire. The commit then clears only the arrivals of the
+members that it removes, and the group is judged against the new mask from
+the next cycle, so the remaining members can wait for a thread that never
+arrives. An arrival recorded at the edge that registers the commit is one
+way to meet it.
+
+In release 3.0.1 such a group fires with the old mask. The commit then clears
+none of the group's arrivals, and the fire clears them all in the next cycle,
+so every thread with an arrival naming the group, a member that the commit
+removes included, gets one release at a fire's latency. An arrival accepted
+in the commit's cycle is judged against the new mask and counts for the next
+round. A flag per thread (128 flops) marks it for one cycle, so that the fire
+leaves it in place. Completeness counts only the arrivals that survive the
+cycle's clear, so a new mask whose every member arrived in the commit's
+cycle fires at the normal latency as well. In every other case the unit
+behaves as before.
+
+Ring reset order
+----------------
+
+In releases 1.0 to 3.0 the ``clk`` side of the ring handshake has its own
+synchronizer from the pin, so it can enter reset two or three ``clk`` edges
+after the pin falls, while the node, two or three ``ring_clk`` edges after,
+still sends a response. The node then sends word 0 with the error bit
+cleared and word 1 with the read data cleared. In release 3.0.1 the ``clk``
+side's synchronizer takes the node's synchronized reset (``ring_rst_n_ring``)
+instead of the pin. The node samples the response for the last time at the
+second ``ring_clk`` edge after the pin falls, and the ``clk`` side clears it
+no sooner than two ``clk`` periods after that edge, so every word that leaves
+is correct. The new crossing is bounded by the constraints' one-period
+maximum delay from ``ring_clk`` to ``clk``, and section Minimum lengths gives
+the new minimum of the ring reset.
 
 RTL freeze
 ==========
