@@ -18,7 +18,8 @@ export NUM_CORES
 .PHONY: all platform synth-lane floorplan-lane place-lane cts-lane route-lane final-lane picture-lane timing-lane \
 	timing-cts-lane timing-route-lane equiv-lane abstract-lane slvt-lane lane clean clean-lane
 
-all: lane final-lane final-top final-top-eco final-top-1.2 final-top-950 final-top-1.4.1 final-top-2.0 final-top-3.0
+all: lane final-lane final-top final-top-eco final-top-1.2 final-top-950 final-top-1.4.1 final-top-2.0 final-top-3.0 \
+	final-top-3.0.1
 
 # run a stage when its inputs change: $(1) stamp, $(2) inputs and outputs, $(3) recipe
 define stage
@@ -210,3 +211,6 @@ include mk/handoff_2_0.mk
 include mk/release_3_0.mk
 -include mk/release_3_0_checks.mk
 include mk/handoff_3_0.mk
+include mk/release_3_0_1.mk
+-include mk/release_3_0_1_checks.mk
+include mk/handoff_3_0_1.mk

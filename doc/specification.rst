@@ -1470,9 +1470,9 @@ Release 3.0.1: barrier and ring reset mends
 ===========================================
 
 Release 3.0.1 is release 3.0 with two mends in the top's own logic. The
-partitions, floorplan, pins, power grid, constraints, budgets and layout
-settings are release 3.0's, and every latency of the interface specification
-holds. The top is synthesized from the mended RTL and laid out again, so it
+partitions, floorplan, pins, power grid, constraints and budgets are release
+3.0's, and so are the layout settings but for the two of section Layout of
+release 3.0.1. Every latency of the interface specification holds. The top is synthesized from the mended RTL and laid out again, so it
 is a drop-in for release 3.0. The RTL change is ``eco/commit_fire_rtl.patch``
 and ``eco/ring_reset_rtl.patch`` on release 1.4.1's sources, and the
 testbench's is ``eco/commit_ring_bench.patch``. Releases 1.0 to 3.0 keep both
@@ -1515,6 +1515,23 @@ no sooner than two ``clk`` periods after that edge, so every word that leaves
 is correct. The new crossing is bounded by the constraints' one-period
 maximum delay from ``ring_clk`` to ``clk``, and section Minimum lengths gives
 the new minimum of the ring reset.
+
+Layout of release 3.0.1
+-----------------------
+
+The mended netlist holds about 6% more standard-cell area than release
+3.0's, all in the strip. At release 3.0's placement density the placer
+spread it over 55 points of the spare lattice, and the spares took 2.13% of
+the other cells' area against the rule's 2% (section Spare cells). Two
+settings change. The density rises in proportion to the area, from 0.75 to
+0.79, so that the strip's spread stays release 3.0's. After the lattice's
+clusters are placed, the cluster of a point is dropped when every logic cell
+within one lattice pitch (11 um) of its centre has another cluster that
+close, fewest cells first. The lattice keeps every cell within one pitch of
+its point, so the drop keeps that bound. The layout's lattice has 51 points,
+the drop leaves 40, and the routed top's patch adds 16: 56 clusters, 1.75%
+of the other cells, with every logic cell within 12.47 um of a spare of
+each kind.
 
 RTL freeze
 ==========

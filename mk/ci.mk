@@ -26,6 +26,9 @@ CI_2_0_CHECKS ?= lock,design,bench,mutants
 # release 2.0's configuration draws, so it runs without them here.
 CI_3_0_CHECKS ?= lock,design,bench
 
+# Release 3.0.1's top has RTL of its own, so it draws its mutants.
+CI_3_0_1_CHECKS ?= lock,design,bench,mutants
+
 # The four streams run side by side, each on CPUs of its own.
 CI_FUNCTION_CPUS ?= 0-4
 CI_FUNCTION_THREADS ?= 5
@@ -76,7 +79,7 @@ ci: STEP_TAG = ci
 ci-function ci-function-eco ci-lane ci-top: STEP_DIR = $(CI_DIR)
 ci-function ci-function-eco ci-lane ci-top: STEP_TAG = ci
 
-CI_STEPS := lock platform eco-sources eco-sources-1.4.1 platform-2.0 \
+CI_STEPS := lock platform eco-sources eco-sources-1.4.1 eco-sources-3.0.1 platform-2.0 \
 	$(foreach level,$(CI_LEVELS),function-$(level)) \
 	$(foreach level,$(CI_LEVELS),function-$(level)_eco) $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1) \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
@@ -84,7 +87,7 @@ CI_STEPS := lock platform eco-sources eco-sources-1.4.1 platform-2.0 \
 	synth-top-3.0-boxed early-hailar_sched_3_0 \
 	check-floorplan-partition slvt-lane \
 	place-lane-1.4 timing-lane-1.4 equiv-lane-1.4 early-sched_lane_1_4 check-floorplan-placed-1.4 \
-	function-hailar_sched_2_0 function-hailar_sched_3_0
+	function-hailar_sched_2_0 function-hailar_sched_3_0 function-hailar_sched_3_0_1 mend-cases-3.0.1
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -96,6 +99,7 @@ ci:
 	@# start, so that no stream waits on another for them.
 	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
 	$(call run_step,eco-sources-1.4.1,$(MAKE) --no-print-directory -j1 eco-sources-1.4.1,eco-sources)
+	$(call run_step,eco-sources-3.0.1,$(MAKE) --no-print-directory -j1 eco-sources-3.0.1,eco-sources-1.4.1)
 	$(call run_step,platform-2.0,$(MAKE) --no-print-directory -j1 platform-2.0)
 	@$(MAKE) --no-print-directory -k -j4 ci-function ci-function-eco ci-lane ci-top || true
 	$(call summarize_steps,$(CI_STEPS))
@@ -107,6 +111,7 @@ ci-function:
 	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane,$(CI_PARTITION_CHECKS)))
 	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched,$(CI_FUNCTION_CHECKS)))
 	$(call run_step,function-hailar_sched_3_0,$(call CI_FUNCTION_RUN,hailar_sched_3_0,$(CI_3_0_CHECKS)),eco-sources-1.4.1)
+	$(call run_step,function-hailar_sched_3_0_1,$(call CI_FUNCTION_RUN,hailar_sched_3_0_1,$(CI_3_0_1_CHECKS)),eco-sources-3.0.1)
 
 # the same for the ECO configurations, on the patched copy of the sources,
 # then for release 1.4.1's
@@ -164,6 +169,7 @@ ci-top:
 	$(call run_step,early-hailar_sched_2_0,$(CI_EARLY_2_0_RUN),synth-top-2.0-boxed)
 	$(call run_step,synth-top-3.0-boxed,$(CI_TOP_MAKE) synth-top-3.0-boxed,platform eco-sources-1.4.1)
 	$(call run_step,early-hailar_sched_3_0,$(CI_EARLY_3_0_RUN),synth-top-3.0-boxed)
+	$(call run_step,mend-cases-3.0.1,$(MAKE) --no-print-directory -j1 mend-cases-3.0.1 SIGNOFF_CPUS=$(CI_TOP_CPUS),eco-sources-3.0.1)
 
 # release 2.0's top with the partition boxed
 # The partition views that synth-top-2.0 reads come from release 1.4.1's

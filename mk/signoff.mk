@@ -18,11 +18,12 @@ SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-to
 	final-lane-950 abstract-lane-950 synth-top-950 final-top-950 \
 	final-lane-1.4 abstract-lane-1.4 final-top-1.4 \
 	eco-sources-1.4.1 synth-lane-1.4.1 eco-lane-1.4.1 abstract-lane-1.4.1 final-top-1.4.1 \
-	platform-2.0 sinks-lane-1.4.1 synth-top-2.0 final-top-2.0 synth-top-3.0 final-top-3.0
+	platform-2.0 sinks-lane-1.4.1 synth-top-2.0 final-top-2.0 synth-top-3.0 final-top-3.0 \
+	eco-sources-3.0.1 synth-top-3.0.1 final-top-3.0.1
 SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco \
 	signoff-sched_lane_1_2 signoff-hailar_sched_1_2 signoff-sched_lane_950 signoff-hailar_sched_950 \
 	signoff-sched_lane_1_4 signoff-hailar_sched_1_4 signoff-sched_lane_1_4_1 signoff-hailar_sched_1_4_1 \
-	signoff-hailar_sched_2_0 signoff-hailar_sched_3_0
+	signoff-hailar_sched_2_0 signoff-hailar_sched_3_0 signoff-hailar_sched_3_0_1
 SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
 	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
 	final-chains-lane final-chains-top \
@@ -44,7 +45,9 @@ SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-la
 	clocks-top-2.0 slvt-final-top-2.0 check-floorplan-top-2.0 fault-floorplan-top-2.0 spares-top-2.0 \
 	drop-sum-2.0 fault-drop-sum-2.0 compare-2.0 \
 	final-chains-top-3.0 scan-top-3.0 reset-x-3.0 flat-timing-top-3.0 clocks-top-3.0 slvt-final-top-3.0 \
-	check-floorplan-top-3.0 fault-floorplan-top-3.0 spares-top-3.0 drop-sum-3.0 fault-drop-sum-3.0 compare-3.0
+	check-floorplan-top-3.0 fault-floorplan-top-3.0 spares-top-3.0 drop-sum-3.0 fault-drop-sum-3.0 compare-3.0 \
+	final-chains-top-3.0.1 scan-top-3.0.1 reset-x-3.0.1 flat-timing-top-3.0.1 clocks-top-3.0.1 slvt-final-top-3.0.1 \
+	check-floorplan-top-3.0.1 spares-top-3.0.1 drop-sum-3.0.1 compare-3.0.1 mend-cases-3.0.1
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -58,7 +61,7 @@ SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
 	sched_lane_950 hailar_sched_950 sched_lane_1_4 hailar_sched_1_4 sched_lane_1_4_1 hailar_sched_1_4_1 \
-	hailar_sched_2_0 hailar_sched_3_0
+	hailar_sched_2_0 hailar_sched_3_0 hailar_sched_3_0_1
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
@@ -72,7 +75,7 @@ signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SI
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1 and the tops of releases 2.0 and 3.0 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
+	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1 and the tops of releases 2.0, 3.0 and 3.0.1 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
@@ -113,10 +116,13 @@ signoff:
 	$(call run_step,final-top-2.0,$(SIGNOFF_MAKE) final-top-2.0,synth-top-2.0 sinks-lane-1.4.1 eco-lane-1.4.1)
 	$(call run_step,synth-top-3.0,$(SIGNOFF_MAKE) synth-top-3.0,eco-sources-1.4.1 abstract-lane-1.4.1)
 	$(call run_step,final-top-3.0,$(SIGNOFF_MAKE) final-top-3.0,synth-top-3.0 sinks-lane-1.4.1 eco-lane-1.4.1)
+	$(call run_step,eco-sources-3.0.1,$(SIGNOFF_MAKE) eco-sources-3.0.1,eco-sources-1.4.1)
+	$(call run_step,synth-top-3.0.1,$(SIGNOFF_MAKE) synth-top-3.0.1,eco-sources-3.0.1 abstract-lane-1.4.1)
+	$(call run_step,final-top-3.0.1,$(SIGNOFF_MAKE) final-top-3.0.1,synth-top-3.0.1 sinks-lane-1.4.1 eco-lane-1.4.1)
 
 	@$(MAKE) --no-print-directory -j8 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
 	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
-	  signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0
+	  signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0 signoff-release-3.0.1
 
 	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
 	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
@@ -230,6 +236,18 @@ signoff:
 	$(call run_step,drop-sum-3.0,$(SIGNOFF_MAKE) drop-sum-3.0,signoff-hailar_sched_3_0 signoff-sched_lane_1_4_1)
 	$(call run_step,fault-drop-sum-3.0,$(SIGNOFF_MAKE) fault-drop-sum-3.0,signoff-hailar_sched_3_0 signoff-sched_lane_1_4_1)
 	$(call run_step,compare-3.0,$(SIGNOFF_MAKE) compare-3.0,signoff-hailar_sched_1_4 signoff-hailar_sched_2_0 signoff-hailar_sched_3_0 spares-top-1.4 spares-top-2.0 spares-top-3.0 flat-timing-top-1.4 flat-timing-top-2.0 flat-timing-top-3.0)
+
+	$(call run_step,final-chains-top-3.0.1,$(SIGNOFF_MAKE) final-chains-top-3.0.1,final-top-3.0.1)
+	$(call run_step,scan-top-3.0.1,$(SIGNOFF_MAKE) scan-top-3.0.1,eco-lane-1.4.1 final-top-3.0.1)
+	$(call run_step,reset-x-3.0.1,$(SIGNOFF_MAKE) reset-x-3.0.1,eco-sources-3.0.1)
+	$(call run_step,flat-timing-top-3.0.1,$(SIGNOFF_MAKE) flat-timing-top-3.0.1,eco-lane-1.4.1 final-top-3.0.1)
+	$(call run_step,clocks-top-3.0.1,$(SIGNOFF_MAKE) clocks-top-3.0.1,eco-lane-1.4.1 final-top-3.0.1)
+	$(call run_step,slvt-final-top-3.0.1,$(SIGNOFF_MAKE) slvt-final-top-3.0.1,final-top-3.0.1)
+	$(call run_step,check-floorplan-top-3.0.1,$(SIGNOFF_MAKE) check-floorplan-top-3.0.1,final-top-3.0.1)
+	$(call run_step,spares-top-3.0.1,$(SIGNOFF_MAKE) spares-top-3.0.1,final-top-3.0.1)
+	$(call run_step,drop-sum-3.0.1,$(SIGNOFF_MAKE) drop-sum-3.0.1,signoff-hailar_sched_3_0_1 signoff-sched_lane_1_4_1)
+	$(call run_step,compare-3.0.1,$(SIGNOFF_MAKE) compare-3.0.1,signoff-hailar_sched_3_0 signoff-hailar_sched_3_0_1 spares-top-3.0 spares-top-3.0.1 flat-timing-top-3.0 flat-timing-top-3.0.1)
+	$(call run_step,mend-cases-3.0.1,$(SIGNOFF_MAKE) mend-cases-3.0.1,eco-sources-3.0.1 final-top-3.0)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
 # The sign-off runs of the three releases go side by side, each partition
@@ -242,9 +260,10 @@ SIGNOFF_CPUS_1.4 ?= $(SIGNOFF_CPUS_1.1)
 SIGNOFF_CPUS_1.4.1 ?= $(SIGNOFF_CPUS_1.2)
 SIGNOFF_CPUS_2.0 ?= $(SIGNOFF_CPUS_1.0)
 SIGNOFF_CPUS_3.0 ?= $(SIGNOFF_CPUS_1.2)
+SIGNOFF_CPUS_3.0.1 ?= $(SIGNOFF_CPUS_1.1)
 SIGNOFF_THREADS_PAIR ?= 5
 SIGNOFF_PAIRS := signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
-	signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0
+	signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0 signoff-release-3.0.1
 .PHONY: $(SIGNOFF_PAIRS)
 signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
 signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
@@ -254,6 +273,7 @@ signoff-release-1.4: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4)
 signoff-release-1.4.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4.1)
 signoff-release-2.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_2.0)
 signoff-release-3.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_3.0)
+signoff-release-3.0.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_3.0.1)
 $(SIGNOFF_PAIRS): SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
 signoff-release-1.0:
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
@@ -533,3 +553,11 @@ signoff-release-3.0:
 	@$(if $(SIGNOFF_3_0_AFTER),until grep -q '^$(SIGNOFF_3_0_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
 	@until grep -q '^signoff-sched_lane_1_4_1 ' $(STEP_DIR)/results; do sleep 20; done
 	$(call run_step,signoff-hailar_sched_3_0,$(call signoff_level,hailar_sched_3_0),final-top-3.0 signoff-sched_lane_1_4_1)
+
+# Release 3.0.1's top runs on the CPUs of release 1.1 once release 1.4's top
+# has ended there, and once release 1.4.1's partition has passed.
+SIGNOFF_3_0_1_AFTER ?= signoff-hailar_sched_1_4
+signoff-release-3.0.1:
+	@$(if $(SIGNOFF_3_0_1_AFTER),until grep -q '^$(SIGNOFF_3_0_1_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
+	@until grep -q '^signoff-sched_lane_1_4_1 ' $(STEP_DIR)/results; do sleep 20; done
+	$(call run_step,signoff-hailar_sched_3_0_1,$(call signoff_level,hailar_sched_3_0_1),final-top-3.0.1 final-top-3.0 signoff-sched_lane_1_4_1)

@@ -112,6 +112,25 @@ hailar_sched_3_0,setup_slack_ns,0.033261
 hailar_sched_3_0,synth_cells,13810
 hailar_sched_3_0,timed_endpoints,16826
 hailar_sched_3_0,wire_length_um,288028
+hailar_sched_3_0_1,bench_array_ops_per_cycle,3.991
+hailar_sched_3_0_1,bench_fetch_latency_cycles,9
+hailar_sched_3_0_1,bench_fetch_wait_cycles,14
+hailar_sched_3_0_1,bench_first_read_wait_cycles,31
+hailar_sched_3_0_1,bench_pick_to_op_cycles,4
+hailar_sched_3_0_1,bench_ring_response_cycles,5
+hailar_sched_3_0_1,cell_area_um2,3279.55
+hailar_sched_3_0_1,core_area_um2,50473.6
+hailar_sched_3_0_1,die_area_um2,52504.6
+hailar_sched_3_0_1,excepted_endpoints,2828
+hailar_sched_3_0_1,exceptions,18
+hailar_sched_3_0_1,hold_slack_ns,0.010695
+hailar_sched_3_0_1,max_delays_ns,3.156
+hailar_sched_3_0_1,period_ns,1.052
+hailar_sched_3_0_1,power_mw,147.734
+hailar_sched_3_0_1,setup_slack_ns,0.039087
+hailar_sched_3_0_1,synth_cells,15840
+hailar_sched_3_0_1,timed_endpoints,17338
+hailar_sched_3_0_1,wire_length_um,309470
 hailar_sched_950,bench_array_ops_per_cycle,3.991
 hailar_sched_950,bench_fetch_latency_cycles,9
 hailar_sched_950,bench_fetch_wait_cycles,14
