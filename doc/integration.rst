@@ -597,6 +597,31 @@ figures are from its release run on commit fb285ec
 (``runs/release_3.0.rst``), which rebuilt the recorded layout byte for byte
 with the same figures.
 
+Release 3.0.1
+=============
+
+Release 3.0.1 is a drop-in for release 3.0: the die, pins, pin order, ports,
+clocks, modes and partitions are release 3.0's. It mends the barrier's
+commit-and-fire and the ring reset order (release notes, section Release
+3.0.1), and its ring reset's minimum is 4 ``ring_clk`` periods in both modes
+(section Resets). ``make handoff-3.0.1`` writes its views into
+``build/handoff_3_0_1`` with the file names above and reads them back.
+
+==============================  ====================  ====================
+Figure                          Release 3.0           Release 3.0.1
+==============================  ====================  ====================
+power on the workload, TT       147.44 mW             147.73 mW
+static drop at the top          1.094% (VDD),         1.091% (VDD),
+                                1.107% (VSS)          1.107% (VSS)
+drop of both levels, per rail   1.608% (VDD),         1.604% (VDD),
+                                1.659% (VSS)          1.659% (VSS)
+clock latency of the top's      367.3 ps at SS        388.4 ps at SS
+registers
+==============================  ====================  ====================
+
+The release 3.0.1 figures are from its sign-off run on the incremental build
+of commit 7fa9b04 (``runs/release_3.0.1.rst``).
+
 Estimates
 =========
 

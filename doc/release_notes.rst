@@ -12,6 +12,122 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Release 3.0.1
+=============
+
+Release 3.0.1 is release 3.0 with two mends in the top's own logic
+(specification, Release 3.0.1). Releases 1.0 to 3.0 carry both faults:
+
+* A group found complete in the cycle in which its mask commit is registered
+  does not fire. The commit clears only the arrivals of the members that it
+  removes and releases them, and the members that stay wait under the new
+  mask, possibly for a thread that never arrives. An arrival recorded at the
+  edge that registers the commit of word 3 is enough to meet it.
+* When ``ring_rst_n`` falls a few ``ring_clk`` cycles before a read's
+  response, the response can still leave with the error bit and the read
+  data cleared, so the host sees a successful read of 0.
+
+In release 3.0.1 such a group fires with its old mask, and every thread with
+an arrival naming it, a removed member included, gets one release at a
+fire's latency. The ``clk`` side of the ring handshake takes the ring node's
+synchronized reset, so the words that still leave at the first two
+``ring_clk`` edges after the pin falls are correct. The RTL change is
+``eco/commit_fire_rtl.patch`` and ``eco/ring_reset_rtl.patch`` on release
+1.4.1's sources, and the testbench's is ``eco/commit_ring_bench.patch``. The
+partitions, floorplan, pins, grid and constraints are release 3.0's, and
+the top is synthesized and laid out again in flow variant ``3_0_1``
+(``flow/hailar_sched/config_3_0_1.mk``, ``mk/release_3_0_1.mk``). No ECO
+script was written for it.
+
+What integration must know
+--------------------------
+
+* The block drops in for release 3.0: the same die, pins, pin order, ports,
+  clocks and modes, which the sign-off frozen check holds against release
+  3.0's layout. The views are built by ``make handoff-3.0.1`` into
+  ``build/handoff_3_0_1``.
+* After ``ring_rst_n`` falls, response words can leave at the first two
+  ``ring_clk`` edges, and they are correct. The ring reset's minimum is 4
+  ``ring_clk`` periods in both modes (integration notes, section Resets).
+* A host on releases 1.0 to 3.0 must discard any ring word that arrives after
+  it has asserted ``ring_rst_n``, and should not write a group's mask while
+  that group's members can arrive.
+
+Targets and results of release 3.0.1
+------------------------------------
+
+Release 3.0.1 is commit 7fa9b04. Its sign-off ran on the incremental build
+of that commit, not in a ``make release`` (``runs/release_3.0.1.rst``): the
+whole run of ``hailar_sched_3_0_1`` that recorded its figures ended in
+SIGNOFF PASS with 31 checks. A run with the release bars had not ended
+when this was written.
+The project's checks of the release all passed there, and its hand-off
+views were built and read back (107 checks). The figures are from those
+runs (``signoff/reports/hailar_sched_3_0_1.txt``,
+``signoff/reports/own_checks_3_0_1.txt``).
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 3.0.1
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_3_0_1``     SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+                                                             ``sched_lane_1_4_1`` as its level
+setup at SS, sign-off                  at least +20 ps       +39.1 ps
+hold at FF, sign-off                   at least +5 ps        +10.7 ps
+flat timing, both modes                +10 ps setup, +5 ps   +21 ps setup, +11 ps hold
+                                       hold
+SLVT share of the top                  at most 25%           7.00%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.091% (VDD), 1.107% (VSS)
+drop of both levels                    at most 3% per rail   1.604%, 1.659%
+die, pins                              release 3.0's         175.824 x 298.62 um; ports, pins,
+                                                             pin order and outline kept
+spares at the top                      within 13 um, 1-2%    56 clusters, 12.47 um, 1.75%
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+mutants caught, all and control        26 of 30, 14 of 20    28 of 30, 20 of 20
+power on the workload (estimate)       none                  147.73 mW (3.0: 147.44 mW)
+=====================================  ====================  ==================================
+
+The top holds 24,556 placed cells against release 3.0's 20,636: the 128
+kept-arrival flags and the completeness over surviving arrivals, and the
+repair and buffering that the larger strip logic takes. Its SLVT share rose
+from 1.95% to 7.00%.
+
+Commands and build folders of release 3.0.1
+-------------------------------------------
+
+==================================  ============================================
+Command                             What it does
+==================================  ============================================
+``make top-3.0.1``                  the top to GDS in ``build/flow/hailar_sched``,
+                                    flow variant ``3_0_1``
+``make picture-top-3.0.1``          the layout picture
+                                    (``doc/images/hailar_sched_3_0_1.png``)
+``make mend-cases-3.0.1``           the bench's two new phases on release 3.0's
+                                    RTL (must fail) and release 3.0.1's (must
+                                    pass)
+``make handoff-3.0.1``              the hand-off views, read back
+==================================  ============================================
+
+Open items of release 3.0.1
+---------------------------
+
+* ``make release`` was not run for this release, so releases 1.0 to 3.0 were
+  not rebuilt beside it at this commit.
+* The ``clk`` side's reset synchronizer takes its asynchronous clear from a
+  flop of scan chain 20, which toggles during shift. The scan shift run
+  passed, and no test-pattern generation was run.
+* The bench's two new phases catch the mutants that survived their first
+  form only at the thread and group where those mutants sat
+  (``tb/README.rst``).
+* On a machine loaded with other runs the twelve bench runs took up to
+  36.6 s against the sign-off command's 40 s.
+* A commit that empties a group in the cycle in which the group completes
+  was reasoned through, not simulated.
+* Release 3.0's open items stand, except that the final layout's global
+  route keeps 244 edges over capacity against 331.
+
 Release 3.0
 ===========
 

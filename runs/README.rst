@@ -75,6 +75,8 @@ channel
 3.0 top vE, density 0.75    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
 3.0 top, final              GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0_layout.rst``
 release 3.0, release run    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0.rst``
+3.0.1 top, first settings   GDS         +0.034    0         +0.010     0         0      52,505      ``release_3.0.1.rst``
+3.0.1 top, final            GDS         +0.039    0         +0.011     0         0      52,505      ``release_3.0.1.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -127,3 +129,9 @@ channel, 331 in the final layout). Its new checks are shown to fail by
 fault-drop-sum-3.0`` (a partition report raised by two points), and by the
 configuration's faults ``flat_setup_uncertainty`` and
 ``spare_cluster_removed``.
+
+The release 3.0.1 runs (``release_3.0.1.rst``) were judged by the spare
+check at global placement and on the routed top, and by sign-off's timing.
+Its new check, ``make mend-cases-3.0.1``, was shown to fail with the two
+designs swapped on the command line, and the configuration keeps release
+3.0's faults.
