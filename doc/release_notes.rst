@@ -59,8 +59,8 @@ Targets and results of release 3.0.1
 Release 3.0.1 is commit 7fa9b04. Its sign-off ran on the incremental build
 of that commit, not in a ``make release`` (``runs/release_3.0.1.rst``): the
 whole run of ``hailar_sched_3_0_1`` that recorded its figures ended in
-SIGNOFF PASS with 31 checks. A run with the release bars had not ended
-when this was written.
+SIGNOFF PASS with 31 checks, and the whole run with the release bars that
+followed it in SIGNOFF PASS with 32 checks, its record check 21 of 21.
 The project's checks of the release all passed there, and its hand-off
 views were built and read back (107 checks). The figures are from those
 runs (``signoff/reports/hailar_sched_3_0_1.txt``,
@@ -69,7 +69,7 @@ runs (``signoff/reports/hailar_sched_3_0_1.txt``,
 =====================================  ====================  ==================================
 Target                                 Limit                 Release 3.0.1
 =====================================  ====================  ==================================
-sign-off of ``hailar_sched_3_0_1``     SIGNOFF PASS          SIGNOFF PASS, 31 checks, with
+sign-off of ``hailar_sched_3_0_1``     SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
                                                              ``sched_lane_1_4_1`` as its level
 setup at SS, sign-off                  at least +20 ps       +39.1 ps
 hold at FF, sign-off                   at least +5 ps        +10.7 ps

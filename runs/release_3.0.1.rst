@@ -106,8 +106,15 @@ of commit 7fa9b04, with ``--record``, ended in SIGNOFF PASS with 31 checks
            power_mw=147.73 period_ns=1.052 setup_slack_ns=0.039087 hold_slack_ns=0.010695 ...
   SIGNOFF PASS hailar_sched_3_0_1: 31 passed; not applicable: antenna, rebuilt, record
 
-A run with the release bars, in an output folder of its own, had not ended
-when this was written.
+The whole run with the release bars that followed, in an output folder of
+its own (``signoff run --release``, on CPUs 10 to 14 beside the CI run),
+ended in SIGNOFF PASS with 32 checks, its record check 21 of 21 against the
+recorded figures. Its mutation check ended 3,502 s into the run::
+
+  PASS  mutants      2 of 2 items passed, 3502 s
+  PASS  faults       2 of 2 items passed, 72 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS hailar_sched_3_0_1: 32 passed; not applicable: antenna, rebuilt
 
 The first whole run, before the configuration listed the new crossing,
 failed only ``crossings`` (the clk side's reset synchronizer fed from
