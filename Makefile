@@ -214,3 +214,12 @@ include mk/handoff_3_0.mk
 include mk/release_3_0_1.mk
 -include mk/release_3_0_1_checks.mk
 include mk/handoff_3_0_1.mk
+include mk/release_1_1_2.mk
+include mk/release_1_4_2.mk
+include mk/release_2_0_1.mk
+-include mk/release_1_1_2_checks.mk
+-include mk/release_1_4_2_checks.mk
+-include mk/release_2_0_1_checks.mk
+include mk/handoff_1_1_2.mk
+include mk/handoff_1_4_2.mk
+include mk/handoff_2_0_1.mk

@@ -1,7 +1,7 @@
 # Continuous integration
 
 .PHONY: ci ci-function ci-function-eco ci-lane ci-top placed-checks-lane check-floorplan-partition check-floorplan-top \
-	synth-top-2.0-boxed synth-top-3.0-boxed
+	synth-top-2.0-boxed synth-top-3.0-boxed synth-top-1.1.2-boxed synth-top-2.0.1-boxed synth-top-3.0.1-boxed
 
 # sign-off groups of the function checks at every landing
 # Coverage joined them at RTL freeze. A partition is tested where it
@@ -11,22 +11,16 @@
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PARTITION_CHECKS ?= lock,design
 
-# function checks of release 1.1's ECO top
-CI_ECO_CHECKS ?= lock,design,bench,mutants
-
-# function checks of release 1.4.1's ECO and of release 2.0
-# Release 1.4 has none here, because its configurations name exactly the RTL,
-# testbench and patches of release 1.1's ECO configurations. Release 1.4.1's
-# top runs without mutants, because release 2.0's top runs the same testbench
-# on the same RTL but for the store bank, and draws its mutants there.
-CI_1_4_1_CHECKS ?= lock,design,bench
-CI_2_0_CHECKS ?= lock,design,bench,mutants
-
-# Release 3.0's top runs release 1.4.1's RTL and testbench, whose mutants
-# release 2.0's configuration draws, so it runs without them here.
-CI_3_0_CHECKS ?= lock,design,bench
-
-# Release 3.0.1's top has RTL of its own, so it draws its mutants.
+# The releases on offer are 1.1.2, 1.4.2, 2.0.1 and 3.0.1; the withdrawn
+# releases' configurations are left out. Release 1.1.2's top, the product,
+# runs every function check. The partitions of releases 1.1.1 and 1.4.1,
+# which the releases on offer keep, run lock and design as above. Release
+# 3.0.1's top has RTL of its own and draws its mutants; release 1.4.2's top
+# names exactly release 3.0.1's RTL and testbench, so it runs without them.
+# Release 2.0.1's top differs from 3.0.1's in the store bank, so it draws its
+# own.
+CI_1_4_2_CHECKS ?= lock,design,bench
+CI_2_0_1_CHECKS ?= lock,design,bench,mutants
 CI_3_0_1_CHECKS ?= lock,design,bench,mutants
 
 # The four streams run side by side, each on CPUs of its own.
@@ -79,15 +73,15 @@ ci: STEP_TAG = ci
 ci-function ci-function-eco ci-lane ci-top: STEP_DIR = $(CI_DIR)
 ci-function ci-function-eco ci-lane ci-top: STEP_TAG = ci
 
-CI_STEPS := lock platform eco-sources eco-sources-1.4.1 eco-sources-3.0.1 platform-2.0 \
-	$(foreach level,$(CI_LEVELS),function-$(level)) \
-	$(foreach level,$(CI_LEVELS),function-$(level)_eco) $(foreach level,$(CI_LEVELS),function-$(level)_1_4_1) \
+CI_STEPS := lock platform eco-sources eco-sources-1.4.1 eco-sources-3.0.1 mend-sources-1.1.2 platform-2.0 \
+	function-hailar_sched_1_1_2 function-hailar_sched_3_0_1 \
+	function-sched_lane_eco function-sched_lane_1_4_1 function-hailar_sched_1_4_2 function-hailar_sched_2_0_1 \
 	synth-lane floorplan-lane place-lane placed-checks-lane timing-lane equiv-lane \
-	early-sched_lane synth-top early-hailar_sched synth-top-2.0-boxed early-hailar_sched_2_0 \
-	synth-top-3.0-boxed early-hailar_sched_3_0 \
-	check-floorplan-partition slvt-lane \
+	early-sched_lane check-floorplan-partition slvt-lane \
 	place-lane-1.4 timing-lane-1.4 equiv-lane-1.4 early-sched_lane_1_4 check-floorplan-placed-1.4 \
-	function-hailar_sched_2_0 function-hailar_sched_3_0 function-hailar_sched_3_0_1 mend-cases-3.0.1
+	synth-top-2.0.1-boxed early-hailar_sched_2_0_1 \
+	synth-top-1.1.2-boxed early-hailar_sched_1_1_2 synth-top-3.0.1-boxed early-hailar_sched_3_0_1 \
+	early-hailar_sched_1_4_2 mend-cases-1.1.2 mend-cases-1.4.2 mend-cases-2.0.1 mend-cases-3.0.1
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results && date +%s > $(CI_DIR)/start
@@ -100,31 +94,31 @@ ci:
 	$(call run_step,eco-sources,$(MAKE) --no-print-directory -j1 eco-sources,platform)
 	$(call run_step,eco-sources-1.4.1,$(MAKE) --no-print-directory -j1 eco-sources-1.4.1,eco-sources)
 	$(call run_step,eco-sources-3.0.1,$(MAKE) --no-print-directory -j1 eco-sources-3.0.1,eco-sources-1.4.1)
+	$(call run_step,mend-sources-1.1.2,$(MAKE) --no-print-directory -j1 mend-sources-1.1.2,eco-sources)
 	$(call run_step,platform-2.0,$(MAKE) --no-print-directory -j1 platform-2.0)
 	@$(MAKE) --no-print-directory -k -j4 ci-function ci-function-eco ci-lane ci-top || true
 	$(call summarize_steps,$(CI_STEPS))
 
-# function checks of both levels
+# function checks of the tops of releases 1.1.2 and 3.0.1
 CI_FUNCTION_RUN = taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(1).toml --only $(2) \
 	--out $(BUILD)/signoff/ci-$(1) -j $(CI_FUNCTION_THREADS)
 ci-function:
-	$(call run_step,function-sched_lane,$(call CI_FUNCTION_RUN,sched_lane,$(CI_PARTITION_CHECKS)))
-	$(call run_step,function-hailar_sched,$(call CI_FUNCTION_RUN,hailar_sched,$(CI_FUNCTION_CHECKS)))
-	$(call run_step,function-hailar_sched_3_0,$(call CI_FUNCTION_RUN,hailar_sched_3_0,$(CI_3_0_CHECKS)),eco-sources-1.4.1)
+	$(call run_step,function-hailar_sched_1_1_2,$(call CI_FUNCTION_RUN,hailar_sched_1_1_2,$(CI_FUNCTION_CHECKS)),mend-sources-1.1.2)
 	$(call run_step,function-hailar_sched_3_0_1,$(call CI_FUNCTION_RUN,hailar_sched_3_0_1,$(CI_3_0_1_CHECKS)),eco-sources-3.0.1)
 
-# the same for the ECO configurations, on the patched copy of the sources,
-# then for release 1.4.1's
+# the partitions that the releases on offer keep, then the tops of releases
+# 1.4.2 and 2.0.1
 CI_ECO_RUN = taskset -c $(CI_ECO_CPUS) signoff run signoff/$(1).toml --only $(2) \
 	--out $(BUILD)/signoff/ci-$(1) -j $(CI_ECO_THREADS)
 ci-function-eco:
 	$(call run_step,function-sched_lane_eco,$(call CI_ECO_RUN,sched_lane_eco,$(CI_PARTITION_CHECKS)),eco-sources)
-	$(call run_step,function-hailar_sched_eco,$(call CI_ECO_RUN,hailar_sched_eco,$(CI_ECO_CHECKS)),eco-sources)
 	$(call run_step,function-sched_lane_1_4_1,$(call CI_ECO_RUN,sched_lane_1_4_1,$(CI_PARTITION_CHECKS)),eco-sources-1.4.1)
-	$(call run_step,function-hailar_sched_1_4_1,$(call CI_ECO_RUN,hailar_sched_1_4_1,$(CI_1_4_1_CHECKS)),eco-sources-1.4.1)
+	$(call run_step,function-hailar_sched_1_4_2,$(call CI_ECO_RUN,hailar_sched_1_4_2,$(CI_1_4_2_CHECKS)),eco-sources-3.0.1)
+	$(call run_step,function-hailar_sched_2_0_1,$(call CI_ECO_RUN,hailar_sched_2_0_1,$(CI_2_0_1_CHECKS)),eco-sources-3.0.1 platform-2.0)
 
-# partition of releases 1.0 and 1.4 through global placement, its checks, equivalence and early sign-off,
-# then the function checks of release 2.0
+# partition of releases 1.0 and 1.4 through global placement, its checks,
+# equivalence and early sign-off (the bases of the partitions of releases
+# 1.1.1 and 1.4.1), then the early sign-off of release 2.0.1's top
 # Each step makes its targets with -j1, because the flow's stage goals must
 # run in order and would otherwise take the streams' job slots.
 CI_LANE_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(CI_LANE_CPUS) NUM_CORES=$(CI_LANE_THREADS)
@@ -149,27 +143,64 @@ ci-lane:
 	  --early $(LANE_1_4_TIMING)/placed_func.def --out $(BUILD)/signoff/ci-sched_lane_1_4-early -j $(CI_LANE_THREADS),timing-lane-1.4)
 	$(call run_step,check-floorplan-placed-1.4,$(CI_LANE_MAKE) check-floorplan-placed-1.4,place-lane-1.4)
 
-	@# function checks of release 2.0's top, with its mutants
-	$(call run_step,function-hailar_sched_2_0,$(CI_2_0_RUN),eco-sources-1.4.1)
+	@# release 2.0.1's top with the partition boxed
+	$(call run_step,synth-top-2.0.1-boxed,$(CI_LANE_MAKE) TOP_CPUS=$(CI_LANE_CPUS) synth-top-2.0.1-boxed,platform-2.0 eco-sources-3.0.1)
+	$(call run_step,early-hailar_sched_2_0_1,$(call CI_EARLY_RUN,hailar_sched_2_0_1,$(TOP_2_0_1_BOXED_NETLIST),$(CI_LANE_CPUS),$(CI_LANE_THREADS)),synth-top-2.0.1-boxed)
 
-CI_2_0_RUN = taskset -c $(CI_LANE_CPUS) signoff run signoff/hailar_sched_2_0.toml --only $(CI_2_0_CHECKS) \
-	--out $(BUILD)/signoff/ci-hailar_sched_2_0 -j $(CI_LANE_THREADS)
-
-# The tops are not placed in CI, so their early sign-off reads the synthesized netlists.
+# The tops are not placed in CI, so their early sign-off reads their
+# netlists synthesized with the partition boxed. Releases 1.4.2 and 3.0.1
+# share one netlist. The bench phases of the mends close the stream.
 CI_TOP_MAKE = $(MAKE) --no-print-directory -j1 TOP_CPUS=$(CI_TOP_CPUS) NUM_CORES=$(CI_TOP_THREADS)
-CI_EARLY_2_0_RUN = taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched_2_0.toml \
-	--early $(TOP_2_0_BOXED_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched_2_0-early -j $(CI_TOP_THREADS)
-CI_EARLY_3_0_RUN = taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched_3_0.toml \
-	--early $(TOP_3_0_BOXED_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched_3_0-early -j $(CI_TOP_THREADS)
+CI_EARLY_RUN = taskset -c $(3) signoff run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/ci-$(1)-early -j $(4)
 ci-top:
-	$(call run_step,synth-top,$(CI_TOP_MAKE) synth-top,platform)
-	$(call run_step,early-hailar_sched,taskset -c $(CI_TOP_CPUS) signoff run signoff/hailar_sched.toml \
-	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-hailar_sched-early -j $(CI_TOP_THREADS),synth-top)
-	$(call run_step,synth-top-2.0-boxed,$(CI_TOP_MAKE) synth-top-2.0-boxed,platform-2.0 eco-sources-1.4.1)
-	$(call run_step,early-hailar_sched_2_0,$(CI_EARLY_2_0_RUN),synth-top-2.0-boxed)
-	$(call run_step,synth-top-3.0-boxed,$(CI_TOP_MAKE) synth-top-3.0-boxed,platform eco-sources-1.4.1)
-	$(call run_step,early-hailar_sched_3_0,$(CI_EARLY_3_0_RUN),synth-top-3.0-boxed)
+	$(call run_step,synth-top-1.1.2-boxed,$(CI_TOP_MAKE) synth-top-1.1.2-boxed,platform mend-sources-1.1.2)
+	$(call run_step,early-hailar_sched_1_1_2,$(call CI_EARLY_RUN,hailar_sched_1_1_2,$(TOP_1_1_2_BOXED_NETLIST),$(CI_TOP_CPUS),$(CI_TOP_THREADS)),synth-top-1.1.2-boxed)
+	$(call run_step,synth-top-3.0.1-boxed,$(CI_TOP_MAKE) synth-top-3.0.1-boxed,platform eco-sources-3.0.1)
+	$(call run_step,early-hailar_sched_3_0_1,$(call CI_EARLY_RUN,hailar_sched_3_0_1,$(TOP_3_0_1_BOXED_NETLIST),$(CI_TOP_CPUS),$(CI_TOP_THREADS)),synth-top-3.0.1-boxed)
+	$(call run_step,early-hailar_sched_1_4_2,$(call CI_EARLY_RUN,hailar_sched_1_4_2,$(TOP_3_0_1_BOXED_NETLIST),$(CI_TOP_CPUS),$(CI_TOP_THREADS)),synth-top-3.0.1-boxed)
+	$(call run_step,mend-cases-1.1.2,$(MAKE) --no-print-directory -j1 mend-cases-1.1.2 SIGNOFF_CPUS=$(CI_TOP_CPUS),mend-sources-1.1.2)
+	$(call run_step,mend-cases-1.4.2,$(MAKE) --no-print-directory -j1 mend-cases-1.4.2 SIGNOFF_CPUS=$(CI_TOP_CPUS),eco-sources-3.0.1)
+	$(call run_step,mend-cases-2.0.1,$(MAKE) --no-print-directory -j1 mend-cases-2.0.1 SIGNOFF_CPUS=$(CI_TOP_CPUS),eco-sources-3.0.1)
 	$(call run_step,mend-cases-3.0.1,$(MAKE) --no-print-directory -j1 mend-cases-3.0.1 SIGNOFF_CPUS=$(CI_TOP_CPUS),eco-sources-3.0.1)
+
+# the mended tops with the partition boxed, each in a folder of its own, so
+# that the netlists that the layouts read stay as they are
+TOP_1_1_2_BOXED_SYNTH := $(TOP_BUILD)/synth_1_1_2_boxed
+TOP_1_1_2_BOXED_NETLIST := $(TOP_1_1_2_BOXED_SYNTH)/hailar_sched.v
+synth-top-1.1.2-boxed: platform mend-sources-1.1.2
+	@mkdir -p $(TOP_1_1_2_BOXED_SYNTH)
+	$(call stage,$(STAMPS)/synth-top-1.1.2-boxed,$(TOP_1_1_2_SOURCES) constraints/hailar_sched_func.sdc $(TOP_SYNTH_SCRIPT) \
+	  flow/common/asap7.mk $(PLATFORM_STAMP) +boxed=sched_lane -- $(TOP_1_1_2_BOXED_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_SOURCES="$(TOP_1_1_2_SOURCES)" SYNTH_SDC=constraints/hailar_sched_func.sdc \
+	  SYNTH_LIBS="$(TOP_SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call asap7_macro_lib,$(m),slow))" \
+	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_1_1_2_BOXED_SYNTH) \
+	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_1_1_2_BOXED_SYNTH).log)
+
+TOP_2_0_1_BOXED_SYNTH := $(TOP_BUILD)/synth_2_0_1_boxed
+TOP_2_0_1_BOXED_NETLIST := $(TOP_2_0_1_BOXED_SYNTH)/hailar_sched.v
+synth-top-2.0.1-boxed: platform-2.0 eco-sources-3.0.1
+	@mkdir -p $(TOP_2_0_1_BOXED_SYNTH)
+	$(call stage,$(STAMPS)/synth-top-2.0.1-boxed,$(TOP_2_0_1_SOURCES) $(TOP_2_0_SDC) $(TOP_2_0_SYNTH_SDC) $(TOP_SYNTH_SCRIPT) \
+	  flow/common/asap7.mk $(PLATFORM_2_0_STAMP) +effort=$(TOP_950_SYNTH_EFFORT) +vts=$(subst $(eval) ,_,$(ASAP7_VTS)) \
+	  +boxed=sched_lane -- $(TOP_2_0_1_BOXED_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_EFFORT=$(TOP_950_SYNTH_EFFORT) SYNTH_SOURCES="$(TOP_2_0_1_SOURCES)" \
+	  SYNTH_SDC=$(TOP_2_0_SYNTH_SDC) SYNTH_LIBS="$(TOP_2_0_SLOW_CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(call TOP_2_0_MACRO_LIB,slow)" \
+	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_2_0_1_BOXED_SYNTH) \
+	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_2_0_1_BOXED_SYNTH).log)
+
+TOP_3_0_1_BOXED_SYNTH := $(TOP_BUILD)/synth_3_0_1_boxed
+TOP_3_0_1_BOXED_NETLIST := $(TOP_3_0_1_BOXED_SYNTH)/hailar_sched.v
+synth-top-3.0.1-boxed: platform eco-sources-3.0.1
+	@mkdir -p $(TOP_3_0_1_BOXED_SYNTH)
+	$(call stage,$(STAMPS)/synth-top-3.0.1-boxed,$(TOP_3_0_1_SOURCES) $(TOP_950_SDC) $(TOP_3_0_SYNTH_SDC) $(TOP_SYNTH_SCRIPT) \
+	  flow/common/asap7.mk $(PLATFORM_STAMP) +effort=$(TOP_950_SYNTH_EFFORT) +vts=$(subst $(eval) ,_,$(ASAP7_VTS)) \
+	  +boxed=sched_lane -- $(TOP_3_0_1_BOXED_NETLIST),\
+	  SYNTH_TOP=hailar_sched SYNTH_EFFORT=$(TOP_950_SYNTH_EFFORT) SYNTH_SOURCES="$(TOP_3_0_1_SOURCES)" \
+	  SYNTH_SDC=$(TOP_3_0_SYNTH_SDC) SYNTH_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call asap7_macro_lib,$(m),slow))" \
+	  SYNTH_BLACKBOXES=sched_lane SYNTH_DONT_USE="$(ASAP7_DONT_USE)" SYNTH_OUT_DIR=$(TOP_3_0_1_BOXED_SYNTH) \
+	  taskset -c $(TOP_CPUS) $(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_3_0_1_BOXED_SYNTH).log)
 
 # release 2.0's top with the partition boxed
 # The partition views that synth-top-2.0 reads come from release 1.4.1's

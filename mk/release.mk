@@ -3,17 +3,13 @@
 .PHONY: release release-summary
 
 RELEASE_DIR := $(BUILD)/release
-RELEASE_STEPS := signoff handoff handoff-eco handoff-1.2 handoff-950 handoff-1.4 handoff-1.4.1 handoff-2.0 handoff-3.0 \
-	handoff-3.0.1
+# the releases on offer; the withdrawn releases' hand-off targets stay
+# outside this target
+RELEASE_STEPS := signoff handoff-1.1.2 handoff-1.4.2 handoff-2.0.1 handoff-3.0.1
 RELEASE_SIGNOFF = $(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
-RELEASE_HANDOFF = $(SIGNOFF_MAKE) handoff
-RELEASE_HANDOFF_ECO = $(SIGNOFF_MAKE) handoff-eco
-RELEASE_HANDOFF_1_2 = $(SIGNOFF_MAKE) handoff-1.2
-RELEASE_HANDOFF_950 = $(SIGNOFF_MAKE) handoff-950
-RELEASE_HANDOFF_1_4 = $(SIGNOFF_MAKE) handoff-1.4
-RELEASE_HANDOFF_1_4_1 = $(SIGNOFF_MAKE) handoff-1.4.1
-RELEASE_HANDOFF_2_0 = $(SIGNOFF_MAKE) handoff-2.0
-RELEASE_HANDOFF_3_0 = $(SIGNOFF_MAKE) handoff-3.0
+RELEASE_HANDOFF_1_1_2 = $(SIGNOFF_MAKE) handoff-1.1.2
+RELEASE_HANDOFF_1_4_2 = $(SIGNOFF_MAKE) handoff-1.4.2
+RELEASE_HANDOFF_2_0_1 = $(SIGNOFF_MAKE) handoff-2.0.1
 RELEASE_HANDOFF_3_0_1 = $(SIGNOFF_MAKE) handoff-3.0.1
 
 release release-summary: STEP_DIR = $(RELEASE_DIR)
@@ -28,9 +24,7 @@ define release_summary
 	  echo "finished  $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; \
 	  echo; \
 	  echo "Sign-off with the release bars"; \
-	  for level in $(HANDOFF_LEVELS) sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
-	    sched_lane_950 hailar_sched_950 sched_lane_1_4 hailar_sched_1_4 sched_lane_1_4_1 hailar_sched_1_4_1 \
-	    hailar_sched_2_0 hailar_sched_3_0 hailar_sched_3_0_1; do \
+	  for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -n 1 $(CHECKS_DIR)/signoff/$$level.verdict 2>/dev/null); \
 	    printf '  %-30s %s\n' $$level "$${verdict:-no verdict}"; \
 	  done; \
@@ -41,9 +35,7 @@ define release_summary
 	    printf '  %-30s %s\n' $$step "$${result:-not run}"; \
 	  done; \
 	  echo; \
-	  for views in $(BUILD)/handoff $(BUILD)/handoff_eco $(BUILD)/handoff_1_2 $(BUILD)/handoff_950 \
-	    $(BUILD)/handoff_1_4 $(BUILD)/handoff_1_4_1 $(BUILD)/handoff_2_0 $(BUILD)/handoff_3_0 \
-	    $(BUILD)/handoff_3_0_1; do \
+	  for views in $(BUILD)/handoff_1_1_2 $(BUILD)/handoff_1_4_2 $(BUILD)/handoff_2_0_1 $(BUILD)/handoff_3_0_1; do \
 	    echo "Hand-off views in $$views"; \
 	    echo "  read-back: $$(tail -n 1 $$views/readback.rpt 2>/dev/null || echo 'no report')"; \
 	    if [ -f $$views/MANIFEST ]; then grep -v '^#' $$views/MANIFEST | sed 's/^/  /'; else echo "  no MANIFEST"; fi; \
@@ -66,17 +58,12 @@ release:
 	  { echo "release: the work tree differs from commit $$(git rev-parse --short HEAD); release from a clean clone"; exit 1; }
 	@[ -z "$$(ls -A $(BUILD)/ 2>/dev/null)" ] || { echo "release: $(BUILD)/ is not empty; release from a clean clone"; exit 1; }
 	@mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "release: commit $$(git rev-parse --short HEAD), sign-off of releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0, 3.0 and 3.0.1 with the release bars, then the hand-off views of each, logs in $(STEP_DIR)"
+	@echo "release: commit $$(git rev-parse --short HEAD), sign-off of releases 1.1.2, 1.4.2, 2.0.1 and 3.0.1 with the release bars, then the hand-off views of each, logs in $(STEP_DIR)"
 
 	$(call run_step,signoff,$(RELEASE_SIGNOFF))
-	$(call run_step,handoff,$(RELEASE_HANDOFF))
-	$(call run_step,handoff-eco,$(RELEASE_HANDOFF_ECO))
-	$(call run_step,handoff-1.2,$(RELEASE_HANDOFF_1_2))
-	$(call run_step,handoff-950,$(RELEASE_HANDOFF_950))
-	$(call run_step,handoff-1.4,$(RELEASE_HANDOFF_1_4))
-	$(call run_step,handoff-1.4.1,$(RELEASE_HANDOFF_1_4_1))
-	$(call run_step,handoff-2.0,$(RELEASE_HANDOFF_2_0))
-	$(call run_step,handoff-3.0,$(RELEASE_HANDOFF_3_0))
+	$(call run_step,handoff-1.1.2,$(RELEASE_HANDOFF_1_1_2))
+	$(call run_step,handoff-1.4.2,$(RELEASE_HANDOFF_1_4_2))
+	$(call run_step,handoff-2.0.1,$(RELEASE_HANDOFF_2_0_1))
 	$(call run_step,handoff-3.0.1,$(RELEASE_HANDOFF_3_0_1))
 
 	$(release_summary)

@@ -12,42 +12,35 @@ SIGNOFF_ABSTRACT_SOURCE ?= 5_route
 signoff: STEP_DIR = $(CHECKS_DIR)/signoff
 signoff: STEP_TAG = signoff
 
+# The releases on offer are 1.1.2, 1.4.2, 2.0.1 and 3.0.1. The withdrawn
+# releases' layouts that they rest on are built as their bases: release 1.0's
+# partition and top, release 1.1's ECO partition, release 1.3's partition
+# views and the grade's top netlist, release 1.4's partition and top, release
+# 1.4.1's ECO partition, and release 2.0's and 3.0's tops, whose DEF files are
+# the frozen starts of the new tops. The withdrawn releases' own sign-off runs,
+# GDS merges and checks stay in the tree outside this target.
 SIGNOFF_BUILD_STEPS := final-lane abstract-lane synth-top floorplan-top place-top cts-top route-top final-top \
-	eco-sources synth-lane-eco eco-lane abstract-lane-eco final-top-eco \
-	final-lane-1.2 abstract-lane-1.2 synth-top-1.2 final-top-1.2 \
-	final-lane-950 abstract-lane-950 synth-top-950 final-top-950 \
-	final-lane-1.4 abstract-lane-1.4 final-top-1.4 \
-	eco-sources-1.4.1 synth-lane-1.4.1 eco-lane-1.4.1 abstract-lane-1.4.1 final-top-1.4.1 \
-	platform-2.0 sinks-lane-1.4.1 synth-top-2.0 final-top-2.0 synth-top-3.0 final-top-3.0 \
-	eco-sources-3.0.1 synth-top-3.0.1 final-top-3.0.1
-SIGNOFF_RUN_STEPS := signoff-sched_lane signoff-hailar_sched signoff-sched_lane_eco signoff-hailar_sched_eco \
-	signoff-sched_lane_1_2 signoff-hailar_sched_1_2 signoff-sched_lane_950 signoff-hailar_sched_950 \
-	signoff-sched_lane_1_4 signoff-hailar_sched_1_4 signoff-sched_lane_1_4_1 signoff-hailar_sched_1_4_1 \
-	signoff-hailar_sched_2_0 signoff-hailar_sched_3_0 signoff-hailar_sched_3_0_1
-SIGNOFF_SCRIPT_STEPS := scan-lane scan-top reset-x flat-timing-top slvt-final-lane slvt-final-top \
-	check-floorplan-partition check-floorplan-top clocks-lane clocks-top cell-counts \
-	final-chains-lane final-chains-top \
-	final-chains-lane-eco scan-lane-eco scan-top-eco reset-x-eco flat-timing-top-eco slvt-final-lane-eco \
-	check-floorplan-partition-eco clocks-lane-eco clocks-top-eco cell-counts-eco netlist-cone-lane-eco \
-	final-chains-lane-1.2 final-chains-top-1.2 scan-lane-1.2 scan-top-1.2 flat-timing-top-1.2 \
-	slvt-final-lane-1.2 slvt-final-top-1.2 check-floorplan-partition-1.2 check-floorplan-top-1.2 \
-	clocks-lane-1.2 clocks-top-1.2 cell-counts-1.2 leakage-1.2 power-groups-1.2 release-targets-1.2 \
-	final-chains-lane-950 final-chains-top-950 scan-lane-950 scan-top-950 flat-timing-top-950 \
-	slvt-final-lane-950 slvt-final-top-950 check-floorplan-partition-950 check-floorplan-top-950 \
-	clocks-lane-950 clocks-top-950 equiv-lane-950 leakage-950 power-groups-950 clock-limit-950 \
-	final-chains-lane-1.4 final-chains-top-1.4 scan-lane-1.4 scan-top-1.4 flat-timing-top-1.4 \
-	slvt-final-lane-1.4 slvt-final-top-1.4 check-floorplan-partition-1.4 check-floorplan-top-1.4 \
-	clocks-lane-1.4 clocks-top-1.4 equiv-lane-1.4 spares-lane-1.4 spares-top-1.4 \
-	final-chains-lane-1.4.1 scan-lane-1.4.1 scan-top-1.4.1 flat-timing-top-1.4.1 slvt-final-lane-1.4.1 \
-	clocks-lane-1.4.1 clocks-top-1.4.1 compare-gds-lane-1.4.1 compare-gds-top-1.4.1 stall-case-1.4 \
-	compare-1.4 \
-	check-platform-2.0 fault-platform-2.0 final-chains-top-2.0 scan-top-2.0 reset-x-2.0 flat-timing-top-2.0 \
-	clocks-top-2.0 slvt-final-top-2.0 check-floorplan-top-2.0 fault-floorplan-top-2.0 spares-top-2.0 \
-	drop-sum-2.0 fault-drop-sum-2.0 compare-2.0 \
-	final-chains-top-3.0 scan-top-3.0 reset-x-3.0 flat-timing-top-3.0 clocks-top-3.0 slvt-final-top-3.0 \
-	check-floorplan-top-3.0 fault-floorplan-top-3.0 spares-top-3.0 drop-sum-3.0 fault-drop-sum-3.0 compare-3.0 \
+	eco-sources synth-lane-eco eco-lane abstract-lane-eco mend-sources-1.1.2 synth-top-1.1.2 final-top-1.1.2 \
+	final-lane-950 abstract-lane-950 synth-top-950 final-lane-1.4 abstract-lane-1.4 final-top-1.4 \
+	eco-sources-1.4.1 synth-lane-1.4.1 eco-lane-1.4.1 abstract-lane-1.4.1 sinks-lane-1.4.1 \
+	eco-sources-3.0.1 synth-top-3.0.1 final-top-1.4.2 \
+	platform-2.0 synth-top-2.0 final-top-2.0 synth-top-2.0.1 final-top-2.0.1 \
+	synth-top-3.0 final-top-3.0 final-top-3.0.1
+SIGNOFF_RUN_STEPS := signoff-sched_lane_eco signoff-hailar_sched_1_1_2 signoff-sched_lane_1_4_1 signoff-hailar_sched_1_4_2 \
+	signoff-hailar_sched_2_0_1 signoff-hailar_sched_3_0_1
+SIGNOFF_SCRIPT_STEPS := final-chains-lane-eco scan-lane-eco slvt-final-lane-eco check-floorplan-partition-eco \
+	clocks-lane-eco cell-counts-eco netlist-cone-lane-eco \
+	final-chains-top-1.1.2 scan-top-1.1.2 reset-x-1.1.2 flat-timing-top-1.1.2 clocks-top-1.1.2 slvt-final-top-1.1.2 \
+	check-floorplan-top-1.1.2 mend-cases-1.1.2 \
+	check-floorplan-partition-1.4 equiv-lane-1.4 spares-lane-1.4 final-chains-lane-1.4.1 scan-lane-1.4.1 \
+	slvt-final-lane-1.4.1 clocks-lane-1.4.1 compare-gds-lane-1.4.1 stall-case-1.4 \
+	final-chains-top-1.4.2 scan-top-1.4.2 reset-x-1.4.2 flat-timing-top-1.4.2 clocks-top-1.4.2 slvt-final-top-1.4.2 \
+	check-floorplan-top-1.4.2 spares-top-1.4.2 drop-sum-1.4.2 mend-cases-1.4.2 \
+	check-platform-2.0 fault-platform-2.0 \
+	final-chains-top-2.0.1 scan-top-2.0.1 reset-x-2.0.1 flat-timing-top-2.0.1 clocks-top-2.0.1 slvt-final-top-2.0.1 \
+	check-floorplan-top-2.0.1 spares-top-2.0.1 drop-sum-2.0.1 mend-cases-2.0.1 \
 	final-chains-top-3.0.1 scan-top-3.0.1 reset-x-3.0.1 flat-timing-top-3.0.1 clocks-top-3.0.1 slvt-final-top-3.0.1 \
-	check-floorplan-top-3.0.1 spares-top-3.0.1 drop-sum-3.0.1 compare-3.0.1 mend-cases-3.0.1
+	check-floorplan-top-3.0.1 spares-top-3.0.1 drop-sum-3.0.1 mend-cases-3.0.1
 
 # Each step is a make of its own, so that the top's targets see the
 # partition views that the steps before them wrote.
@@ -59,9 +52,8 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 LANE_CPUS=$(SIGNOFF_CPUS) TOP_CP
 # SIGNOFF_RECORD_LEVELS to runs/signoff.csv
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_RECORD ?=
-SIGNOFF_RECORD_LEVELS ?= sched_lane hailar_sched sched_lane_eco hailar_sched_eco sched_lane_1_2 hailar_sched_1_2 \
-	sched_lane_950 hailar_sched_950 sched_lane_1_4 hailar_sched_1_4 sched_lane_1_4_1 hailar_sched_1_4_1 \
-	hailar_sched_2_0 hailar_sched_3_0 hailar_sched_3_0_1
+SIGNOFF_LEVELS := sched_lane_eco hailar_sched_1_1_2 sched_lane_1_4_1 hailar_sched_1_4_2 hailar_sched_2_0_1 hailar_sched_3_0_1
+SIGNOFF_RECORD_LEVELS ?= $(SIGNOFF_LEVELS)
 signoff_run_flags = $(SIGNOFF_RUN_FLAGS) $(if $(filter 1,$(SIGNOFF_RECORD)),$(if $(filter $(1),$(SIGNOFF_RECORD_LEVELS)),--record))
 
 # Only SIGNOFF PASS passes a level, because an open item leaves it unsigned.
@@ -75,8 +67,9 @@ signoff_level = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SI
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR) && touch $(STEP_DIR)/results && date +%s > $(STEP_DIR)/start
-	@echo "signoff: building both levels of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1 and the tops of releases 2.0, 3.0 and 3.0.1 to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
+	@echo "signoff: building releases 1.1.2, 1.4.2, 2.0.1 and 3.0.1 and the layouts that they rest on to GDS, logs in $(STEP_DIR)$(if $(strip $(SIGNOFF_RUN_FLAGS)), sign-off runs with $(strip $(SIGNOFF_RUN_FLAGS)))$(if $(filter 1,$(SIGNOFF_RECORD)), recording $(SIGNOFF_RECORD_LEVELS))"
 
+	@# release 1.0's partition and top, and release 1.1's ECO partition
 	$(call run_step,final-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call run_step,abstract-lane,$(SIGNOFF_MAKE) abstract-lane abstract-lane-typical,final-lane)
 	$(call run_step,synth-top,$(SIGNOFF_MAKE) synth-top,abstract-lane)
@@ -85,23 +78,20 @@ signoff:
 	$(call run_step,cts-top,$(SIGNOFF_MAKE) cts-top,place-top)
 	$(call run_step,route-top,$(SIGNOFF_MAKE) route-top,cts-top)
 	$(call run_step,final-top,$(SIGNOFF_MAKE) final-top,route-top)
-
 	$(call run_step,eco-sources,$(SIGNOFF_MAKE) eco-sources)
 	$(call run_step,synth-lane-eco,$(SIGNOFF_MAKE) synth-lane-eco,eco-sources)
 	$(call run_step,eco-lane,$(SIGNOFF_MAKE) eco-lane,final-lane)
 	$(call run_step,abstract-lane-eco,$(SIGNOFF_MAKE) abstract-lane-eco,eco-lane abstract-lane)
-	$(call run_step,final-top-eco,$(SIGNOFF_MAKE) final-top-eco,final-top abstract-lane-eco)
 
-	$(call run_step,final-lane-1.2,$(SIGNOFF_MAKE) final-lane-1.2,eco-lane synth-lane-eco)
-	$(call run_step,abstract-lane-1.2,$(SIGNOFF_MAKE) abstract-lane-1.2,final-lane-1.2)
-	$(call run_step,synth-top-1.2,$(SIGNOFF_MAKE) synth-top-1.2,abstract-lane-1.2)
-	$(call run_step,final-top-1.2,$(SIGNOFF_MAKE) final-top-1.2,synth-top-1.2 final-top)
+	@# release 1.1.2
+	$(call run_step,mend-sources-1.1.2,$(SIGNOFF_MAKE) mend-sources-1.1.2,eco-sources)
+	$(call run_step,synth-top-1.1.2,$(SIGNOFF_MAKE) synth-top-1.1.2,mend-sources-1.1.2 abstract-lane-eco)
+	$(call run_step,final-top-1.1.2,$(SIGNOFF_MAKE) final-top-1.1.2,synth-top-1.1.2 eco-lane final-top)
 
+	@# the grade's partitions of releases 1.3, 1.4 and 1.4.1, and release 1.4's top
 	$(call run_step,final-lane-950,$(SIGNOFF_MAKE) final-lane-950,eco-sources)
 	$(call run_step,abstract-lane-950,$(SIGNOFF_MAKE) abstract-lane-950,final-lane-950)
 	$(call run_step,synth-top-950,$(SIGNOFF_MAKE) synth-top-950,abstract-lane-950)
-	$(call run_step,final-top-950,$(SIGNOFF_MAKE) final-top-950,synth-top-950)
-
 	$(call run_step,final-lane-1.4,$(SIGNOFF_MAKE) final-lane-1.4,final-lane-950)
 	$(call run_step,abstract-lane-1.4,$(SIGNOFF_MAKE) abstract-lane-1.4,final-lane-1.4)
 	$(call run_step,final-top-1.4,$(SIGNOFF_MAKE) final-top-1.4,abstract-lane-1.4 synth-top-950)
@@ -109,134 +99,80 @@ signoff:
 	$(call run_step,synth-lane-1.4.1,$(SIGNOFF_MAKE) synth-lane-1.4.1,eco-sources-1.4.1)
 	$(call run_step,eco-lane-1.4.1,$(SIGNOFF_MAKE) eco-lane-1.4.1,final-lane-1.4)
 	$(call run_step,abstract-lane-1.4.1,$(SIGNOFF_MAKE) abstract-lane-1.4.1,eco-lane-1.4.1 abstract-lane-1.4)
-	$(call run_step,final-top-1.4.1,$(SIGNOFF_MAKE) final-top-1.4.1,final-top-1.4 abstract-lane-1.4.1)
-	$(call run_step,platform-2.0,$(SIGNOFF_MAKE) platform-2.0)
 	$(call run_step,sinks-lane-1.4.1,$(SIGNOFF_MAKE) sinks-lane-1.4.1,abstract-lane-1.4.1)
-	$(call run_step,synth-top-2.0,$(SIGNOFF_MAKE) synth-top-2.0,platform-2.0 eco-sources-1.4.1 abstract-lane-1.4.1)
-	$(call run_step,final-top-2.0,$(SIGNOFF_MAKE) final-top-2.0,synth-top-2.0 sinks-lane-1.4.1 eco-lane-1.4.1)
-	$(call run_step,synth-top-3.0,$(SIGNOFF_MAKE) synth-top-3.0,eco-sources-1.4.1 abstract-lane-1.4.1)
-	$(call run_step,final-top-3.0,$(SIGNOFF_MAKE) final-top-3.0,synth-top-3.0 sinks-lane-1.4.1 eco-lane-1.4.1)
+
+	@# release 1.4.2, on release 3.0.1's synthesis
 	$(call run_step,eco-sources-3.0.1,$(SIGNOFF_MAKE) eco-sources-3.0.1,eco-sources-1.4.1)
 	$(call run_step,synth-top-3.0.1,$(SIGNOFF_MAKE) synth-top-3.0.1,eco-sources-3.0.1 abstract-lane-1.4.1)
+	$(call run_step,final-top-1.4.2,$(SIGNOFF_MAKE) final-top-1.4.2,synth-top-3.0.1 sinks-lane-1.4.1 eco-lane-1.4.1 final-top-1.4)
+
+	@# releases 2.0 and 2.0.1
+	$(call run_step,platform-2.0,$(SIGNOFF_MAKE) platform-2.0)
+	$(call run_step,synth-top-2.0,$(SIGNOFF_MAKE) synth-top-2.0,platform-2.0 eco-sources-1.4.1 abstract-lane-1.4.1)
+	$(call run_step,final-top-2.0,$(SIGNOFF_MAKE) final-top-2.0,synth-top-2.0 sinks-lane-1.4.1 eco-lane-1.4.1 final-top-1.4)
+	$(call run_step,synth-top-2.0.1,$(SIGNOFF_MAKE) synth-top-2.0.1,platform-2.0 eco-sources-3.0.1 abstract-lane-1.4.1)
+	$(call run_step,final-top-2.0.1,$(SIGNOFF_MAKE) final-top-2.0.1,synth-top-2.0.1 sinks-lane-1.4.1 eco-lane-1.4.1 final-top-1.4)
+
+	@# releases 3.0 and 3.0.1
+	$(call run_step,synth-top-3.0,$(SIGNOFF_MAKE) synth-top-3.0,eco-sources-1.4.1 abstract-lane-1.4.1)
+	$(call run_step,final-top-3.0,$(SIGNOFF_MAKE) final-top-3.0,synth-top-3.0 sinks-lane-1.4.1 eco-lane-1.4.1)
 	$(call run_step,final-top-3.0.1,$(SIGNOFF_MAKE) final-top-3.0.1,synth-top-3.0.1 sinks-lane-1.4.1 eco-lane-1.4.1)
 
-	@$(MAKE) --no-print-directory -j8 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) \
-	  signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
-	  signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0 signoff-release-3.0.1
+	@$(MAKE) --no-print-directory -j4 STEP_DIR=$(STEP_DIR) STEP_TAG=$(STEP_TAG) $(SIGNOFF_PAIRS)
 
-	$(call run_step,scan-lane,$(SIGNOFF_MAKE) scan-lane,final-lane)
-	$(call run_step,scan-top,$(SIGNOFF_MAKE) scan-top,final-top)
-	$(call run_step,reset-x,$(SIGNOFF_MAKE) reset-x)
-	$(call run_step,flat-timing-top,$(SIGNOFF_MAKE) flat-timing-top,final-lane final-top)
-	$(call run_step,slvt-final-lane,$(SIGNOFF_MAKE) slvt-final-lane,final-lane)
-	$(call run_step,slvt-final-top,$(SIGNOFF_MAKE) slvt-final-top,final-top)
-	$(call run_step,check-floorplan-partition,$(SIGNOFF_MAKE) check-floorplan-partition,final-lane)
-	$(call run_step,check-floorplan-top,$(SIGNOFF_MAKE) check-floorplan-top,final-top)
-	$(call run_step,clocks-lane,$(SIGNOFF_MAKE) clocks-lane,final-lane)
-	$(call run_step,clocks-top,$(SIGNOFF_MAKE) clocks-top,final-lane final-top)
-	$(call run_step,cell-counts,$(SIGNOFF_MAKE) cell-counts,final-lane final-top eco-lane abstract-lane-eco final-lane-1.2 final-top-1.2 \
-	  final-lane-950 final-top-950 final-lane-1.4 final-top-1.4 eco-lane-1.4.1 abstract-lane-1.4.1)
-	$(call run_step,final-chains-lane,$(SIGNOFF_MAKE) final-chains-lane,final-lane)
-	$(call run_step,final-chains-top,$(SIGNOFF_MAKE) final-chains-top,final-top)
-
+	@# release 1.1.2: release 1.1's partition and the new top
 	$(call run_step,final-chains-lane-eco,$(SIGNOFF_MAKE) final-chains-lane-eco,eco-lane)
 	$(call run_step,scan-lane-eco,$(SIGNOFF_MAKE) scan-lane-eco,eco-lane)
-	$(call run_step,scan-top-eco,$(SIGNOFF_MAKE) scan-top-eco,eco-lane final-top)
-	$(call run_step,reset-x-eco,$(SIGNOFF_MAKE) reset-x-eco,eco-sources)
-	$(call run_step,flat-timing-top-eco,$(SIGNOFF_MAKE) flat-timing-top-eco,eco-lane final-top)
 	$(call run_step,slvt-final-lane-eco,$(SIGNOFF_MAKE) slvt-final-lane-eco,eco-lane)
 	$(call run_step,check-floorplan-partition-eco,$(SIGNOFF_MAKE) check-floorplan-partition-eco,eco-lane)
 	$(call run_step,clocks-lane-eco,$(SIGNOFF_MAKE) clocks-lane-eco,eco-lane)
-	$(call run_step,clocks-top-eco,$(SIGNOFF_MAKE) clocks-top-eco,eco-lane final-top)
 	$(call run_step,cell-counts-eco,$(SIGNOFF_MAKE) cell-counts-eco,eco-lane)
 	$(call run_step,netlist-cone-lane-eco,$(SIGNOFF_MAKE) netlist-cone-lane-eco,final-lane eco-lane)
+	$(call run_step,final-chains-top-1.1.2,$(SIGNOFF_MAKE) final-chains-top-1.1.2,final-top-1.1.2)
+	$(call run_step,scan-top-1.1.2,$(SIGNOFF_MAKE) scan-top-1.1.2,eco-lane final-top-1.1.2)
+	$(call run_step,reset-x-1.1.2,$(SIGNOFF_MAKE) reset-x-1.1.2,mend-sources-1.1.2)
+	$(call run_step,flat-timing-top-1.1.2,$(SIGNOFF_MAKE) flat-timing-top-1.1.2,eco-lane final-top-1.1.2)
+	$(call run_step,clocks-top-1.1.2,$(SIGNOFF_MAKE) clocks-top-1.1.2,eco-lane final-top-1.1.2)
+	$(call run_step,slvt-final-top-1.1.2,$(SIGNOFF_MAKE) slvt-final-top-1.1.2,final-top-1.1.2)
+	$(call run_step,check-floorplan-top-1.1.2,$(SIGNOFF_MAKE) check-floorplan-top-1.1.2,final-top-1.1.2)
+	$(call run_step,mend-cases-1.1.2,$(SIGNOFF_MAKE) mend-cases-1.1.2,mend-sources-1.1.2 eco-sources)
 
-	$(call run_step,final-chains-lane-1.2,$(SIGNOFF_MAKE) final-chains-lane-1.2,final-lane-1.2)
-	$(call run_step,final-chains-top-1.2,$(SIGNOFF_MAKE) final-chains-top-1.2,final-top-1.2)
-	$(call run_step,scan-lane-1.2,$(SIGNOFF_MAKE) scan-lane-1.2,final-lane-1.2)
-	$(call run_step,scan-top-1.2,$(SIGNOFF_MAKE) scan-top-1.2,final-lane-1.2 final-top-1.2)
-	$(call run_step,flat-timing-top-1.2,$(SIGNOFF_MAKE) flat-timing-top-1.2,final-lane-1.2 final-top-1.2)
-	$(call run_step,slvt-final-lane-1.2,$(SIGNOFF_MAKE) slvt-final-lane-1.2,final-lane-1.2)
-	$(call run_step,slvt-final-top-1.2,$(SIGNOFF_MAKE) slvt-final-top-1.2,final-top-1.2)
-	$(call run_step,check-floorplan-partition-1.2,$(SIGNOFF_MAKE) check-floorplan-partition-1.2,final-lane-1.2)
-	$(call run_step,check-floorplan-top-1.2,$(SIGNOFF_MAKE) check-floorplan-top-1.2,final-top-1.2)
-	$(call run_step,clocks-lane-1.2,$(SIGNOFF_MAKE) clocks-lane-1.2,final-lane-1.2)
-	$(call run_step,clocks-top-1.2,$(SIGNOFF_MAKE) clocks-top-1.2,final-lane-1.2 final-top-1.2)
-	$(call run_step,cell-counts-1.2,$(SIGNOFF_MAKE) cell-counts-1.2,final-lane-1.2 final-top-1.2 eco-lane final-top)
-	$(call run_step,leakage-1.2,$(SIGNOFF_MAKE) leakage-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
-	$(call run_step,power-groups-1.2,$(SIGNOFF_MAKE) power-groups-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
-	$(call run_step,release-targets-1.2,$(SIGNOFF_MAKE) release-targets-1.2,signoff-hailar_sched_eco signoff-hailar_sched_1_2)
-
-	$(call run_step,final-chains-lane-950,$(SIGNOFF_MAKE) final-chains-lane-950,final-lane-950)
-	$(call run_step,final-chains-top-950,$(SIGNOFF_MAKE) final-chains-top-950,final-top-950)
-	$(call run_step,scan-lane-950,$(SIGNOFF_MAKE) scan-lane-950,final-lane-950)
-	$(call run_step,scan-top-950,$(SIGNOFF_MAKE) scan-top-950,final-lane-950 final-top-950)
-	$(call run_step,flat-timing-top-950,$(SIGNOFF_MAKE) flat-timing-top-950,final-lane-950 final-top-950)
-	$(call run_step,slvt-final-lane-950,$(SIGNOFF_MAKE) slvt-final-lane-950,final-lane-950)
-	$(call run_step,slvt-final-top-950,$(SIGNOFF_MAKE) slvt-final-top-950,final-top-950)
-	$(call run_step,check-floorplan-partition-950,$(SIGNOFF_MAKE) check-floorplan-partition-950,final-lane-950)
-	$(call run_step,check-floorplan-top-950,$(SIGNOFF_MAKE) check-floorplan-top-950,final-top-950)
-	$(call run_step,clocks-lane-950,$(SIGNOFF_MAKE) clocks-lane-950,final-lane-950)
-	$(call run_step,clocks-top-950,$(SIGNOFF_MAKE) clocks-top-950,final-lane-950 final-top-950)
-	$(call run_step,equiv-lane-950,$(SIGNOFF_MAKE) equiv-lane-950,final-lane-950)
-	$(call run_step,leakage-950,$(SIGNOFF_MAKE) leakage-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
-	$(call run_step,power-groups-950,$(SIGNOFF_MAKE) power-groups-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
-	$(call run_step,clock-limit-950,$(SIGNOFF_MAKE) clock-limit-950,signoff-hailar_sched_1_2 signoff-hailar_sched_950)
-
-	$(call run_step,final-chains-lane-1.4,$(SIGNOFF_MAKE) final-chains-lane-1.4,final-lane-1.4)
-	$(call run_step,final-chains-top-1.4,$(SIGNOFF_MAKE) final-chains-top-1.4,final-top-1.4)
-	$(call run_step,scan-lane-1.4,$(SIGNOFF_MAKE) scan-lane-1.4,final-lane-1.4)
-	$(call run_step,scan-top-1.4,$(SIGNOFF_MAKE) scan-top-1.4,final-lane-1.4 final-top-1.4)
-	$(call run_step,flat-timing-top-1.4,$(SIGNOFF_MAKE) flat-timing-top-1.4,final-lane-1.4 final-top-1.4)
-	$(call run_step,slvt-final-lane-1.4,$(SIGNOFF_MAKE) slvt-final-lane-1.4,final-lane-1.4)
-	$(call run_step,slvt-final-top-1.4,$(SIGNOFF_MAKE) slvt-final-top-1.4,final-top-1.4)
+	@# release 1.4.2: release 1.4.1's partition and the new top
 	$(call run_step,check-floorplan-partition-1.4,$(SIGNOFF_MAKE) check-floorplan-partition-1.4,final-lane-1.4)
-	$(call run_step,check-floorplan-top-1.4,$(SIGNOFF_MAKE) check-floorplan-top-1.4,final-top-1.4)
-	$(call run_step,clocks-lane-1.4,$(SIGNOFF_MAKE) clocks-lane-1.4,final-lane-1.4)
-	$(call run_step,clocks-top-1.4,$(SIGNOFF_MAKE) clocks-top-1.4,final-lane-1.4 final-top-1.4)
 	$(call run_step,equiv-lane-1.4,$(SIGNOFF_MAKE) equiv-lane-1.4,final-lane-1.4)
 	$(call run_step,spares-lane-1.4,$(SIGNOFF_MAKE) spares-lane-1.4,final-lane-1.4)
-	$(call run_step,spares-top-1.4,$(SIGNOFF_MAKE) spares-top-1.4,final-top-1.4)
-
 	$(call run_step,final-chains-lane-1.4.1,$(SIGNOFF_MAKE) final-chains-lane-1.4.1,eco-lane-1.4.1)
 	$(call run_step,scan-lane-1.4.1,$(SIGNOFF_MAKE) scan-lane-1.4.1,eco-lane-1.4.1)
-	$(call run_step,scan-top-1.4.1,$(SIGNOFF_MAKE) scan-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
-	$(call run_step,flat-timing-top-1.4.1,$(SIGNOFF_MAKE) flat-timing-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
 	$(call run_step,slvt-final-lane-1.4.1,$(SIGNOFF_MAKE) slvt-final-lane-1.4.1,eco-lane-1.4.1)
 	$(call run_step,clocks-lane-1.4.1,$(SIGNOFF_MAKE) clocks-lane-1.4.1,eco-lane-1.4.1)
-	$(call run_step,clocks-top-1.4.1,$(SIGNOFF_MAKE) clocks-top-1.4.1,eco-lane-1.4.1 final-top-1.4)
 	$(call run_step,compare-gds-lane-1.4.1,$(SIGNOFF_MAKE) compare-gds-lane-1.4.1,eco-lane-1.4.1)
-	$(call run_step,compare-gds-top-1.4.1,$(SIGNOFF_MAKE) compare-gds-top-1.4.1,final-top-1.4.1)
 	$(call run_step,stall-case-1.4,$(SIGNOFF_MAKE) stall-case-1.4,eco-sources-1.4.1 final-lane-1.4 final-top-1.4)
-	$(call run_step,compare-1.4,$(SIGNOFF_MAKE) compare-1.4,signoff-hailar_sched_950 signoff-hailar_sched_1_4 signoff-hailar_sched_1_4_1)
+	$(call run_step,final-chains-top-1.4.2,$(SIGNOFF_MAKE) final-chains-top-1.4.2,final-top-1.4.2)
+	$(call run_step,scan-top-1.4.2,$(SIGNOFF_MAKE) scan-top-1.4.2,eco-lane-1.4.1 final-top-1.4.2)
+	$(call run_step,reset-x-1.4.2,$(SIGNOFF_MAKE) reset-x-1.4.2,eco-sources-3.0.1)
+	$(call run_step,flat-timing-top-1.4.2,$(SIGNOFF_MAKE) flat-timing-top-1.4.2,eco-lane-1.4.1 final-top-1.4.2)
+	$(call run_step,clocks-top-1.4.2,$(SIGNOFF_MAKE) clocks-top-1.4.2,eco-lane-1.4.1 final-top-1.4.2)
+	$(call run_step,slvt-final-top-1.4.2,$(SIGNOFF_MAKE) slvt-final-top-1.4.2,final-top-1.4.2)
+	$(call run_step,check-floorplan-top-1.4.2,$(SIGNOFF_MAKE) check-floorplan-top-1.4.2,final-top-1.4.2)
+	$(call run_step,spares-top-1.4.2,$(SIGNOFF_MAKE) spares-top-1.4.2,final-top-1.4.2)
+	$(call run_step,drop-sum-1.4.2,$(SIGNOFF_MAKE) drop-sum-1.4.2,signoff-hailar_sched_1_4_2 signoff-sched_lane_1_4_1)
+	$(call run_step,mend-cases-1.4.2,$(SIGNOFF_MAKE) mend-cases-1.4.2,eco-sources-3.0.1)
 
+	@# release 2.0.1
 	$(call run_step,check-platform-2.0,$(SIGNOFF_MAKE) check-platform-2.0,platform-2.0)
 	$(call run_step,fault-platform-2.0,$(SIGNOFF_MAKE) fault-platform-2.0,platform-2.0)
-	$(call run_step,final-chains-top-2.0,$(SIGNOFF_MAKE) final-chains-top-2.0,final-top-2.0)
-	$(call run_step,scan-top-2.0,$(SIGNOFF_MAKE) scan-top-2.0,eco-lane-1.4.1 final-top-2.0)
-	$(call run_step,reset-x-2.0,$(SIGNOFF_MAKE) reset-x-2.0,eco-sources-1.4.1)
-	$(call run_step,flat-timing-top-2.0,$(SIGNOFF_MAKE) flat-timing-top-2.0,eco-lane-1.4.1 final-top-2.0)
-	$(call run_step,clocks-top-2.0,$(SIGNOFF_MAKE) clocks-top-2.0,eco-lane-1.4.1 final-top-2.0)
-	$(call run_step,slvt-final-top-2.0,$(SIGNOFF_MAKE) slvt-final-top-2.0,final-top-2.0)
-	$(call run_step,check-floorplan-top-2.0,$(SIGNOFF_MAKE) check-floorplan-top-2.0,final-top-2.0)
-	$(call run_step,fault-floorplan-top-2.0,$(SIGNOFF_MAKE) fault-floorplan-top-2.0,final-top-2.0)
-	$(call run_step,spares-top-2.0,$(SIGNOFF_MAKE) spares-top-2.0,final-top-2.0)
-	$(call run_step,drop-sum-2.0,$(SIGNOFF_MAKE) drop-sum-2.0,signoff-hailar_sched_2_0 signoff-sched_lane_1_4_1)
-	$(call run_step,fault-drop-sum-2.0,$(SIGNOFF_MAKE) fault-drop-sum-2.0,signoff-hailar_sched_2_0 signoff-sched_lane_1_4_1)
-	$(call run_step,compare-2.0,$(SIGNOFF_MAKE) compare-2.0,signoff-hailar_sched_1_4 signoff-hailar_sched_2_0 spares-top-1.4 spares-top-2.0 flat-timing-top-1.4 flat-timing-top-2.0)
-	$(call run_step,final-chains-top-3.0,$(SIGNOFF_MAKE) final-chains-top-3.0,final-top-3.0)
-	$(call run_step,scan-top-3.0,$(SIGNOFF_MAKE) scan-top-3.0,eco-lane-1.4.1 final-top-3.0)
-	$(call run_step,reset-x-3.0,$(SIGNOFF_MAKE) reset-x-3.0,eco-sources-1.4.1)
-	$(call run_step,flat-timing-top-3.0,$(SIGNOFF_MAKE) flat-timing-top-3.0,eco-lane-1.4.1 final-top-3.0)
-	$(call run_step,clocks-top-3.0,$(SIGNOFF_MAKE) clocks-top-3.0,eco-lane-1.4.1 final-top-3.0)
-	$(call run_step,slvt-final-top-3.0,$(SIGNOFF_MAKE) slvt-final-top-3.0,final-top-3.0)
-	$(call run_step,check-floorplan-top-3.0,$(SIGNOFF_MAKE) check-floorplan-top-3.0,final-top-3.0)
-	$(call run_step,fault-floorplan-top-3.0,$(SIGNOFF_MAKE) fault-floorplan-top-3.0,final-top-3.0)
-	$(call run_step,spares-top-3.0,$(SIGNOFF_MAKE) spares-top-3.0,final-top-3.0)
-	$(call run_step,drop-sum-3.0,$(SIGNOFF_MAKE) drop-sum-3.0,signoff-hailar_sched_3_0 signoff-sched_lane_1_4_1)
-	$(call run_step,fault-drop-sum-3.0,$(SIGNOFF_MAKE) fault-drop-sum-3.0,signoff-hailar_sched_3_0 signoff-sched_lane_1_4_1)
-	$(call run_step,compare-3.0,$(SIGNOFF_MAKE) compare-3.0,signoff-hailar_sched_1_4 signoff-hailar_sched_2_0 signoff-hailar_sched_3_0 spares-top-1.4 spares-top-2.0 spares-top-3.0 flat-timing-top-1.4 flat-timing-top-2.0 flat-timing-top-3.0)
+	$(call run_step,final-chains-top-2.0.1,$(SIGNOFF_MAKE) final-chains-top-2.0.1,final-top-2.0.1)
+	$(call run_step,scan-top-2.0.1,$(SIGNOFF_MAKE) scan-top-2.0.1,eco-lane-1.4.1 final-top-2.0.1)
+	$(call run_step,reset-x-2.0.1,$(SIGNOFF_MAKE) reset-x-2.0.1,eco-sources-3.0.1)
+	$(call run_step,flat-timing-top-2.0.1,$(SIGNOFF_MAKE) flat-timing-top-2.0.1,eco-lane-1.4.1 final-top-2.0.1)
+	$(call run_step,clocks-top-2.0.1,$(SIGNOFF_MAKE) clocks-top-2.0.1,eco-lane-1.4.1 final-top-2.0.1)
+	$(call run_step,slvt-final-top-2.0.1,$(SIGNOFF_MAKE) slvt-final-top-2.0.1,final-top-2.0.1)
+	$(call run_step,check-floorplan-top-2.0.1,$(SIGNOFF_MAKE) check-floorplan-top-2.0.1,final-top-2.0.1)
+	$(call run_step,spares-top-2.0.1,$(SIGNOFF_MAKE) spares-top-2.0.1,final-top-2.0.1)
+	$(call run_step,drop-sum-2.0.1,$(SIGNOFF_MAKE) drop-sum-2.0.1,signoff-hailar_sched_2_0_1 signoff-sched_lane_1_4_1)
+	$(call run_step,mend-cases-2.0.1,$(SIGNOFF_MAKE) mend-cases-2.0.1,eco-sources-3.0.1)
 
+	@# release 3.0.1
 	$(call run_step,final-chains-top-3.0.1,$(SIGNOFF_MAKE) final-chains-top-3.0.1,final-top-3.0.1)
 	$(call run_step,scan-top-3.0.1,$(SIGNOFF_MAKE) scan-top-3.0.1,eco-lane-1.4.1 final-top-3.0.1)
 	$(call run_step,reset-x-3.0.1,$(SIGNOFF_MAKE) reset-x-3.0.1,eco-sources-3.0.1)
@@ -246,12 +182,15 @@ signoff:
 	$(call run_step,check-floorplan-top-3.0.1,$(SIGNOFF_MAKE) check-floorplan-top-3.0.1,final-top-3.0.1)
 	$(call run_step,spares-top-3.0.1,$(SIGNOFF_MAKE) spares-top-3.0.1,final-top-3.0.1)
 	$(call run_step,drop-sum-3.0.1,$(SIGNOFF_MAKE) drop-sum-3.0.1,signoff-hailar_sched_3_0_1 signoff-sched_lane_1_4_1)
-	$(call run_step,compare-3.0.1,$(SIGNOFF_MAKE) compare-3.0.1,signoff-hailar_sched_3_0 signoff-hailar_sched_3_0_1 spares-top-3.0 spares-top-3.0.1 flat-timing-top-3.0 flat-timing-top-3.0.1)
-	$(call run_step,mend-cases-3.0.1,$(SIGNOFF_MAKE) mend-cases-3.0.1,eco-sources-3.0.1 final-top-3.0)
+	$(call run_step,mend-cases-3.0.1,$(SIGNOFF_MAKE) mend-cases-3.0.1,eco-sources-3.0.1)
 	$(call summarize_steps,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS))
 
-# The sign-off runs of the three releases go side by side, each partition
-# before its top, on CPUs of their own.
+# The sign-off runs of the releases on offer go side by side, each partition
+# before its tops, three at a time on CPUs of their own, since a fourth top
+# beside three would not fit in memory. Release 3.0.1's top runs on release
+# 1.1.2's CPUs once that release's top has ended. The pairs of the withdrawn
+# releases (signoff-release-1.0 to signoff-release-3.0) stay below, outside
+# make signoff.
 SIGNOFF_CPUS_1.0 ?= 0-4
 SIGNOFF_CPUS_1.1 ?= 5-9
 SIGNOFF_CPUS_1.2 ?= 10-14
@@ -260,11 +199,15 @@ SIGNOFF_CPUS_1.4 ?= $(SIGNOFF_CPUS_1.1)
 SIGNOFF_CPUS_1.4.1 ?= $(SIGNOFF_CPUS_1.2)
 SIGNOFF_CPUS_2.0 ?= $(SIGNOFF_CPUS_1.0)
 SIGNOFF_CPUS_3.0 ?= $(SIGNOFF_CPUS_1.2)
-SIGNOFF_CPUS_3.0.1 ?= $(SIGNOFF_CPUS_1.1)
+SIGNOFF_CPUS_1.1.2 ?= 0-4
+SIGNOFF_CPUS_1.4.2 ?= 5-9
+SIGNOFF_CPUS_2.0.1 ?= 10-14
+SIGNOFF_CPUS_3.0.1 ?= $(SIGNOFF_CPUS_1.1.2)
 SIGNOFF_THREADS_PAIR ?= 5
-SIGNOFF_PAIRS := signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
-	signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0 signoff-release-3.0.1
-.PHONY: $(SIGNOFF_PAIRS)
+SIGNOFF_PAIRS := signoff-release-1.1.2 signoff-release-1.4.2 signoff-release-2.0.1 signoff-release-3.0.1
+SIGNOFF_WITHDRAWN_PAIRS := signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
+	signoff-release-1.4 signoff-release-1.4.1 signoff-release-2.0 signoff-release-3.0
+.PHONY: $(SIGNOFF_PAIRS) $(SIGNOFF_WITHDRAWN_PAIRS)
 signoff-release-1.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.0)
 signoff-release-1.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1)
 signoff-release-1.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.2)
@@ -273,8 +216,23 @@ signoff-release-1.4: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4)
 signoff-release-1.4.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4.1)
 signoff-release-2.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_2.0)
 signoff-release-3.0: SIGNOFF_CPUS = $(SIGNOFF_CPUS_3.0)
+signoff-release-1.1.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.1.2)
+signoff-release-1.4.2: SIGNOFF_CPUS = $(SIGNOFF_CPUS_1.4.2)
+signoff-release-2.0.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_2.0.1)
 signoff-release-3.0.1: SIGNOFF_CPUS = $(SIGNOFF_CPUS_3.0.1)
-$(SIGNOFF_PAIRS): SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+$(SIGNOFF_PAIRS) $(SIGNOFF_WITHDRAWN_PAIRS): SIGNOFF_THREADS = $(SIGNOFF_THREADS_PAIR)
+signoff-release-1.1.2:
+	$(call run_step,signoff-sched_lane_eco,$(call signoff_level,sched_lane_eco),eco-lane synth-lane-eco)
+	$(call run_step,signoff-hailar_sched_1_1_2,$(call signoff_level,hailar_sched_1_1_2),final-top-1.1.2 final-top signoff-sched_lane_eco)
+
+signoff-release-1.4.2:
+	$(call run_step,signoff-sched_lane_1_4_1,$(call signoff_level,sched_lane_1_4_1),eco-lane-1.4.1 synth-lane-1.4.1)
+	$(call run_step,signoff-hailar_sched_1_4_2,$(call signoff_level,hailar_sched_1_4_2),final-top-1.4.2 final-top-1.4 signoff-sched_lane_1_4_1)
+
+signoff-release-2.0.1:
+	@until grep -q '^signoff-sched_lane_1_4_1 ' $(STEP_DIR)/results; do sleep 20; done
+	$(call run_step,signoff-hailar_sched_2_0_1,$(call signoff_level,hailar_sched_2_0_1),final-top-2.0.1 final-top-2.0 signoff-sched_lane_1_4_1)
+
 signoff-release-1.0:
 	$(call run_step,signoff-sched_lane,$(call signoff_level,sched_lane),final-lane)
 	$(call run_step,signoff-hailar_sched,$(call signoff_level,hailar_sched),final-top signoff-sched_lane)
@@ -556,7 +514,7 @@ signoff-release-3.0:
 
 # Release 3.0.1's top runs on the CPUs of release 1.1 once release 1.4's top
 # has ended there, and once release 1.4.1's partition has passed.
-SIGNOFF_3_0_1_AFTER ?= signoff-hailar_sched_1_4
+SIGNOFF_3_0_1_AFTER ?= signoff-hailar_sched_1_1_2
 signoff-release-3.0.1:
 	@$(if $(SIGNOFF_3_0_1_AFTER),until grep -q '^$(SIGNOFF_3_0_1_AFTER) ' $(STEP_DIR)/results; do sleep 20; done)
 	@until grep -q '^signoff-sched_lane_1_4_1 ' $(STEP_DIR)/results; do sleep 20; done
