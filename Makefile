@@ -18,8 +18,8 @@ export NUM_CORES
 .PHONY: all platform synth-lane floorplan-lane place-lane cts-lane route-lane final-lane picture-lane timing-lane \
 	timing-cts-lane timing-route-lane equiv-lane abstract-lane slvt-lane lane clean clean-lane
 
-all: lane final-lane final-top final-top-eco final-top-1.2 final-top-950 final-top-1.4.1 final-top-2.0 final-top-3.0 \
-	final-top-3.0.1
+all: lane final-lane final-top abstract-lane-eco final-top-1.1.2 final-top-1.4 final-top-1.4.2 final-top-2.0 \
+	final-top-2.0.1 final-top-3.0 final-top-3.0.1
 
 # run a stage when its inputs change: $(1) stamp, $(2) inputs and outputs, $(3) recipe
 define stage

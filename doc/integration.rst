@@ -370,9 +370,7 @@ Reset           Minimum time low at the pin                ``func``     ``shift`
 ==============  =========================================  ===========  ===========
 ``rst_n``       the longer of 8 ``clk`` cycles and 3       30 ns        80 ns
                 ``ring_clk`` periods
-``ring_rst_n``  4 ``ring_clk`` periods (release 3.0.1)     40 ns        40 ns
-``ring_rst_n``  before release 3.0.1, the longer of 4      40 ns        60 ns
-                ``ring_clk`` periods and 6 ``clk`` cycles
+``ring_rst_n``  4 ``ring_clk`` periods                     40 ns        40 ns
 ==============  =========================================  ===========  ===========
 
 The core reset must empty the credit loop, so that no credit or writeback for
@@ -388,11 +386,8 @@ credits return to 8, ``axi_awready``, ``axi_wready`` and ``launch_ready`` are
 low and no operation leaves the east port. The ring keeps working and answers
 accesses to core registers with an error. During a ring reset an access in
 flight is lost, except for response words that leave at the first two
-``ring_clk`` edges after the pin falls, and the core keeps running with its
-register values. Release 3.0.1 sends those words correct. Earlier releases
-can send them with the error bit and the read data cleared, so a host on
-those releases must discard any word that arrives after it has asserted
-``ring_rst_n``.
+``ring_clk`` edges after the pin falls, which are correct, and the core keeps
+running with its register values.
 
 =================================  ==========================================================
 Port                               Accepts again, edges of its clock after the pin rises
@@ -601,11 +596,12 @@ Release 3.0.1
 =============
 
 Release 3.0.1 is a drop-in for release 3.0: the die, pins, pin order, ports,
-clocks, modes and partitions are release 3.0's. It mends the barrier's
-commit-and-fire and the ring reset order (release notes, section Release
-3.0.1), and its ring reset's minimum is 4 ``ring_clk`` periods in both modes
-(section Resets). ``make handoff-3.0.1`` writes its views into
-``build/handoff_3_0_1`` with the file names above and reads them back.
+clocks, modes and partitions are release 3.0's. It carries the barrier's
+commit-and-fire mend and the ring reset order mend (specification, sections
+Mask commit and fire and Ring reset alone), and its ring reset's minimum is 4
+``ring_clk`` periods in both modes (section Resets). ``make handoff-3.0.1``
+writes its views into ``build/handoff_3_0_1`` with the file names above and
+reads them back.
 
 ==============================  ====================  ====================
 Figure                          Release 3.0           Release 3.0.1
@@ -621,6 +617,85 @@ registers
 
 The release 3.0.1 figures are from its sign-off run on the incremental build
 of commit 7fa9b04 (``runs/release_3.0.1.rst``).
+
+Release 1.1.2
+=============
+
+Release 1.1.2 is a drop-in for release 1.1.1: the die (159.84 by 341.28
+um), pins, pin order, ports, clocks and modes are release 1.1.1's, and the
+partitions are release 1.1.1's routed partition with its views. It carries
+the barrier's commit-and-fire mend and the ring reset order mend
+(specification, sections Mask commit and fire and Ring reset alone), and
+its ring reset's minimum is 4 ``ring_clk`` periods in both modes (section
+Resets). The top is laid out again, so its netlist, timing models, SPEF and
+GDS are new. ``make handoff-1.1.2`` writes its views into
+``build/handoff_1_1_2`` with the file names above and reads them back.
+
+==============================  ====================  ====================
+Figure                          Release 1.1.1         Release 1.1.2
+==============================  ====================  ====================
+power on the workload, TT       132.78 mW             133.00 mW
+static drop at the top          1.65%                 1.65%
+clock latency of the top's      372.7 ps at SS,       397.7 ps at SS,
+registers                       202.1 ps at FF        216.8 ps at FF
+==============================  ====================  ====================
+
+Release 1.1.1's top is release 1.0's layout, so its clock latency is the
+mean arrival given under Port budgets. Release 1.1.2's is the mean over the
+top's own registers from ``make clocks-top-1.1.2``, a different measure, so
+the two are not a like-for-like comparison.
+
+Release 1.4.2
+=============
+
+Release 1.4.2 is a drop-in for release 1.4.1: the die (159.84 by 341.28
+um), pins, pin order, ports, clocks and modes are release 1.4.1's, and the
+partitions are release 1.4.1's routed partition with its views. It carries
+the barrier's commit-and-fire mend and the ring reset order mend
+(specification, sections Mask commit and fire and Ring reset alone), and
+its ring reset's minimum is 4 ``ring_clk`` periods in both modes (section
+Resets). The top is laid out again with spare cells, so its netlist, timing
+models, SPEF and GDS are new. ``make handoff-1.4.2`` writes its views into
+``build/handoff_1_4_2`` with the file names above, from the grade's
+constraints at both levels, and reads them back.
+
+==============================  ====================  ====================
+Figure                          Release 1.4.1         Release 1.4.2
+==============================  ====================  ====================
+power on the workload, TT       147.57 mW             147.65 mW
+static drop at the top          1.817%                1.817%
+drop of both levels, per rail   at most 2.37%         2.341%
+clock latency of the top's      368.6 ps at SS,       402.1 ps at SS,
+registers                       206.8 ps at FF        225.6 ps at FF
+==============================  ====================  ====================
+
+Release 2.0.1
+=============
+
+Release 2.0.1 is a drop-in for release 2.0: the die (159.84 by 341.28 um),
+pins, pin order, ports, clocks and modes are release 2.0's, and the
+partitions are release 1.4.1's routed partition with its views. The top
+holds 16 ``fakeram7_256x32`` store macros, as in release 2.0. It carries the
+barrier's commit-and-fire mend and the ring reset order mend
+(specification, sections Mask commit and fire and Ring reset alone), and
+its ring reset's minimum is 4 ``ring_clk`` periods in both modes (section
+Resets). The top is laid out again, so its netlist, timing models, SPEF and
+GDS are new. ``make handoff-2.0.1`` writes its views into
+``build/handoff_2_0_1`` with the file names above and reads them back.
+
+==============================  ====================  ====================
+Figure                          Release 2.0           Release 2.0.1
+==============================  ====================  ====================
+power on the workload, TT       162.19 mW             162.31 mW
+static drop at the top          1.819% (VDD),         1.819% (VDD),
+                                1.797% (VSS)          1.796% (VSS)
+drop of both levels, per rail   2.333% (VDD),         2.333% (VDD),
+                                2.349% (VSS)          2.348% (VSS)
+clock latency of the top's      365.8 ps at SS,       394.0 ps at SS,
+registers                       224.4 ps at FF        218.1 ps at FF
+==============================  ====================  ====================
+
+Power and drop are estimates, as for the earlier releases.
 
 Estimates
 =========

@@ -469,7 +469,7 @@ Rules
    * - mask commit leaves every remaining member arrived
      - *g* fires as if the last member had just arrived
    * - mask commit in the cycle in which *g* is found complete under the old
-       mask (release 3.0.1)
+       mask
      - *g* fires with the old mask, and every thread with an arrival naming
        *g* gets one release, at a fire's latency, a removed member included
 
@@ -558,7 +558,8 @@ leaves the port at *e* + 5, and its first after an enable at *e* + 6. A
 counted cycle that starts at edge *c* is in the count from edge *c* + 3, so a
 read that samples the register at edge *s* holds the counted cycles up to
 *s* - 4, and a clearing write applied at edge *e* keeps those from *e* - 3 on.
-Releases before 1.4.1 count the cycles in which the lane is disabled as well.
+Release 1.1.2, whose partitions are release 1.1.1's, counts the cycles in
+which the lane is disabled as well.
 
 Fixed latencies
 ===============
@@ -636,10 +637,10 @@ whose read-ahead yielded, the released thread is refilled after its release,
 so the release register to its earliest pick takes 5 + *w* cycles instead of
 3, and the last member's ``bar.arrive`` to its first operation 16 + *w*
 instead of 14. A commit that leaves every remaining member arrived releases
-the group two cycles after the new mask takes effect, as an arrival would. In
-release 3.0.1 a group that fires with its old mask in the cycle of its commit
-releases every member, a removed one included, with the fire: 2 cycles after
-the last arrival is recorded and 3 after the write of word 3 is applied.
+the group two cycles after the new mask takes effect, as an arrival would. A
+group that fires with its old mask in the cycle of its commit releases every
+member, a removed one included, with the fire: 2 cycles after the last
+arrival is recorded and 3 after the write of word 3 is applied.
 
 At the ports the testbench checks the barrier by order. No member's operation
 after its ``bar.wait`` may leave the port before every member's operation
@@ -668,11 +669,10 @@ ring (``ring_in_*``)                 words sampled from ``ring_clk`` edge 6 are
 
 During a core reset ``op_valid`` and ``axi_bvalid`` are low. After
 ``ring_rst_n`` falls, words of a response in flight can leave at the first two
-``ring_clk`` edges, and ``ring_out_valid`` is low from the third edge until
-the ring leaves reset. In release 3.0.1 those words are correct. Earlier
-releases can send them with the error bit and the read data cleared (release
-notes, section Release 3.0.1). The lane has no operation outstanding after
-a core reset and must not return credits or writebacks for operations sent
+``ring_clk`` edges, and every word that leaves is the response's own, error
+bit and read data included. ``ring_out_valid`` is low from the third edge
+until the ring leaves reset. The lane has no operation outstanding after a
+core reset and must not return credits or writebacks for operations sent
 before it.
 
 Where requests meet
@@ -717,8 +717,7 @@ Where requests meet
      - the arrival is judged against the new mask
    * - mask commit and a fire of that group in one cycle
      - the fire uses the old mask, and every thread with an arrival naming the
-       group gets exactly one release (release 3.0.1; earlier releases lose
-       the fire, see the release notes, section Release 3.0.1)
+       group gets exactly one release
    * - launch of a slot that is not idle
      - ignored, LAUNCH_BUSY
    * - launch in the cycle in which the slot's exit completes

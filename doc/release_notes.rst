@@ -12,26 +12,322 @@ barrier unit and a register ring complete the block. It is delivered as the
 hard block ``hailar_sched`` with four instances of the partition
 ``sched_lane``.
 
+Releases on offer and withdrawn releases
+========================================
+
+Four releases are on offer. Each carries the barrier's commit-and-fire mend
+and the ring reset order mend (specification, sections Mask commit and fire
+and Ring reset alone), and in each the ring reset's minimum is 4
+``ring_clk`` periods in both modes.
+
+=======  ====================================================  ===============
+Release  What it is                                            Replaces
+=======  ====================================================  ===============
+1.1.2    the 850 MHz product, release 1.1.1 with the mends, a  1.0, 1.1, 1.1.1
+         new top on release 1.1.1's partitions
+1.4.2    the 950 MHz grade with spare cells, release 1.4.1     1.2, 1.3, 1.4,
+         with the mends, a new top on release 1.4.1's          1.4.1
+         partitions
+2.0.1    the derivative with four 256x32 macros per bank,      2.0
+         release 2.0 with the mends, a new top on release
+         1.4.1's partitions
+3.0.1    the derivative in the lower outline, release 3.0      3.0
+         with the mends
+=======  ====================================================  ===============
+
+Releases 1.0, 1.1, 1.1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0 and 3.0 are withdrawn
+and not for use. Their layouts stay in the build only as the bases of the
+releases on offer: the partitions of releases 1.1.1 and 1.4.1 are the
+partitions of the releases on offer, and the older tops' layouts are the
+frozen starts that hold each new top to its predecessor's die and pins.
+Their sections below are kept as the history of those bases.
+
+Release 1.1.2
+=============
+
+Release 1.1.2 is the 850 MHz product: release 1.1.1 with the barrier's
+commit-and-fire mend and the ring reset order mend in the top's own logic
+(specification, sections Mask commit and fire and Ring reset alone). The
+RTL change is ``eco/commit_fire_rtl.patch`` and
+``eco/ring_reset_rtl.patch``, and the testbench's is
+``eco/commit_ring_bench.patch``, which make applies to a copy of release
+1.1's sources in ``build/mend_1_1_2/src``. The partitions are release
+1.1.1's, with their views and GDS. The top is synthesized from the mended
+RTL as release 1.0's was, and laid out again in release 1.0's floorplan,
+which release 1.1.1 keeps, with its pins, power grid, constraints and
+settings, in flow variant ``1_1_2`` (``flow/hailar_sched/config_1_1_2.mk``,
+``mk/release_1_1_2.mk``).
+
+What integration must know
+--------------------------
+
+* The block drops in for release 1.1.1: the same die, pins, pin order,
+  ports, clocks and modes, which the sign-off frozen check holds against
+  release 1.1.1's top layout. The views are built by ``make handoff-1.1.2``
+  into ``build/handoff_1_1_2``. The partition's views are release 1.1.1's,
+  and the top's netlist, timing models, SPEF and GDS are new.
+* The ring reset's minimum is 4 ``ring_clk`` periods in both modes
+  (integration notes, section Resets).
+* The partitions are release 1.1.1's, so ``STALL_COUNT`` also counts the
+  cycles in which a lane is disabled (interface specification, section
+  Register map).
+
+Targets and results of release 1.1.2
+------------------------------------
+
+Release 1.1.2 was signed off on the incremental build of commit fef122c, not
+in a ``make release`` (``runs/release_1.1.2.rst``): the whole run of
+``hailar_sched_1_1_2`` that recorded its figures ended in SIGNOFF PASS with 31
+checks, and the whole run with the release bars that followed it in SIGNOFF
+PASS with 32 checks, its record check 21 of 21. The project's checks of the
+release all passed on the same layout, and its hand-off views were built
+and read back (107 checks). The figures are from those runs
+(``signoff/reports/hailar_sched_1_1_2.txt``,
+``signoff/reports/own_checks_1_1_2.txt``).
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 1.1.2
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_1_1_2``     SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
+                                                             ``sched_lane_eco`` as its level
+setup at SS, 1.176 ns, sign-off        slack >= 0            +6.0 ps
+hold at FF, sign-off                   slack >= 0            +10.2 ps
+flat timing, both modes                slack >= 0            +0.4 ps setup, +11 ps hold
+SLVT share of the top                  at most 25%           0.00%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.648% (VDD), 1.623% (VSS)
+drop of both levels                    at most 3% per rail   2.108%, 2.117%
+die, pins                              release 1.1.1's       159.84 x 341.28 um; ports, pins,
+                                                             pin order and outline kept
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+mutants caught, all and control        26 of 30, 14 of 20    28 of 30, 20 of 20
+power on the workload (estimate)       none                  133.00 mW (1.1.1: 132.78 mW)
+=====================================  ====================  ==================================
+
+Commands and build folders of release 1.1.2
+-------------------------------------------
+
+==================================  ============================================
+Command                             What it does
+==================================  ============================================
+``make top-1.1.2``                  the top to GDS in ``build/flow/hailar_sched``,
+                                    flow variant ``1_1_2``
+``make picture-top-1.1.2``          the layout picture, written to
+                                    ``build/flow/hailar_sched``
+``make mend-cases-1.1.2``           the bench's two phases of the mends on
+                                    release 1.1.1's RTL (must fail) and release
+                                    1.1.2's (must pass)
+``make handoff-1.1.2``              the hand-off views, read back
+==================================  ============================================
+
+Release 1.1.2 writes its patched sources to ``build/mend_1_1_2/src``, the
+top's netlist to ``build/flow/hailar_sched/synth_1_1_2`` and the top's
+layout in the flow variant ``1_1_2`` (``results/asap7/hailar_sched/1_1_2``).
+
+Release 1.4.2
+=============
+
+Release 1.4.2 is the 950 MHz grade with spare cells: release 1.4.1 with the
+barrier's commit-and-fire mend and the ring reset order mend in the top's
+own logic (specification, sections Mask commit and fire and Ring reset
+alone). The RTL change is ``eco/commit_fire_rtl.patch`` and
+``eco/ring_reset_rtl.patch``, and the testbench's is
+``eco/commit_ring_bench.patch``, which make applies to a copy of release
+1.4.1's sources in ``build/mend_3_0_1/src``, as for release 3.0.1. The top's
+netlist is release 3.0.1's synthesis
+(``build/flow/hailar_sched/synth_3_0_1``), since the sources, the
+constraints and the partition views are the same. The partitions are
+release 1.4.1's, with their views and GDS. The top is laid out again in
+release 1.4's floorplan, which release 1.4.1 keeps, with its pins, power
+grid and spare lattice, in flow variant ``1_4_2``
+(``flow/hailar_sched/config_1_4_2.mk``, ``mk/release_1_4_2.mk``). Four
+layout settings differ from release 1.4's: scan enable gets no setup budget
+in the layout's constraints, the strip is placed at density 0.70, the spare
+lattice is pruned and patched and the routed top gets the repair round
+against the flat timing's references, and the router repairs the ends within
+reach when others cannot meet (specification, Layout of release 1.4.2;
+``runs/release_1.4.2.rst``).
+
+What integration must know
+--------------------------
+
+* The block drops in for release 1.4.1: the same die, pins, pin order,
+  ports, clocks and modes, which the sign-off frozen check holds against
+  release 1.4.1's top layout. The views are built by ``make handoff-1.4.2``
+  into ``build/handoff_1_4_2`` with the grade's constraints. The
+  partition's views are release 1.4.1's, and the top's netlist, timing
+  models, SPEF and GDS are new.
+* The ring reset's minimum is 4 ``ring_clk`` periods in both modes
+  (integration notes, section Resets).
+
+Targets and results of release 1.4.2
+------------------------------------
+
+Release 1.4.2 was signed off on the incremental build of commit fef122c, not
+in a ``make release`` (``runs/release_1.4.2.rst``): the whole run of
+``hailar_sched_1_4_2`` that recorded its figures ended in SIGNOFF PASS with 31
+checks, and the whole run with the release bars that followed it in SIGNOFF
+PASS with 32 checks, its record check 21 of 21. The project's checks of the
+release all passed on the same layout, and its hand-off views were built
+and read back (107 checks). The figures are from those runs
+(``signoff/reports/hailar_sched_1_4_2.txt``,
+``signoff/reports/own_checks_1_4_2.txt``).
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 1.4.2
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_1_4_2``     SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
+                                                             ``sched_lane_1_4_1`` as its level
+setup at SS, 1.052 ns, sign-off        at least +20 ps       +34.7 ps
+hold at FF, sign-off                   at least +5 ps        +10.6 ps
+flat timing, both modes                +10 ps setup, +5 ps   +17 ps setup, +11 ps hold
+                                       hold
+SLVT share of the top                  at most 25%           3.52%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.817% (VDD), 1.789% (VSS)
+drop of both levels                    at most 3% per rail   2.331%, 2.341%
+die, pins                              release 1.4.1's       159.84 x 341.28 um; ports, pins,
+                                                             pin order and outline kept
+spares at the top                      within 13 um, 1-2%    53 clusters, 12.29 um, 1.70%
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+mutants caught, all and control        26 of 30, 14 of 20    28 of 30, 20 of 20
+power on the workload (estimate)       none                  147.65 mW (1.4.1: 147.57 mW)
+=====================================  ====================  ==================================
+
+Commands and build folders of release 1.4.2
+-------------------------------------------
+
+==================================  ============================================
+Command                             What it does
+==================================  ============================================
+``make top-1.4.2``                  the top to GDS in ``build/flow/hailar_sched``,
+                                    flow variant ``1_4_2``
+``make picture-top-1.4.2``          the layout picture with the spare cells,
+                                    written to ``build/flow/hailar_sched``
+``make mend-cases-1.4.2``           the bench's two phases of the mends on
+                                    release 1.4.1's RTL (must fail) and release
+                                    1.4.2's (must pass)
+``make handoff-1.4.2``              the hand-off views, read back
+==================================  ============================================
+
+Release 1.4.2 takes its netlist from ``build/flow/hailar_sched/synth_3_0_1``
+and writes the top's layout in the flow variant ``1_4_2``
+(``results/asap7/hailar_sched/1_4_2``).
+
+Release 2.0.1
+=============
+
+Release 2.0.1 is the derivative with four ``fakeram7_256x32`` macros per
+bank: release 2.0 with the barrier's commit-and-fire mend and the ring reset
+order mend in the top's own logic (specification, sections Mask commit and
+fire and Ring reset alone). Its sources are release 3.0.1's mended sources
+in ``build/mend_3_0_1/src`` with release 2.0's bank wrapper
+(``rtl/release_2_0/store_bank.sv``), and the top is synthesized from them as
+release 2.0's was. The partitions are release 1.4.1's, with their views and
+GDS. The top is laid out again in release 2.0's floorplan, with its pins,
+power grid, spare patch and flat-timing repair round, in flow variant
+``2_0_1`` (``flow/hailar_sched/config_2_0_1.mk``, ``mk/release_2_0_1.mk``).
+Three layout settings differ from release 2.0's: scan enable gets no setup
+budget in the layout's constraints, the strip is placed at density 0.70, and
+the spare lattice is pruned as in release 3.0.1 (specification, Layout of
+release 2.0.1; ``runs/release_2.0.1.rst``).
+
+What integration must know
+--------------------------
+
+* The block drops in for release 2.0: the same die, pins, pin order, ports,
+  clocks and modes, which the sign-off frozen check holds against release
+  2.0's top layout. The views are built by ``make handoff-2.0.1`` into
+  ``build/handoff_2_0_1``. The partition's views are release 1.4.1's, and
+  the top's netlist, timing models, SPEF and GDS are new.
+* The ring reset's minimum is 4 ``ring_clk`` periods in both modes
+  (integration notes, section Resets).
+* The top holds 16 store macros, ``fakeram7_256x32``, which have only
+  typical views and no layout, as in release 2.0.
+
+Targets and results of release 2.0.1
+------------------------------------
+
+Release 2.0.1 was signed off on the incremental build of commit fef122c, not
+in a ``make release`` (``runs/release_2.0.1.rst``): the whole run of
+``hailar_sched_2_0_1`` that recorded its figures ended in SIGNOFF PASS with 31
+checks, and the whole run with the release bars that followed it in SIGNOFF
+PASS with 32 checks, its record check 21 of 21. The project's checks of the
+release all passed on the same layout, and its hand-off views were built
+and read back (107 checks). The figures are from those runs
+(``signoff/reports/hailar_sched_2_0_1.txt``,
+``signoff/reports/own_checks_2_0_1.txt``).
+
+=====================================  ====================  ==================================
+Target                                 Limit                 Release 2.0.1
+=====================================  ====================  ==================================
+sign-off of ``hailar_sched_2_0_1``     SIGNOFF PASS          SIGNOFF PASS, 32 checks, with
+                                                             ``sched_lane_1_4_1`` as its level
+setup at SS, 1.052 ns, sign-off        at least +20 ps       +28.6 ps
+hold at FF, sign-off                   at least +5 ps        +11.0 ps
+flat timing, both modes                +10 ps setup, +5 ps   +20 ps setup, +11 ps hold
+                                       hold
+SLVT share of the top                  at most 25%           6.17%
+signal layers                          M1 to M7              met (sign-off routing)
+static drop at the top                 at most 2.0%          1.819% (VDD), 1.796% (VSS)
+drop of both levels                    at most 3% per rail   2.333%, 2.348%
+die, pins                              release 2.0's         159.84 x 341.28 um; ports, pins,
+                                                             pin order and outline kept
+spares at the top                      within 13 um, 1-2%    47 clusters, 12.39 um, 1.33%
+fetch latency, pick to operation       9, 5 cycles           9, 4
+operations per cycle                   at least 3.5          3.991
+first read wait                        at most 31 cycles     31
+mutants caught, all and control        26 of 30, 14 of 20    28 of 30, 20 of 20
+power on the workload (estimate)       none                  162.31 mW (2.0: 162.19 mW)
+=====================================  ====================  ==================================
+
+Commands and build folders of release 2.0.1
+-------------------------------------------
+
+==================================  ============================================
+Command                             What it does
+==================================  ============================================
+``make top-2.0.1``                  the top to GDS in ``build/flow/hailar_sched``,
+                                    flow variant ``2_0_1``
+``make picture-top-2.0.1``          the layout picture with the store columns
+                                    labelled, written to
+                                    ``build/flow/hailar_sched``
+``make mend-cases-2.0.1``           the bench's two phases of the mends on
+                                    release 2.0's RTL (must fail) and release
+                                    2.0.1's (must pass)
+``make handoff-2.0.1``              the hand-off views, read back
+==================================  ============================================
+
+Release 2.0.1 writes the top's netlist to
+``build/flow/hailar_sched/synth_2_0_1`` and the top's layout in the flow
+variant ``2_0_1`` (``results/asap7/hailar_sched/2_0_1``).
+
+Open items of releases 1.1.2, 1.4.2 and 2.0.1
+---------------------------------------------
+
+* ``make release`` was not run with these releases; they were signed off on
+  the incremental build of commit fef122c.
+* Release 1.1.2 keeps +6.0 ps of setup at sign-off and +0.4 ps in the flat
+  timing (release 1.1.1: +42 ps), on the paths from the barrier's fire
+  registers into the error flags and the release register.
+* The layout constraints of releases 1.4.2 and 2.0.1 give scan enable no
+  setup budget; sign-off holds it constant in both modes.
+* Release 2.0.1's final global route keeps 180 edges short of tracks
+  (release 2.0: 6); detailed routing ended with no violation.
+* Release 3.0.1's open items on the ``clk`` side's reset synchronizer, the
+  bench's mend phases and the commit that empties a group hold for these
+  releases too.
+
 Release 3.0.1
 =============
 
-Release 3.0.1 is release 3.0 with two mends in the top's own logic
-(specification, Release 3.0.1). Releases 1.0 to 3.0 carry both faults:
-
-* A group found complete in the cycle in which its mask commit is registered
-  does not fire. The commit clears only the arrivals of the members that it
-  removes and releases them, and the members that stay wait under the new
-  mask, possibly for a thread that never arrives. An arrival recorded at the
-  edge that registers the commit of word 3 is enough to meet it.
-* When ``ring_rst_n`` falls a few ``ring_clk`` cycles before a read's
-  response, the response can still leave with the error bit and the read
-  data cleared, so the host sees a successful read of 0.
-
-In release 3.0.1 such a group fires with its old mask, and every thread with
-an arrival naming it, a removed member included, gets one release at a
-fire's latency. The ``clk`` side of the ring handshake takes the ring node's
-synchronized reset, so the words that still leave at the first two
-``ring_clk`` edges after the pin falls are correct. The RTL change is
+Release 3.0.1 is release 3.0 with the barrier's commit-and-fire mend and
+the ring reset order mend in the top's own logic (specification, sections
+Mask commit and fire and Ring reset alone). The RTL change is
 ``eco/commit_fire_rtl.patch`` and ``eco/ring_reset_rtl.patch`` on release
 1.4.1's sources, and the testbench's is ``eco/commit_ring_bench.patch``. The
 partitions, floorplan, pins, grid and constraints are release 3.0's, and
@@ -46,12 +342,8 @@ What integration must know
   clocks and modes, which the sign-off frozen check holds against release
   3.0's layout. The views are built by ``make handoff-3.0.1`` into
   ``build/handoff_3_0_1``.
-* After ``ring_rst_n`` falls, response words can leave at the first two
-  ``ring_clk`` edges, and they are correct. The ring reset's minimum is 4
-  ``ring_clk`` periods in both modes (integration notes, section Resets).
-* A host on releases 1.0 to 3.0 must discard any ring word that arrives after
-  it has asserted ``ring_rst_n``, and should not write a group's mask while
-  that group's members can arrive.
+* The ring reset's minimum is 4 ``ring_clk`` periods in both modes
+  (integration notes, section Resets).
 
 Targets and results of release 3.0.1
 ------------------------------------
@@ -130,6 +422,9 @@ Open items of release 3.0.1
 
 Release 3.0
 ===========
+
+Withdrawn, not for use: release 3.0 lacks the barrier and ring reset mends
+and is replaced by release 3.0.1.
 
 Release 3.0 is a derivative of release 1.4.1 in a lower outline, for an
 array whose four lanes stand closer together: 175.824 x 298.62 um against
@@ -247,6 +542,9 @@ Open items of release 3.0
 Release 2.0
 ===========
 
+Withdrawn, not for use: release 2.0 lacks the barrier and ring reset mends
+and is replaced by release 2.0.1.
+
 Release 2.0 is a derivative of release 1.4.1 in which every store bank is
 built from four ``fakeram7_256x32`` macros in place of two 256x64, for a
 memory supply without the 256x64 shape. The bank's wrapper
@@ -341,6 +639,9 @@ Open items of release 2.0
 Release 1.4.1
 =============
 
+Withdrawn, not for use: release 1.4.1 lacks the barrier and ring reset mends
+and is replaced by release 1.4.2.
+
 Release 1.4.1 fixes the stall count as a metal-only change of release 1.4's
 partition. ``STALL_COUNT`` (ring index 0x34 + *N*) now counts only the
 cycles in which lane *N* is enabled, so a disabled lane with running threads
@@ -422,6 +723,9 @@ patched sources to ``build/eco_1_4_1/src``, their synthesis to
 
 Release 1.4
 ===========
+
+Withdrawn, not for use: release 1.4 lacks the barrier and ring reset mends
+and is replaced by release 1.4.2.
 
 Release 1.4 is the 950 MHz grade with spare cells designed in at both
 levels, a drop-in for release 1.3: the release 1.1 function at 1.052 ns,
@@ -717,6 +1021,9 @@ of the same CPUs.
 Release 1.3
 ===========
 
+Withdrawn, not for use: release 1.3 lacks the barrier and ring reset mends
+and is replaced by release 1.4.2.
+
 Release 1.3 is a 950 MHz grade of the block: the release 1.1 function closed
 at 1.052 ns at SS, 0.63 V and 100 C, as a drop-in replacement for release
 1.2. The ports, the cycle latencies, the outlines, the macro places, the
@@ -929,6 +1236,9 @@ partition's netlist to ``build/flow/sched_lane/synth_950``, its views to
 
 Release 1.2
 ===========
+
+Withdrawn, not for use: release 1.2 lacks the barrier and ring reset mends
+and is replaced by release 1.4.2.
 
 Release 1.2 lays out both levels again from the release 1.1 RTL, with no
 RTL change, to recover the power, area and leakage that release 1.1.1
@@ -1162,6 +1472,9 @@ The open and estimated items of release 1.2 stood as below at the release of 1.4
 Release 1.1.1
 =============
 
+Withdrawn, not for use: release 1.1.1 lacks the barrier and ring reset mends
+and is replaced by release 1.1.2.
+
 Release 1.1.1 re-releases the layouts of release 1.1 unchanged, with two
 corrections. It changes no RTL, no netlist and no layout: ``make`` rebuilds
 the databases of 1.1 as they were.
@@ -1290,6 +1603,9 @@ Open items of release 1.1.1
 
 Release 1.1
 ===========
+
+Withdrawn, not for use: release 1.1 lacks the barrier and ring reset mends
+and is replaced by release 1.1.2.
 
 Release 1.1 changes one thing: the fetch buffer's read port serves a refill
 before the picked thread's read-ahead, so a thread whose instruction
@@ -1466,6 +1782,9 @@ top to ``build/eco/sched_lane/abstract``, and the top's merged GDS to
 
 Release 1.0
 ===========
+
+Withdrawn, not for use: release 1.0 lacks the barrier and ring reset mends
+and is replaced by release 1.1.2.
 
 Release 1.0 is commit 442af72. It was built from a clean clone by
 ``make release``, which runs ``make signoff`` with the sign-off command's

@@ -295,9 +295,26 @@ register, which the eight groups share, and takes effect as a whole, in one
 ``clk`` cycle, with the last word. A thread that the new mask removes from the
 group, and whose arrival named the group, has its arrival cleared and receives
 a release. A group that is complete in the cycle in which its new mask is
-committed fires with the old mask, from release 3.0.1 (section Release
-3.0.1). The exact rules and the cycle timing are in the interface
-specification, sections Barrier and Fixed latencies.
+committed fires with the old mask (section Mask commit and fire). The exact
+rules and the cycle timing are in the interface specification, sections
+Barrier and Fixed latencies.
+
+Mask commit and fire
+--------------------
+
+A group is found complete one cycle before it fires. When that is the cycle
+in which a commit of its mask is registered, the group fires with the old
+mask. The commit then clears none of the group's arrivals, and the fire
+clears them all in the next cycle, so every thread with an arrival naming
+the group, a member that the commit removes included, gets one release at a
+fire's latency. An arrival accepted in the commit's cycle is judged against
+the new mask and counts for the next round. A kept-arrival flag per thread
+(128 flops) marks such an arrival for one cycle, so that the fire leaves it
+in place. Completeness counts only the arrivals that survive the cycle's
+clear, so a new mask whose every member arrived in the commit's cycle fires
+at the normal latency as well. This logic is ``eco/commit_fire_rtl.patch``,
+which make applies to a copy of each release's sources, and the testbench's
+phase for it is in ``eco/commit_ring_bench.patch``.
 
 Thread life
 -----------
@@ -331,8 +348,9 @@ bits, which are registered, so a cycle's pick follows the enable of the cycle
 before while its count follows the enable of the cycle itself. The cycles
 around an enable change follow from that and are given in the interface
 specification, section Register map. The gate is one AND gate ahead of the
-``stat_stall`` register, and no register is added. Releases before 1.4.1
-count the cycles in which the lane is disabled as well.
+``stat_stall`` register, and no register is added. Release 1.1.2, whose
+partitions are release 1.1.1's, counts the cycles in which the lane is
+disabled as well.
 
 Clocks and modes
 ================
@@ -384,10 +402,8 @@ Resets
 asynchronously at the pins. Each passes through a ``reset_sync`` of its own
 domain: two flops with asynchronous reset, then two plain flops, so that both
 assertion and release reach the logic synchronously. The ring reset has a
-second ``reset_sync`` in ``clk`` for the ``clk`` side of the ring handshake.
-In release 3.0.1 that synchronizer takes the ring node's synchronized reset
-instead of the pin, so the ``clk`` side clears a response only after the
-node's last active edge (section Release 3.0.1).
+second ``reset_sync`` in ``clk`` for the ``clk`` side of the ring handshake,
+which takes the ring node's synchronized reset (section Ring reset alone).
 Every other register uses the synchronized reset synchronously, because the
 ASAP7 scan flops have no asynchronous reset. The top passes the synchronized
 core reset to the partitions, which register it once more.
@@ -413,12 +429,17 @@ Ring reset alone
 
 ``ring_rst_n`` resets the ring node and the ``clk`` side of its handshake. The
 node enters reset at the third ``ring_clk`` edge after the pin falls, so
-words of a response in flight can still leave at the first two. In release
-3.0.1 those words are correct, and the rest of the response is dropped.
-Earlier releases can send them with the error bit and the read data
-cleared, because the ``clk`` side can enter reset first. A write in flight is
-either applied whole or not at all, and you must read the register back to
-learn which. The core keeps running, and its registers (masks, enables,
+words of a response in flight can still leave at the first two, and the rest
+of the response is dropped. The ``clk`` side's synchronizer takes the node's
+synchronized reset (``ring_rst_n_ring``), not the pin. The node samples the
+response for the last time at the second ``ring_clk`` edge after the pin
+falls, and the ``clk`` side clears it no sooner than two ``clk`` periods
+after that edge, so every word that leaves is correct. The crossing of that
+reset into ``clk`` is bounded by the constraints' one-period maximum delay
+from ``ring_clk`` to ``clk``. This order is ``eco/ring_reset_rtl.patch``,
+which make applies with the barrier's patch. A write in flight is either
+applied whole or not at all, and you must read the register back to learn
+which. The core keeps running, and its registers (masks, enables,
 counters) keep their values. While the node is in reset, words on
 ``ring_in`` are ignored and ``ring_out_valid`` is low.
 
@@ -429,14 +450,12 @@ Minimum lengths
 Reset              Minimum time low at the pin
 =================  ============================================================
 ``rst_n``          the longer of 8 ``clk`` cycles and 3 ``ring_clk`` periods
-``ring_rst_n``     4 ``ring_clk`` periods in release 3.0.1, and the longer of
-                   4 ``ring_clk`` periods and 6 ``clk`` cycles before it
+``ring_rst_n``     4 ``ring_clk`` periods
 =================  ============================================================
 
 In ``func`` the core reset's minimum is 30 ns and the ring reset's 40 ns, and
 the testbench holds either reset for 40 ns. In ``shift`` the ring reset's is
-40 ns in release 3.0.1 and 60 ns before it. The minima are derived as
-follows.
+40 ns as well. The minima are derived as follows.
 
 The core reset reaches every register within four ``clk`` edges of the pin
 falling: two edges through the retiming flops, one through the partition's
@@ -456,14 +475,12 @@ falls (two retiming flops and the edge that applies it), and a pin falling
 just after an edge costs a fourth period. Both sides of the handshake are
 then in reset together. The ``clk`` side needs six edges: two retiming flops,
 the applying edge, the two-flop request synchronizer and the acknowledge
-register. Before release 3.0.1 its synchronizer takes the pin, so this part
-governs in ``shift``, where ``clk`` is also 10 ns. In release 3.0.1 it takes
-the node's synchronized reset, which falls at the second ``ring_clk`` edge
-after the pin and rises four or five edges after the pin, so it is low for at
-least the pin's time and one ``ring_clk`` period. The ``clk`` side's reset
-then lasts at least that long and two ``clk`` periods more, 70 ns in
-``shift`` for a 40 ns pin, and the 4 ``ring_clk`` periods suffice in both
-modes.
+register. Its synchronizer takes the node's synchronized reset, which falls
+at the second ``ring_clk`` edge after the pin and rises four or five edges
+after the pin, so it is low for at least the pin's time and one ``ring_clk``
+period. The ``clk`` side's reset then lasts at least that long and two
+``clk`` periods more, 70 ns in ``shift`` for a 40 ns pin, and the 4
+``ring_clk`` periods suffice in both modes.
 
 After release, the synchronizer adds four or five edges of its domain,
 depending on where the pin rises. The partitions leave reset one ``clk`` edge
@@ -1466,72 +1483,65 @@ routed partitions gets release 2.0's repair round on the routed database,
 under ``constraints/hailar_sched_3_0_mend.sdc``, which differs from release
 2.0's only in the store macro's derates.
 
-Release 3.0.1: barrier and ring reset mends
-===========================================
-
-Release 3.0.1 is release 3.0 with two mends in the top's own logic. The
-partitions, floorplan, pins, power grid, constraints and budgets are release
-3.0's, and so are the layout settings but for the two of section Layout of
-release 3.0.1. Every latency of the interface specification holds. The top is synthesized from the mended RTL and laid out again, so it
-is a drop-in for release 3.0. The RTL change is ``eco/commit_fire_rtl.patch``
-and ``eco/ring_reset_rtl.patch`` on release 1.4.1's sources, and the
-testbench's is ``eco/commit_ring_bench.patch``. Releases 1.0 to 3.0 keep both
-faults and stay as released.
-
-Mask commit and fire
---------------------
-
-A group is detected complete one cycle before it fires. In releases 1.0 to
-3.0 a group found complete in the cycle in which its mask commit is
-registered does not fire. The commit then clears only the arrivals of the
-members that it removes, and the group is judged against the new mask from
-the next cycle, so the remaining members can wait for a thread that never
-arrives. An arrival recorded at the edge that registers the commit is one
-way to meet it.
-
-In release 3.0.1 such a group fires with the old mask. The commit then clears
-none of the group's arrivals, and the fire clears them all in the next cycle,
-so every thread with an arrival naming the group, a member that the commit
-removes included, gets one release at a fire's latency. An arrival accepted
-in the commit's cycle is judged against the new mask and counts for the next
-round. A flag per thread (128 flops) marks it for one cycle, so that the fire
-leaves it in place. Completeness counts only the arrivals that survive the
-cycle's clear, so a new mask whose every member arrived in the commit's
-cycle fires at the normal latency as well. In every other case the unit
-behaves as before.
-
-Ring reset order
-----------------
-
-In releases 1.0 to 3.0 the ``clk`` side of the ring handshake has its own
-synchronizer from the pin, so it can enter reset two or three ``clk`` edges
-after the pin falls, while the node, two or three ``ring_clk`` edges after,
-still sends a response. The node then sends word 0 with the error bit
-cleared and word 1 with the read data cleared. In release 3.0.1 the ``clk``
-side's synchronizer takes the node's synchronized reset (``ring_rst_n_ring``)
-instead of the pin. The node samples the response for the last time at the
-second ``ring_clk`` edge after the pin falls, and the ``clk`` side clears it
-no sooner than two ``clk`` periods after that edge, so every word that leaves
-is correct. The new crossing is bounded by the constraints' one-period
-maximum delay from ``ring_clk`` to ``clk``, and section Minimum lengths gives
-the new minimum of the ring reset.
-
 Layout of release 3.0.1
 -----------------------
 
-The mended netlist holds about 6% more standard-cell area than release
-3.0's, all in the strip. At release 3.0's placement density the placer
-spread it over 55 points of the spare lattice, and the spares took 2.13% of
-the other cells' area against the rule's 2% (section Spare cells). Two
-settings change. The density rises in proportion to the area, from 0.75 to
-0.79, so that the strip's spread stays release 3.0's. After the lattice's
-clusters are placed, the cluster of a point is dropped when every logic cell
-within one lattice pitch (11 um) of its centre has another cluster that
-close, fewest cells first. The lattice keeps every cell within one pitch of
-its point, so the drop keeps that bound. The layout's lattice has 51 points,
-the drop leaves 40, and the routed top's patch adds 16: 56 clusters, 1.75%
-of the other cells, with every logic cell within 12.47 um of a spare of
-each kind.
+Release 3.0.1's top is laid out again in release 3.0's floorplan, with its
+partitions, pins, power grid, constraints and budgets. Its netlist holds
+about 6% more standard-cell area than release 3.0's, all in the strip (the
+kept-arrival flags of section Mask commit and fire and their logic). At
+release 3.0's placement density the placer spread it over 55 points of the
+spare lattice, and the spares took 2.13% of the other cells' area against
+the rule's 2% (section Spare cells). Two settings change. The density rises
+in proportion to the area, from 0.75 to 0.79, so that the strip's spread
+stays release 3.0's. After the lattice's clusters are placed, the cluster of
+a point is dropped when every logic cell within one lattice pitch (11 um) of
+its centre has another cluster that close, fewest cells first. The lattice
+keeps every cell within one pitch of its point, so the drop keeps that
+bound. The layout's lattice has 51 points, the drop leaves 40, and the
+routed top's patch adds 16: 56 clusters, 1.75% of the other cells, with
+every logic cell within 12.47 um of a spare of each kind.
+
+Layout of release 1.1.2
+-----------------------
+
+Release 1.1.2's top is synthesized from the mended sources at the product's
+clock and laid out again in release 1.0's floorplan, which release 1.1.1
+keeps, on release 1.1's partition, with release 1.0's pins, power grid,
+constraints, budgets and settings unchanged. No setting changes.
+
+Layout of release 1.4.2
+-----------------------
+
+Release 1.4.2's top takes release 3.0.1's netlist and is laid out again in
+release 1.4's floorplan, which release 1.4.1 keeps, on release 1.4.1's
+partition, with release 1.4's pins, power grid, sign-off constraints and
+budgets. Four layout settings differ from release 1.4's, for the reasons in
+its run record:
+
+* Scan enable gets no setup budget in the layout's constraints
+  (``constraints/hailar_sched_1_4_2_flow.sdc``). Sign-off holds it at 0 in
+  ``func`` and at 1 in ``shift``, so no setup path starts at it in either
+  mode, while its budget at the functional clock made the barrier's clock
+  gate enables miss and stopped the repair. Its hold budget stays.
+* The strip is placed at density 0.70 in place of 0.55, toward release
+  3.0.1's 0.79, which shortens the top's own register paths.
+* The spare lattice is pruned as in release 3.0.1 and patched on the routed
+  top as in release 2.0, and the routed top gets release 3.0's repair round
+  against the flat timing's references (``constraints/hailar_sched_1_4_2_mend.sdc``).
+* The router's repair settings of releases 2.0 and 3.0 repair the ends
+  within reach when others cannot meet (``flow/hailar_sched/post_pdn_1_4_2.tcl``).
+
+Layout of release 2.0.1
+-----------------------
+
+Release 2.0.1's top is synthesized from the mended sources with release
+2.0's bank and laid out again in release 2.0's floorplan on release 1.4.1's
+partition, with release 2.0's pins, power grid, sign-off constraints and
+budgets. Scan enable gets no setup budget in the layout's constraints and in
+those of the repair round against the flat references, for the reason given
+for release 1.4.2; the strip is placed at density 0.70 in place of 0.56; and
+the spare lattice is pruned as in release 3.0.1 before release 2.0's patch.
 
 RTL freeze
 ==========
