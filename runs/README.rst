@@ -77,6 +77,13 @@ channel
 release 3.0, release run    GDS         +0.033    0         +0.012     0         0      52,505      ``release_3.0.rst``
 3.0.1 top, first settings   GDS         +0.034    0         +0.010     0         0      52,505      ``release_3.0.1.rst``
 3.0.1 top, final            GDS         +0.039    0         +0.011     0         0      52,505      ``release_3.0.1.rst``
+1.1.2 top                   GDS         +0.006    0         +0.010     0         0      54,550      ``release_1.1.2.rst``
+1.4.2 top, 1.4's settings   GDS         -0.037    -0.620    n/a        n/a       n/a    54,550      ``release_1.4.2.rst``
+1.4.2 top, scan_en free     GDS         -0.055    -1.660    +0.007     n/a       n/a    54,550      ``release_1.4.2.rst``
+1.4.2 top, density 0.70     GDS         -0.050    -0.724    n/a        0         n/a    54,550      ``release_1.4.2.rst``
+1.4.2 top, final            GDS         +0.035    0         +0.011     0         0      54,550      ``release_1.4.2.rst``
+2.0.1 top, 2.0's settings   GDS         n/a       0         n/a        n/a       n/a    54,550      ``release_2.0.1.rst``
+2.0.1 top, final            GDS         +0.029    0         +0.011     180       0      54,550      ``release_2.0.1.rst``
 ==========================  ==========  ========  ========  =========  ========  =====  ==========  ================================
 
 The partition's first layout failed only the static drop (1.10% on VDD
@@ -135,3 +142,13 @@ check at global placement and on the routed top, and by sign-off's timing.
 Its new check, ``make mend-cases-3.0.1``, was shown to fail with the two
 designs swapped on the command line, and the configuration keeps release
 3.0's faults.
+
+The runs of releases 1.1.2, 1.4.2 and 2.0.1 (``release_1.1.2.rst``,
+``release_1.4.2.rst``, ``release_2.0.1.rst``) were judged by sign-off's
+timing group and the project's flat timing and spare checks on each routed
+top. Where a cell reads n/a, that run's figure was not kept: the first 2.0.1
+layout met sign-off's slack check, whose figure was not read before the
+layout was replaced, and failed the flat timing's bound at +2 ps. Their new
+checks, ``make mend-cases-1.1.2``, ``-1.4.2`` and ``-2.0.1``, were shown to
+fail with the designs swapped on the command line, and the spare check of
+releases 1.4.2 and 2.0.1 with one cluster removed from the routed DEF.

@@ -2,8 +2,8 @@ Release 3.0.1
 =============
 
 Release 3.0.1 is release 3.0 with the barrier's commit-and-fire mend and the
-ring reset order mend (specification, Release 3.0.1). The top is synthesized
-from the mended RTL and laid out again in flow variant ``3_0_1`` on release
+ring reset order mend (specification, sections Mask commit and fire and
+Ring reset alone). The top is synthesized from the mended RTL and laid out again in flow variant ``3_0_1`` on release
 1.4.1's partitions, in release 3.0's floorplan. This file records the
 layouts that decided its settings and its sign-off.
 

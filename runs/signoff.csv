@@ -17,6 +17,25 @@ hailar_sched,setup_slack_ns,0.042457
 hailar_sched,synth_cells,15102
 hailar_sched,timed_endpoints,16826
 hailar_sched,wire_length_um,331825
+hailar_sched_1_1_2,bench_array_ops_per_cycle,3.991
+hailar_sched_1_1_2,bench_fetch_latency_cycles,9
+hailar_sched_1_1_2,bench_fetch_wait_cycles,14
+hailar_sched_1_1_2,bench_first_read_wait_cycles,31
+hailar_sched_1_1_2,bench_pick_to_op_cycles,4
+hailar_sched_1_1_2,bench_ring_response_cycles,5
+hailar_sched_1_1_2,cell_area_um2,3212.75
+hailar_sched_1_1_2,core_area_um2,46035.5
+hailar_sched_1_1_2,die_area_um2,54550.2
+hailar_sched_1_1_2,excepted_endpoints,2828
+hailar_sched_1_1_2,exceptions,18
+hailar_sched_1_1_2,hold_slack_ns,0.010151
+hailar_sched_1_1_2,max_delays_ns,3.528
+hailar_sched_1_1_2,period_ns,1.176
+hailar_sched_1_1_2,power_mw,132.996
+hailar_sched_1_1_2,setup_slack_ns,0.005975
+hailar_sched_1_1_2,synth_cells,16428
+hailar_sched_1_1_2,timed_endpoints,17338
+hailar_sched_1_1_2,wire_length_um,369257
 hailar_sched_1_2,bench_array_ops_per_cycle,3.991
 hailar_sched_1_2,bench_fetch_latency_cycles,9
 hailar_sched_1_2,bench_fetch_wait_cycles,14
@@ -74,6 +93,25 @@ hailar_sched_1_4_1,setup_slack_ns,0.021959
 hailar_sched_1_4_1,synth_cells,13754
 hailar_sched_1_4_1,timed_endpoints,16826
 hailar_sched_1_4_1,wire_length_um,322347
+hailar_sched_1_4_2,bench_array_ops_per_cycle,3.991
+hailar_sched_1_4_2,bench_fetch_latency_cycles,9
+hailar_sched_1_4_2,bench_fetch_wait_cycles,14
+hailar_sched_1_4_2,bench_first_read_wait_cycles,31
+hailar_sched_1_4_2,bench_pick_to_op_cycles,4
+hailar_sched_1_4_2,bench_ring_response_cycles,5
+hailar_sched_1_4_2,cell_area_um2,3195.38
+hailar_sched_1_4_2,core_area_um2,46035.5
+hailar_sched_1_4_2,die_area_um2,54550.2
+hailar_sched_1_4_2,excepted_endpoints,2828
+hailar_sched_1_4_2,exceptions,18
+hailar_sched_1_4_2,hold_slack_ns,0.010624
+hailar_sched_1_4_2,max_delays_ns,3.156
+hailar_sched_1_4_2,period_ns,1.052
+hailar_sched_1_4_2,power_mw,147.647
+hailar_sched_1_4_2,setup_slack_ns,0.034705
+hailar_sched_1_4_2,synth_cells,15840
+hailar_sched_1_4_2,timed_endpoints,17338
+hailar_sched_1_4_2,wire_length_um,323507
 hailar_sched_2_0,bench_array_ops_per_cycle,3.991
 hailar_sched_2_0,bench_fetch_latency_cycles,9
 hailar_sched_2_0,bench_fetch_wait_cycles,14
@@ -93,6 +131,25 @@ hailar_sched_2_0,setup_slack_ns,0.030908
 hailar_sched_2_0,synth_cells,13748
 hailar_sched_2_0,timed_endpoints,16986
 hailar_sched_2_0,wire_length_um,383411
+hailar_sched_2_0_1,bench_array_ops_per_cycle,3.991
+hailar_sched_2_0_1,bench_fetch_latency_cycles,9
+hailar_sched_2_0_1,bench_fetch_wait_cycles,14
+hailar_sched_2_0_1,bench_first_read_wait_cycles,31
+hailar_sched_2_0_1,bench_pick_to_op_cycles,4
+hailar_sched_2_0_1,bench_ring_response_cycles,5
+hailar_sched_2_0_1,cell_area_um2,3604.63
+hailar_sched_2_0_1,core_area_um2,44561.6
+hailar_sched_2_0_1,die_area_um2,54550.2
+hailar_sched_2_0_1,excepted_endpoints,2828
+hailar_sched_2_0_1,exceptions,18
+hailar_sched_2_0_1,hold_slack_ns,0.011008
+hailar_sched_2_0_1,max_delays_ns,3.156
+hailar_sched_2_0_1,period_ns,1.052
+hailar_sched_2_0_1,power_mw,162.314
+hailar_sched_2_0_1,setup_slack_ns,0.028564
+hailar_sched_2_0_1,synth_cells,16244
+hailar_sched_2_0_1,timed_endpoints,17498
+hailar_sched_2_0_1,wire_length_um,381726
 hailar_sched_3_0,bench_array_ops_per_cycle,3.991
 hailar_sched_3_0,bench_fetch_latency_cycles,9
 hailar_sched_3_0,bench_fetch_wait_cycles,14
